@@ -1,0 +1,201 @@
+# ============================================================================
+# dormer.sdc
+# Timing constraints of every mode
+# ============================================================================
+
+# The sign-off tool names the mode. The flow runs without one and leaves
+# test_mode and scan_en free, so that placement and repair also see the
+# shift paths and fix their hold.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func scan_shift scan_capture}} {
+  error "dormer.sdc: unknown mode $mode"
+}
+
+# Every query must match, so that a renamed port stops the run
+proc ports_named {patterns {direction ""}} {
+  if {$direction eq ""} {
+    set found [get_ports $patterns]
+  } else {
+    set found [get_ports -filter "direction == $direction" $patterns]
+  }
+  if {[llength $found] == 0} {
+    error "dormer.sdc: no $direction port matches $patterns"
+  }
+  return $found
+}
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+set grad_inputs     [ports_named s_axis_grad_* input]
+set grad_outputs    [ports_named s_axis_grad_* output]
+set label_inputs    [ports_named m_axis_label_* input]
+set label_outputs   [ports_named m_axis_label_* output]
+set ahb_inputs      [ports_named s_ahb_* input]
+set ahb_outputs     [ports_named s_ahb_* output]
+set irq_output      [ports_named irq]
+set hreset_input    [ports_named hresetn]
+set core_reset      [ports_named core_rst_n]
+set scan_inputs     [ports_named scan_in*]
+set scan_outputs    [ports_named scan_out*]
+set scan_enable     [ports_named scan_en]
+set test_mode_input [ports_named test_mode]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+if {$mode in {flow func}} {
+  create_clock -name clk_core -period 8.333 [ports_named clk_core]
+  create_clock -name hclk     -period 10.0  [ports_named hclk]
+  set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+  set_clock_uncertainty -hold  0.05 [get_clocks clk_core]
+  set_clock_uncertainty -setup 0.30 [get_clocks hclk]
+  set_clock_uncertainty -hold  0.05 [get_clocks hclk]
+} else {
+  # Shift and capture run at the tester's 50 MHz, and the test clock mux
+  # puts the hclk domain on clk_core, so one clock reaches every register
+  create_clock -name clk_core -period 20.0 [ports_named clk_core]
+  set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+  set_clock_uncertainty -hold  0.05 [get_clocks clk_core]
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+if {$mode eq "func"} {
+  # Functional mode, scan logic idle
+  set_case_analysis 0 $test_mode_input
+  set_case_analysis 0 $scan_enable
+}
+
+if {$mode eq "scan_shift"} {
+  # Shift with every clock gate open and every reset held inactive by the tester
+  set_case_analysis 1 $test_mode_input
+  set_case_analysis 1 $scan_enable
+  set_case_analysis 1 $core_reset
+  set_case_analysis 1 $hreset_input
+}
+
+if {$mode eq "scan_capture"} {
+  # Capture with both domains on clk_core, so crossings are timed as synchronous
+  set_case_analysis 1 $test_mode_input
+  set_case_analysis 0 $scan_enable
+}
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+
+set_load 10 $grad_outputs
+set_load 20 $label_outputs
+set_load 20 $ahb_outputs
+set_load 20 $irq_output
+set_load 10 $scan_outputs
+
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [ports_named {clk_core hclk}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $grad_inputs
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $label_inputs
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $ahb_inputs
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $hreset_input
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $core_reset
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $scan_inputs
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $scan_enable
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $test_mode_input
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Gradient and label streams on clk_core
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival clk_core]
+
+set_input_delay  {*}$core_reference -max 3.3 $grad_inputs
+set_input_delay  {*}$core_reference -min 0.0 $grad_inputs
+set_output_delay {*}$core_reference -max 3.3 $grad_outputs
+set_output_delay {*}$core_reference -min 0.0 $grad_outputs
+
+set_input_delay  {*}$core_reference -max 4.2 $label_inputs
+set_input_delay  {*}$core_reference -min 0.0 $label_inputs
+set_output_delay {*}$core_reference -max 4.2 $label_outputs
+set_output_delay {*}$core_reference -min 0.0 $label_outputs
+
+# ----------------------------------------------------------------------------
+# AHB-Lite, interrupt and hresetn on hclk
+# ----------------------------------------------------------------------------
+
+# In scan modes the hclk domain runs on clk_core through the test clock mux
+if {$mode in {flow func}} {
+  set bus_reference [at_mean_arrival hclk]
+} else {
+  set bus_reference $core_reference
+}
+
+set_input_delay  {*}$bus_reference -max 4.5 $ahb_inputs
+set_input_delay  {*}$bus_reference -min 0.0 $ahb_inputs
+set_output_delay {*}$bus_reference -max 4.5 $ahb_outputs
+set_output_delay {*}$bus_reference -min 0.0 $ahb_outputs
+set_output_delay {*}$bus_reference -max 4.5 $irq_output
+set_output_delay {*}$bus_reference -min 0.0 $irq_output
+
+if {$mode ne "scan_shift"} {
+  set_input_delay {*}$bus_reference -max 4.5 $hreset_input
+  set_input_delay {*}$bus_reference -min 0.0 $hreset_input
+}
+
+# ----------------------------------------------------------------------------
+# Scan ports on clk_core
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$core_reference -max 5.0 $scan_inputs
+set_input_delay  {*}$core_reference -min 0.0 $scan_inputs
+set_output_delay {*}$core_reference -max 5.0 $scan_outputs
+set_output_delay {*}$core_reference -min 0.0 $scan_outputs
+
+# The flow times scan_en and test_mode like the other scan inputs, since
+# sign-off holds them by case analysis in every mode
+if {$mode eq "flow"} {
+  set_input_delay {*}$core_reference -max 5.0 [concat $scan_enable $test_mode_input]
+  set_input_delay {*}$core_reference -min 0.0 [concat $scan_enable $test_mode_input]
+}
+
+# ----------------------------------------------------------------------------
+# Core reset
+# ----------------------------------------------------------------------------
+
+# core_rst_n is asynchronous and goes through its reset synchronizer, or
+# straight to the registers in test mode. Its delay is bounded and its hold
+# is not timed, because no clock launches it.
+if {$mode ne "scan_shift"} {
+  set_max_delay 8.0 -ignore_clock_latency -from $core_reset
+  set_false_path -hold -from $core_reset
+}
+
+# ----------------------------------------------------------------------------
+# Crossings between clk_core and hclk
+# ----------------------------------------------------------------------------
+
+# The two clocks are asynchronous. Every crossing is a synchronizer or a
+# handshake whose data is held until the other side has taken it, so the
+# data path is bounded to less than one receiving cycle and its hold is
+# not timed.
+if {$mode in {flow func}} {
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+  set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
+}

@@ -1,0 +1,236 @@
+########################
+Dormer-TWE design review
+########################
+
+Before any design work, the architecture of Dormer-TWE was reviewed against
+the customer's requirements by working concrete cases through it step by step
+and recomputing its budgets. Only faults that could be shown with a failing
+case were recorded. The architecture was then fixed, and the specification
+holds the fixes. A second review of the fixed architecture found four more
+cases, and the change that replaced the walker flood by descent passes went
+through the same questions.
+
+==========
+1. Results
+==========
+
+The table below lists every finding with its severity, its fix and the test or
+run that covers it. Cases R1 to R14 come from the first review, S1 to S4 from
+the second, and A1 is the architecture change. A serious finding gives wrong
+labels, loses or repeats a transfer, or misses a target, and a minor one does
+so only in a narrow case or misstates a budget. Bench runs are named by their
+test (``+test=NAME``), flow runs by their stage, and timing modes by their
+name in the constraints.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - R1
+     - The raster tie order made minima that were not regional minima. In an
+       image of 9s with (10,10) = 5, (10,11) = 5 and (10,12) = 3, pixel
+       (10,10) became a minimum labeled 650, although its plateau drains to
+       (10,12) and must carry 652. A zero background split by a bar of 9 in
+       column 10, rows 0 to 20, got two labels (0 and 11).
+     - serious
+     - A plateau drains to an exit, and a plateau without exit is one
+       regional minimum labeled with its lowest address. First fixed by a
+       walker flood, now by the descent passes (A1). The specification,
+       sections 4 and 5.
+     - ``directed``: both cases, a flat region, a plateau with two exits,
+       bit for bit against the model. ``workload``: region cycles.
+   * - R2
+     - A registered tready duplicated or dropped beats. With only a
+       registered label tready, the pattern 0, 1, 1 sent quad 0 twice and
+       1, 1, 0 lost quad 1. A registered ``hreadyout`` had the same fault.
+     - serious
+     - Each stream's tready drives the load enable of its register slice.
+       The AHB-Lite slave is zero-wait, with a registered address phase and
+       read data from the read multiplexer. The specification, section 12.2.
+     - ``backpressure``: label tready 0-1-1, 1-1-0 and random, gradient
+       tvalid gaps. ``ahb``: back-to-back reads and writes, IDLE with hsel
+       high.
+   * - R3
+     - A root clock gate on the register block lost writes and the
+       interrupt. After the last region the gate closed, a following
+       ``CONTROL`` write completed with OKAY but was not written, and the
+       done event arrived after the gate had closed, so ``irq`` never rose.
+     - serious
+     - The AHB-Lite front end, the interrupt logic and the crossing receivers
+       are never gated. The register file has leaf gates only, with enables
+       formed on ``hclk``. The specification, section 10.
+     - ``idle_wake``: a write, a read and an interrupt while idle, and the
+       first write after idle.
+   * - R4
+     - A line buffer overwritten in place gave the up-left neighbour the
+       label from two rows below. Quad (q, k + 1) read entry 2k + 1 after quad
+       (q, k) had replaced it with row 2q + 1.
+     - minor
+     - The write of the column that the next quad still reads is delayed by
+       one quad. The specification, section 5.5.
+     - ``directed``: an up-left pointer across a quad boundary.
+   * - R5
+     - Crossings were reset from one side only. After an odd number of
+       regions a core reset alone cleared the core's done toggle while the
+       ``hclk`` receiver kept its copy, which raised a false interrupt. An
+       ``hresetn`` alone could start a command that was never written.
+     - serious
+     - Both halves of every crossing are reset by either reset (see S3). An
+       access to a core-side register during a core reset gets ERROR. The
+       specification, section 9.
+     - ``core_reset`` and ``ahb_reset``: each reset alone in mid-traffic,
+       after an odd and an even number of regions, and an access in the
+       first cycle after it ends. ``resets``: both together.
+   * - R6
+     - A synchronizer on ``hresetn`` lost the first AHB-Lite transfer. A
+       NONSEQ write in the first cycle after the release was missed by a
+       slave held in reset one more edge, and completed with OKAY.
+     - serious
+     - ``hresetn`` is used directly, with recovery and removal timed on
+       ``hclk`` at the AHB-Lite budget. The specification, sections 9.1 and
+       12.2.
+     - ``ahb_reset``: a write and a read in the first cycle after
+       ``hresetn`` rises. ``func`` timing: recovery and removal.
+   * - R7
+     - Revision B's compare could wrap and form a two-pixel loop. With delta
+       15 and gradients 3 and 4 side by side, an 8-bit threshold g − delta
+       wraps to 244 and 245, each pixel counts the other as lower, and a
+       walker never ends.
+     - serious
+     - The compare is g_p − g_n > delta in 9 bits. A walk that needs more than
+       2,047 reads ends with a walk error and an interrupt. The specification,
+       sections 7.2 and 16.
+     - ``revision``: gradients 0, 15, 240 and 255 side by side with delta
+       0 and 15, and delta changed between regions.
+   * - R8
+     - A root-gated unit could lose the handshake that woke it. A beat that
+       entered the skid buffer while the loader's clock was stopped was
+       handed over one edge before the loader's first clock edge.
+     - minor
+     - Ready and idle outputs of a gated unit are qualified by its gate
+       enable, and a sender's valid opens the gate in the same cycle. The
+       specification, section 10.
+     - ``idle_wake``: a beat in the first cycle after idle, and a pixel
+       dispatched to a walker that has just gone idle.
+   * - R9
+     - Channels of 40 µm between SRAM pairs would not route. Pairs 40.2 µm
+       apart with 20 µm halos left 0.2 µm, and the kit's own record shows
+       ten SRAMs with such channels failing global route.
+     - serious
+     - The macros of a pair abut, since their pins lie on one edge, and
+       every other channel is at least 80 µm wide. The specification,
+       sections 14.2 and 15.2.
+     - global route of the full-size floorplan with no overflow, picture in
+       the run records
+   * - R10
+     - Resizing the die at RTL freeze broke the macro table. The macro rows
+       used 1,000 µm of the 1,020 µm core height, while the expected cell
+       count at 53% gives a core about 905 µm high.
+     - serious
+     - The macro placement is derived again for the resized core, which is
+       placed and globally routed before the outline is fixed. The
+       specification, sections 14.1 and 15.6.
+     - placement and global route of the resized floorplan
+   * - R11
+     - Clocking the SRAMs 0.3 ns early used half of the skew limit. With
+       root-gated branches across a 1.56 mm core, the kit's tree builder
+       balanced gated against free branches only to within 0.27 to 0.33 ns.
+     - serious
+     - No intended SRAM clock advance, and the bank read capture keeps about
+       1.0 ns. The specification, sections 12.3 and 15.3.
+     - clock tree: insertion delay and skew over all ``clk_core`` sinks,
+       SRAM clock pins included, at every corner
+   * - R12
+     - The start pixel's read was both saved and required. The walker's
+       first read was saved, yet an already labeled start pixel was dropped
+       only after it had been read, and the walk budget of about 1,300 cycles
+       had no room for 225 to 320 cycles of extra reads.
+     - serious
+     - The dispatch queue compares the walkers' label writes with the
+       addresses that it holds and drops labeled pixels without a read. The
+       reference model counts the phase cycles before the RTL. The
+       specification, sections 7.1 and 15.5.
+     - ``directed``: merging chains with pixels queued behind a relabel.
+       ``workload``: region cycles.
+   * - R13
+     - The walker loop budget was overstated at 8.3 ns. Uncertainty,
+       clock-to-output, clock on-chip variation and the derate leave about
+       7.3 ns, and the hold delay on the bank inputs leaves about 6.4 ns.
+     - minor
+     - The budget is 6.4 ns for logic and wire. The specification,
+       section 15.4.
+     - placement: slow-corner timing report of the loop, excerpt in the run
+       records
+   * - R14
+     - Utilization was defined two ways. The sign-off figure counts the
+       macros and reads 67% for the planned 53%.
+     - minor
+     - Utilization is the standard-cell area over the core area less the
+       macro area, on the final database without fill, measured by the
+       project's own script. The specification, section 14.4.
+     - placement: the script on every placed database, also in the floorplan
+       check of the continuous integration
+   * - S1
+     - The plateau flood could not tell an exit from a higher neighbour.
+       Walkers read only records, so a flood would take a higher neighbour,
+       an unlabeled record pointing back, for an exit and form a cycle, or
+       miss a real exit. In revision B with delta 3, a pair of 10s beside a
+       pair of 9s would merge into one plateau.
+     - serious
+     - Fixed by the descent passes, which decide equality from the
+       gradients. The specification, sections 5 and 17.
+     - ``directed``: a pair of 5s in 9s. ``revision``: a pair of 10s beside
+       a pair of 9s with delta 3.
+   * - S2
+     - Hold on the clock-domain crossings was never timed in scan capture.
+       In test mode both domains run from ``clk_core``, so the capture paths
+       between the ``hclk`` and ``clk_core`` domains are synchronous, but
+       neither ``func`` nor ``scan_shift`` times them.
+     - serious
+     - A timing mode ``scan_capture`` with ``test_mode`` = 1 and
+       ``scan_en`` = 0, both domains on ``clk_core`` and the crossings
+       timed. The specification, section 12.1.
+     - ``scan_capture`` timing: setup and hold at the slow and fast corners
+   * - S3
+     - ``hresetn`` was released into ``clk_core`` flip-flops without
+       synchronization. Both halves of every crossing are reset by either
+       reset, and a release could fall in the recovery window of the other
+       clock.
+     - serious
+     - One combined crossing reset per domain, asserted asynchronously by
+       either reset and released through a two-stage synchronizer on that
+       domain's clock. Its release is included in the minimum reset length.
+       The specification, section 9.1.
+     - ``resets``: each reset and both at the minimum length, from a random
+       start state and in each cycle of a crossing transfer. ``func``
+       timing: recovery and removal of the crossing resets.
+   * - S4
+     - Serial flooding could not meet the cycle budget on flat image areas.
+       A flat region is one plateau of 2,048 pixels, about 6,144 cycles.
+     - serious
+     - The descent passes end a flat region after pass 0. The workload
+       includes flat regions. The specification, section 5.4.
+     - ``directed``: a fully flat region. ``workload``: region cycles with
+       flat background.
+   * - A1
+     - Descent passes replace the walker flood. They answer S1 and S4 and
+       keep the R1 cases. The same questions raised three cases of their own.
+       Drain information that must flow against the pass order (R1's first
+       case) needs a second pass. A plateau that winds back and forth in
+       raster order can need more passes than allowed. A backward pass reads
+       the line buffer mirrored, so R4's delay applies to the left column.
+     - serious
+     - AGAIN starts another pass in the other direction. After eight passes
+       the region goes on with the records as they stand and raises
+       ``PASS_LIMIT``. The line buffer delays the column that the next quad
+       reads in either direction. Each later pass costs 512 cycles plus
+       stalls within the walk budget. The specification, sections 5 and 17.
+     - ``directed``: R1's cases, a plateau that needs more than eight
+       passes, and a pointer across a quad boundary in a backward pass.
+       ``revision``: S1's cases. ``workload``: region cycles. Absence of
+       cycles is checked on every region.

@@ -1,0 +1,1094 @@
+########################
+Dormer-TWE specification
+########################
+
+Dormer-TWE is the toboggan watershed segmentation engine of the machine-vision
+inspection SoC. It takes a gradient image from an AXI4-Stream in regions of 64
+by 32 pixels, gives every pixel a pointer to its lowest neighbour, follows the
+pointers to their minima and streams out each pixel's label, which is the
+11-bit address of its minimum, together with the pointer and two flags.
+Firmware programs the engine over AHB-Lite and merges the two-pixel seams
+between regions. The ports and registers, as seen from outside, are specified
+in the interface specification.
+
+The block is implemented flat, as one level named ``dormer``, in IHP SG13G2
+with the kit's single-port SRAMs. It runs at 120 MHz on ``clk_core`` and
+100 MHz on ``hclk``. No unit is hardened on its own, because the block closes
+flat and a partition boundary would fall across the walker loop of
+section 15.4, the one loop that is already tight. Revision B adds a noise
+threshold to the pointer rule (section 16) and is a second build of the same
+block, named ``dormer_revb``.
+
+======================
+1. Units
+======================
+
+The engine is built from the units below, one module per file. The number of
+walkers is the parameter ``WALKERS`` of the top module. It is planned at 4 and
+may be set from 2 to 4, and walking time scales inversely with it.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 16 62 22
+
+   * - Unit
+     - Function
+     - Macros
+   * - ``loader``
+     - AXI4-Stream slave with a two-entry skid buffer, writes a region into the
+       free store buffer
+     - none
+   * - ``store``
+     - ping-pong control of the two region buffers
+     - 2 x RM_IHPSG13_1P_256x64
+   * - ``descent``
+     - 4x4 gradient window, one quad a cycle, runs the descent passes
+       (section 5), labels pixels at descent time, marks pending quads
+     - none
+   * - ``label_banks``
+     - four banks of records, one output register each
+     - 4 x RM_IHPSG13_1P_512x16
+   * - ``xbar``
+     - one round-robin arbiter per bank over descent, scan, walkers and
+       readout, bit-masked writes
+     - none
+   * - ``scan``
+     - reads pending quads and fills the dispatch queue
+     - none
+   * - ``walker``
+     - follows a chain, pushes it, relabels it by popping (``WALKERS``
+       copies)
+     - 1 x RM_IHPSG13_1P_256x16 each
+   * - ``readout``
+     - reads one quad a beat, AXI4-Stream master with a register slice
+     - none
+   * - ``sequencer``
+     - region phases, pass count, clock-gate enables, idle detection
+     - none
+   * - ``regs``
+     - AHB-Lite slave on ``hclk``, control, status, interrupt and counters
+     - none
+   * - ``cdc``
+     - handshake and toggle crossings between ``hclk`` and ``clk_core``
+     - none
+
+Every SRAM, clock gate, clock multiplexer, synchronizer and reset synchronizer
+stands behind a wrapper. The SRAM wrappers tie the ports as the kit's
+datasheet requires (``A_DLY`` high, BIST inputs low). The clock-gate wrapper
+holds one ``sg13g2_slgcp_1`` with its test enable.
+
+======================================
+2. Region, quads, banks and neighbours
+======================================
+
+A region is 64 columns (x = 0 to 63) by 32 rows (y = 0 to 31) of unsigned 8-bit
+gradients. The address of a pixel is a = 64y + x, 11 bits wide.
+
+The region is divided into 512 quads of 2 by 2 pixels. Quad (q, k), with
+q = 0 to 15 and k = 0 to 31, holds four pixels named by their place in the
+quad, as the following table shows. The quad address is 32q + k, 9 bits wide.
+
+.. list-table:: Pixels of quad (q, k)
+   :header-rows: 1
+
+   * - Name
+     - Row y
+     - Column x
+     - Bank
+   * - TL
+     - 2q
+     - 2k
+     - 0
+   * - TR
+     - 2q
+     - 2k + 1
+     - 1
+   * - BL
+     - 2q + 1
+     - 2k
+     - 2
+   * - BR
+     - 2q + 1
+     - 2k + 1
+     - 3
+
+The records of a region are held in four label banks, interleaved by row and
+column parity. The bank of a pixel is 2·y[0] + x[0], and its address in the
+bank is {y[4:1], x[5:1]}, which equals the quad address. One quad is therefore
+one word at the same address in each of the four banks, and the descent, the
+scan and the readout access a whole quad in one cycle.
+
+A pointer names one of the eight neighbours by a 3-bit code. The codes follow
+the raster order of the neighbours, as listed below. Neighbours outside the
+region do not exist.
+
+.. list-table:: Neighbour codes
+   :header-rows: 1
+
+   * - Code
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Name
+     - UL
+     - U
+     - UR
+     - L
+     - R
+     - DL
+     - D
+     - DR
+   * - (dy, dx)
+     - (−1, −1)
+     - (−1, 0)
+     - (−1, +1)
+     - (0, −1)
+     - (0, +1)
+     - (+1, −1)
+     - (+1, 0)
+     - (+1, +1)
+
+==========
+3. Records
+==========
+
+Each label bank word is one 16-bit record, laid out as follows.
+
+.. list-table:: Record fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Content
+   * - 15:13
+     - dir
+     - neighbour code of the pointer, 0 when the pixel has none
+   * - 12:11
+     - flags
+     - state of the record
+   * - 10:0
+     - label
+     - label, candidate or 0, by state
+
+The flags encode four states, given in the next table.
+
+.. list-table:: Record states
+   :header-rows: 1
+
+   * - Flags
+     - State
+     - Label field
+   * - 00
+     - POINTER (unlabeled with a pointer)
+     - 0
+   * - 01
+     - PENDING (plateau pixel not yet drained)
+     - candidate, the lowest pixel address known so far in its plateau
+   * - 10
+     - labeled
+     - label
+   * - 11
+     - labeled minimum
+     - label, the own address for a one-pixel minimum
+
+A record in state 10 or 11 is called LABELED below. Writes use the SRAM bit
+mask, so a walker that labels a pixel writes the flags and the label field and
+leaves the direction as it is, with no read-modify-write.
+
+===============
+4. Pointer rule
+===============
+
+For a pixel p and an existing neighbour n, the difference d = g_p − g_n is
+formed in 9-bit two's complement, so that no value wraps. The neighbour is
+lower when d > delta and equal when d = 0. Otherwise it is neither, which
+covers higher neighbours and, in revision B, neighbours that are lower by
+delta or less. Delta is 0 in revision A. Section 16 gives its range and
+where it comes from.
+
+Each pixel belongs to one of three classes.
+
+* A descending pixel has at least one lower neighbour. Its target is the lower
+  neighbour with the smallest gradient, and among equal smallest gradients the
+  one with the lowest code.
+* A plateau pixel has no lower neighbour and at least one equal neighbour.
+* A single minimum has neither. Its record is {dir 0, flags 11, label = own
+  address}.
+
+A plateau is an 8-connected set of equal plateau pixels together with the
+equal descending pixels beside them, which are its exits. Every plateau pixel
+of a plateau with an exit must drain to an exit along equal pixels. A plateau
+without an exit is one regional minimum, and its label is its lowest pixel
+address. The descent passes of section 5 decide both from the gradients.
+
+==================
+5. Descent passes
+==================
+
+5.1 Order
+---------
+
+The descent processes a region in passes of one quad a cycle, plus stall
+cycles. Pass 0 runs forward, and the later passes alternate backward, forward,
+backward and so on.
+
+A forward pass takes the quads in address order from 0 to 511 and the pixels
+of each quad in the order TL, TR, BL, BR. A backward pass takes the quads from
+511 down to 0 and the pixels of each quad in the order BR, BL, TR, TL. A
+neighbour n precedes a pixel p in a pass when n comes before p in that pass's
+order.
+
+Every pass recomputes the classes and the lower and equal relations from the
+gradients in the store. Each pixel uses only the states of its preceding
+neighbours, as they stand after their own processing in the same pass. Inside
+a quad the state therefore flows from TL to BR in a forward pass and from BR to
+TL in a backward pass.
+
+A preceding neighbour is seen in one of three states. It is LABELED, with its
+label, when its flags are 10 or 11, POINTER when its flags are 00, and PENDING,
+with its candidate, when its flags are 01.
+
+5.2 Processing a pixel
+----------------------
+
+Pixel p is processed with its record R from the previous pass. In pass 0 there
+is no previous record. The first of the following rules that applies gives the
+new record.
+
+1. A LABELED record R is left unchanged.
+2. In pass 0 a single minimum is written as {dir 0, flags 11, label = own
+   address}.
+3. A descending pixel with target t is written in pass 0 as {dir, 10,
+   label of t} when t precedes p and is LABELED, and as {dir, 00, 0}
+   otherwise. A POINTER record, which a descending pixel or a plateau pixel
+   that drained in an earlier pass holds, is left unchanged by later passes,
+   so labels are not propagated after pass 0.
+4. A plateau pixel whose record is PENDING with candidate c first tries to
+   drain. In pass 0 the candidate c is the pixel's own address.
+
+   a. The pixel drains when some equal neighbour that precedes it is POINTER
+      or LABELED. Such a neighbour is an exit or a plateau pixel that has
+      already drained. Among them the one with the lowest code is taken. In
+      pass 0 the record becomes {code, 10, label} when that neighbour is
+      LABELED and {code, 00, 0} otherwise. In later passes it always becomes
+      {code, 00, 0}.
+   b. Otherwise the candidates merge. The new candidate c' is the minimum of
+      c and the candidates of the preceding equal neighbours that are PENDING,
+      and the record becomes {0, 01, c'}.
+
+While processing p, the pass raises its AGAIN flag when some preceding equal
+neighbour m of p is PENDING and, after p has been processed, either p is not
+PENDING or the candidate of p is below the candidate of m. In both cases m
+has missed information that only a pass in the other direction can bring it.
+A descending pixel counts as not PENDING, so only plateau pixels and
+descending pixels with an equal neighbour can raise AGAIN.
+
+5.3 Pass limit
+--------------
+
+After pass 0 the sequencer starts another pass only when the last pass raised
+AGAIN, up to ``MAX_PASSES`` = 8 passes in all. When the eighth pass still
+raises AGAIN, the pass-limit counter in ``ERRORS`` increments, the
+``PASS_LIMIT`` interrupt bit is set and the region goes on to its walk phase
+with the records as they stand. The plateau that was still being resolved is
+then labeled in parts, since each PENDING remainder is read out as a minimum.
+A plateau needs many passes only when it winds back and forth in raster order
+with its exit at the far end.
+
+5.4 Properties
+--------------
+
+The following properties follow from the rules. The reference model and the
+testbench check them on every region.
+
+* Pointers never form a cycle. A descending pixel points to a pixel of
+  strictly lower gradient. A drained plateau pixel points to an equal pixel
+  that was an exit or had drained strictly earlier, in an earlier pass or
+  earlier in the same pass. Along any chain the gradient never rises, and
+  among equal gradients the drain time strictly falls.
+* When a pass raises no AGAIN, every pair of equal neighbours is either both
+  PENDING with one candidate or both not PENDING. A PENDING set therefore has
+  no exit, and its common candidate is the lowest address in it, because
+  candidates start at the own address and move only between equal
+  neighbours. Every other plateau pixel drains through an exit.
+* A region that is one flat plateau, with all gradients equal, ends after
+  pass 0 with every candidate 0. In the forward order every pixel except
+  pixel 0 has a preceding neighbour that has already taken candidate 0. For
+  TL it is the left neighbour, or the upper one in column 0, and for the other
+  three pixels of a quad it is TL. No pixel can then raise AGAIN.
+
+5.5 Labeling at descent time and the line buffer
+------------------------------------------------
+
+In pass 0 a descending pixel whose target precedes it and is already LABELED
+takes the target's label at once (rule 3), and so does a plateau pixel that
+drains to a LABELED neighbour. This leaves only a few hundred pixels of a
+typical region for the walkers (section 15.5).
+
+The states of preceding neighbours come from three places. Pixels of the same
+quad are taken from the quad's own pipeline stage. The column beside the quad
+comes from the quad before it in the pass. The row above the quad row in a
+forward pass, or below it in a backward pass, comes from a line buffer of 64
+entries, each holding a 2-bit state and an 11-bit label or candidate.
+
+A quad writes the states of its bottom row, or of its top row in a backward
+pass, into the line buffer for the next quad row, but the next quad of the
+same quad row still reads one of those two entries. The write of that column (the right column in a forward pass, the
+left column in a backward pass) is therefore delayed by one quad. Without the
+delay, quad (q, k + 1) of a forward pass would read entry 2k + 1 after quad
+(q, k) had replaced it with row 2q + 1, and an up-left pointer across the quad
+boundary would get a label from the wrong row.
+
+5.6 Bank traffic and pending quads
+----------------------------------
+
+Pass 0 writes every quad. A later pass reads a quad's records only when the
+quad holds a plateau pixel, which the gradients show, and writes the quad only
+when one of its records changed. The other pixels are known to be not PENDING
+from their class alone, and that is all a later pass needs of them. The banks
+are single-port, so each write in a later pass costs one stall cycle.
+
+After the last pass, a quad whose records hold a POINTER is marked pending for
+the scan. The marks are one bit per quad.
+
+================
+6. Region phases
+================
+
+The label banks hold one region, so the phases of a region follow each other
+on the banks. Loading of the next region overlaps all of them in the other
+store buffer. The loader writes beat n of a region to word n of a store
+buffer, so each word holds eight pixels of one row of one tile, and the
+descent reads the words it needs for its window with a latency of two cycles.
+
+A region starts when a store buffer holds a complete region. The sequencer
+samples delta at the start of pass 0, runs the passes, then the walk phase
+until the scan has no pending quad left, the dispatch queue is empty and every
+walker is idle, then the readout until its last beat has been accepted. It then
+frees the store buffer for the loader. The phases are listed below with their
+bank traffic and their length.
+
+.. list-table:: Region phases
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Phase
+     - Bank accesses
+     - Cycles
+   * - Pass 0
+     - 2,048 record writes, one quad a cycle
+     - 512 plus the pipeline fill
+   * - Later passes
+     - reads and changed writes of quads with plateau pixels
+     - 512 each plus the stall cycles
+   * - Walk
+     - pending quad reads, chain reads, relabel writes
+     - as the walkers need
+   * - Readout
+     - 2,048 record reads, one quad a beat
+     - 512 plus the fill and any backpressure
+
+The reference model counts the phase cycles on the testbench images, and the
+bench measures the region cycles of the workload. Both figures are given in
+the run records.
+
+======================
+7. Scan and walkers
+======================
+
+7.1 Scan and dispatch queue
+---------------------------
+
+In the walk phase the scan visits the pending quads in quad-address order. It
+reads each quad from all four banks in one cycle and puts every POINTER pixel,
+with its address and direction, into the dispatch queue, which is eight
+entries deep. An idle walker takes the oldest entry.
+
+The queue compares every label write of the walkers with the addresses that it
+holds and drops a matching entry, because that pixel would only be walked
+again. A write that falls between the scan's read and its entry into the queue
+is not seen, and the pixel is then walked a second time. The walk finds the
+same label, so this costs cycles only.
+
+7.2 Walker
+----------
+
+Each walker has its own stack of 256 entries in one RM_IHPSG13_1P_256x16 and
+walks one start pixel s at a time.
+
+1. The walker pushes s and reads the record of its target.
+2. When the target is LABELED or PENDING, the label L of the walk is its label
+   field. A PENDING target is a member of a plateau without exit, whose
+   candidate is final once the passes have ended. When the target is POINTER,
+   the walker pushes it, follows its direction, reads the next record and
+   counts one step.
+3. The walker pops every pushed address and writes {flags 10, label L} to it
+   through the bit mask, leaving the direction untouched.
+
+When the stack is full, the walker goes on following the chain without
+pushing and remembers the first address that it could not push. After it has
+found L and relabeled the stacked part, it walks forward again from that
+address, writing L to each POINTER pixel, until it meets a LABELED or PENDING
+one.
+
+A chain in a correct record set visits every pixel at most once, so a walk
+needs at most 2,047 record reads after its start pixel. A walk that would need
+more ends at once, leaves its pixels as they are, increments the walk-error
+counter in ``ERRORS`` and sets the ``WALK_ERROR`` interrupt bit. The count
+restarts for the forward relabel after a stack overflow, which is held to the
+same bound.
+
+Two walkers can meet on merging chains. Both find the same minimum, so a
+pixel written twice gets the same label and no lock is needed. The order of
+such writes is free.
+
+7.3 Crossbar and walker step
+----------------------------
+
+Each bank has one round-robin arbiter over the requesters of the current
+phase: the descent, the scan, the readout and the walkers. The descent, the
+scan and the readout request a whole quad and are granted all four banks or
+none. A walker requests one bank. A requester presents a request, a write
+enable, an address, write data and a bit mask, and its read data come from the
+bank's output register two cycles after the granted request.
+
+A walker step is the loop of the design. The record read from a bank is
+registered at the macro's pin edge. In the following cycle the record is
+decoded, the next address is computed, the bank request is arbitrated and the
+crossbar drives the bank's address pins. A step without a bank conflict takes
+two cycles and never more than three. Its timing budget is derived in
+section 15.4.
+
+==========
+8. Readout
+==========
+
+After the walk phase the readout reads quads 0 to 511 from all four banks and
+sends one beat per quad. A PENDING record is sent as {dir 0, flags 11, label =
+candidate}, because a plateau without exit is one regional minimum. Every
+other record is sent as stored. The output register slice is loaded when the
+DMA's tready is high or the slice holds no valid beat, so that tready drives
+the load enable directly and no beat is lost or repeated. The beat format is
+given in the interface specification.
+
+====================================
+9. Resets and clock-domain crossings
+====================================
+
+9.1 Resets
+----------
+
+Each clock domain has its own reset, and each domain's half of the crossings
+has a combined reset of its own. The resets are listed below.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 20 18 30 32
+
+   * - Reset
+     - Assertion
+     - Release
+     - Clears
+   * - ``core_rst_n``
+     - asynchronous
+     - through a two-stage reset synchronizer on ``clk_core``
+     - every ``clk_core`` flip-flop outside the crossings, the counters
+       included
+   * - ``hresetn``
+     - asynchronous
+     - synchronous to ``hclk`` by the fabric, used directly
+     - the AHB-Lite slave, ``CONTROL``, ``IRQ_ENABLE``, ``IRQ_STATUS`` and
+       ``irq``
+   * - crossing reset, one per domain
+     - asynchronous, by either reset
+     - through a two-stage reset synchronizer on that domain's clock
+     - that domain's half of every crossing, the core's copy of ``CONTROL``
+       and the ``hclk`` copy of the status words
+
+``hresetn`` is not synchronized again, so that a transfer in the first cycle
+after its release is taken. Its recovery and removal are timed against
+``hclk`` at the AHB input budget.
+
+Each reset must be held low for at least 40 ns, which is four cycles of
+``hclk``, the slower clock. Every flip-flop that a reset clears has an
+asynchronous clear, so the clear itself needs no clock edge. The minimum
+length lets the reset reach every flip-flop through its buffer tree with the
+clear pulse width to spare, and it spans at least two edges of each clock, so
+every synchronizer and handshake flip-flop is held clear across edges of its
+own clock before its release begins.
+
+9.2 Crossings
+-------------
+
+All transfers between ``hclk`` and ``clk_core`` pass through the crossings
+listed below. Each synchronizer has two stages, and held data are sampled only
+after the synchronized request has arrived.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - configuration
+     - ``hclk`` to ``clk_core``
+     - the ``CONTROL`` word, held while a handshake carries it
+   * - status
+     - ``clk_core`` to ``hclk``
+     - ``STATUS``, ``REGIONS``, ``LAST_CYCLES`` and ``ERRORS`` as one held
+       word set, sent again as soon as the previous transfer is acknowledged
+   * - events
+     - ``clk_core`` to ``hclk``
+     - one toggle per event kind, synchronized and edge-detected on ``hclk``
+
+The core's copy of ``CONTROL`` takes the value of the last write within 24
+cycles of ``hclk`` after the end of that write's data phase. The ``hclk`` copy
+of the status words lags the core's values by no more than the same bound. After its crossing reset
+ends, the ``hclk`` half sends the current ``CONTROL`` word and the core half
+sends its status words, so both copies are valid again without a write.
+``CORE_READY`` is formed on ``hclk`` and is 1 once the ``hclk`` half has left
+its crossing reset and the first status word set has arrived.
+
+An event and the counter that counts it travel through different crossings,
+so the order in which ``IRQ_STATUS`` and the counters change is free. Both
+change within the bound above.
+
+9.3 Each reset alone
+--------------------
+
+A reset of the core alone clears the region in flight. The store, the passes,
+the walkers and the readout restart empty, the partly loaded region is
+dropped, and the next region starts with the first beat accepted after the
+release. Both crossing resets assert with it, so ``CORE_READY`` falls at
+once and no toggle is left out of step. The ``hclk`` registers keep their
+values, no event is raised, and the core takes ``CONTROL`` again through the
+configuration crossing after the release.
+
+A reset of ``hresetn`` alone clears the AHB-Lite side and the configuration.
+``CONTROL`` returns to 0, and the core's copy goes to 0 at once with the core
+half of the crossings, so the loader stops accepting beats. A region that is
+already loaded finishes its passes, walk and readout, and a partly loaded
+region keeps its beats and its beat count until ``ENABLE`` is set again. Events
+raised while the crossings are in reset are counted by the core but do not
+reach ``IRQ_STATUS``.
+
+Both resets together return the whole block to its reset state.
+
+While the core is in reset, the loader holds ``s_axis_grad_tready`` low, the
+readout holds ``m_axis_label_tvalid`` low, and an AHB-Lite access to a
+core-side register gets an ERROR response. The release of each reset proceeds
+as the following table gives.
+
+.. list-table:: Release sequence
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - Time after the reset rises
+   * - AHB-Lite slave takes a transfer
+     - first ``hclk`` cycle after ``hresetn`` rises
+   * - core logic leaves reset
+     - second rising edge of ``clk_core`` after ``core_rst_n`` rises
+   * - each half of the crossings leaves reset
+     - second rising edge of its own clock after both resets are high
+   * - ``CORE_READY`` rises, core copy of ``CONTROL`` valid
+     - within the crossing bound of section 9.2 after that
+
+=================================
+10. Clock gating and idle power
+=================================
+
+Clock gating has two levels. Each ``clk_core`` unit with a root gate (the
+loader, the descent, the scan, each walker and the readout) has its gate near
+the root of the tree, where it stops the unit's whole subtree while the
+sequencer finds the unit idle. Synthesis adds leaf gates on register enables
+below the root gates. A gated unit's ready and idle outputs are qualified by
+its gate enable, and a sender's valid opens the gate in the same cycle, so no
+handshake is lost at wake-up. The loader's gate opens in the cycle in which
+``s_axis_grad_tvalid`` rises.
+
+On ``hclk`` the AHB-Lite front end, the interrupt logic and the crossing
+receivers are never gated. The register file has only leaf gates, with enables
+formed on ``hclk``. A gate on the register file's root would lose a write or
+an interrupt that arrives after the core has gone idle.
+
+The block is idle when no region is in flight and the input is empty. Only the
+tree above the root gates, the sequencer, the input skid buffer, the crossings,
+the AHB-Lite front end and leakage then draw power. The SRAMs are deselected
+(``A_MEN`` low) while idle. Idle standard-cell power must stay at or below 15%
+of the standard-cell power of the sustained workload, both measured on the
+final netlist with parasitics. The measured figures are given in the run
+records.
+
+========
+11. Test
+========
+
+Every flip-flop is a scan flip-flop. The flow stitches eight chains by
+placement, balanced to within one flip-flop, and no chain ends on the first
+stage of a synchronizer. Scan shift runs at 50 MHz on ``clk_core``. The scan
+ports stand in the RTL with the outputs tied low and are listed as inserted by
+the flow.
+
+``test_mode`` = 1 changes three things. The test clock multiplexer drives the
+``hclk`` domain from ``clk_core``, so the chains may mix domains without
+lockup latches. The reset synchronizers are bypassed, so the reset pins drive
+the resets directly. All clock gates are open, since their test enable is
+``test_mode`` or ``scan_en``.
+
+==========
+12. Timing
+==========
+
+12.1 Clocks, modes and corners
+------------------------------
+
+Setup is checked at the slow corner (1.08 V, 125 °C) and hold at the slow and
+fast corners, with extracted parasitics and a 5% on-chip variation derate,
+early and late, on cells and nets. The clocks are given in the following
+table.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 24 22 40
+
+   * - Clock
+     - Period
+     - Uncertainty, setup and hold
+     - Domain
+   * - ``clk_core``
+     - 8.333 ns (120 MHz)
+     - 0.25 ns, 0.05 ns
+     - everything but the register interface
+   * - ``hclk``
+     - 10.0 ns (100 MHz), asynchronous to ``clk_core``
+     - 0.30 ns, 0.05 ns
+     - AHB-Lite slave, registers, ``hclk`` half of the crossings
+   * - test clock
+     - 20.0 ns on ``clk_core``
+     - 0.25 ns, 0.05 ns
+     - every flip-flop in both scan modes
+
+The constraints define three modes, each fixed by case analysis on the test
+inputs, as listed below.
+
+.. list-table:: Timing modes
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks and paths
+   * - ``func``
+     - 0
+     - 0
+     - both functional clocks, crossings bounded (section 12.4)
+   * - ``scan_shift``
+     - 1
+     - 1
+     - the test clock on both domains, shift paths
+   * - ``scan_capture``
+     - 1
+     - 0
+     - the test clock on both domains, capture paths, the crossings timed as
+       synchronous paths with setup and hold
+
+The ``scan_capture`` mode exists because in test mode the paths between the
+two domains are synchronous and can fail hold, yet ``func`` bounds them only
+for setup and ``scan_shift`` does not exercise them.
+
+12.2 Port budgets
+-----------------
+
+External delays are taken as the same in both directions of each interface.
+The budgets count from the mean clock arrival at the port registers and are
+listed below.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Ports
+     - Clock
+     - Input and output delay
+   * - ``s_axis_grad_*``
+     - ``clk_core``
+     - 3.3 ns, the gradient filter abuts
+   * - ``m_axis_label_*``
+     - ``clk_core``
+     - 4.2 ns, the DMA is farther away
+   * - ``s_ahb_*``, ``irq``, ``hresetn``
+     - ``hclk``
+     - 4.5 ns
+
+Every input is captured in a register before any logic, and every output
+comes from a register, with two exceptions that the protocols need. Each
+stream's tready input drives the load enable of that stream's register slice,
+and the AHB-Lite slave drives ``s_ahb_hrdata`` from the register read
+multiplexer in the data phase.
+
+12.3 Clock tree
+---------------
+
+The ``clk_core`` tree has its root at the centre of the bank cluster. Its
+insertion delay must stay at or below 3.0 ns and its skew at or below 0.6 ns
+over all sinks, the SRAM clock pins included, at every corner. The SRAM clock
+pins are balanced with the flip-flops, with no intended early clock, because
+balancing root-gated branches across the core leaves too little of the skew
+limit for an intended offset.
+
+12.4 Crossings and asynchronous inputs
+--------------------------------------
+
+In ``func`` every path between the domains, and every path from
+``core_rst_n`` or from one domain's reset into the other domain's crossing
+reset, is bounded by a maximum delay of 8.0 ns with clock latency ignored, and
+is not checked for hold. The bound is shorter than both clock periods, so
+held data are stable before the synchronized request samples them. Every
+timing exception in the constraints carries its reason beside it.
+
+======================================
+13. Power grid and static IR drop
+======================================
+
+The grid uses Metal1 rails, horizontal Metal5 stripes and vertical TopMetal1
+stripes, with the block's supply pins on TopMetal1. The SRAM supply pins,
+vertical on Metal4, are crossed by the Metal5 stripes. TopMetal2 is left to
+the SoC, and signals use Metal1 to Metal5.
+
+The block is fed only where the SoC's horizontal TopMetal2 straps cross its
+TopMetal1 stripes. The integration notes assume one VDD and one VSS strap
+every 150 µm. At the power of the sustained workload the static drop must
+stay within 3% of the supply on each rail. In a hierarchy the drops of the
+levels add, so the limit is shared out between them. This block takes the
+whole 3% as its own share, because the SoC's share of its grid is specified
+at the SoC. The measured drop is given in the run records.
+
+=============
+14. Floorplan
+=============
+
+14.1 Outline and pins
+---------------------
+
+The outline is a 3:2 rectangle. The first runs use a die of 1,620 µm by
+1,080 µm, with the core 30 µm inside it on every side. At RTL freeze the die
+is resized so that revision B's utilization is 53%, the macro placement is
+derived again for that core with the rules of section 14.2, and the resized floorplan
+is placed and globally routed before the outline is fixed for both
+revisions. The pins stand on the edges given in the following table.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Ports
+     - Edge
+   * - ``s_axis_grad_*``
+     - west
+   * - ``m_axis_label_*``
+     - east
+   * - ``s_ahb_*``, ``irq``, ``hresetn``, ``clk_core``, ``hclk``,
+       ``core_rst_n``
+     - north
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+
+14.2 Macros
+-----------
+
+The data flow from west to east. All ten macros have their signal pins on
+one edge only, so the macros of a pair abut, and each pin edge faces the
+logic that the macro serves. Coordinates are the lower-left corners in the
+first outline, in die coordinates, and are moved as the placement pictures
+show.
+
+.. list-table:: Macro placement in the first outline
+   :header-rows: 1
+   :widths: 26 12 32 30
+
+   * - Macros
+     - Orientation
+     - Place (x, y in µm)
+     - Pins face
+   * - store 0
+     - R0
+     - north-west corner, 40, 921
+     - south, into the descent area
+   * - store 1
+     - MX
+     - south-west corner, 40, 40
+     - north, into the descent area
+   * - stacks 0 and 1, abutted
+     - R0
+     - north row, 905 and 1,141.8, 921
+     - south, to their walkers
+   * - banks 0 and 1, abutted
+     - R0
+     - upper pair, 905 and 1,141.8, 640
+     - south, into the crossbar channel
+   * - banks 2 and 3, abutted
+     - MX
+     - lower pair, 905 and 1,141.8, 240
+     - north, into the crossbar channel
+   * - stacks 2 and 3, abutted
+     - MX
+     - south row, 905 and 1,141.8, 40
+     - north, to their walkers
+
+Every macro keeps a halo of 20 µm on each edge that faces logic, and a channel
+between macros is at least 80 µm wide.
+
+14.3 Placement of the units
+---------------------------
+
+The loader sits at the west edge between the stores, and the descent fills the
+rest of that area. The crossbar, the scan and the walker loop sit in the
+channel between the two bank pairs and at its two ends. Each walker's stack
+logic sits in the channel between its stack and its bank pair and reaches the
+crossbar channel around the ends of the bank pair, because only horizontal
+Metal5 crosses a macro. The readout sits east of the bank cluster by the east
+edge. The register block and the crossings sit in the north-east corner under
+the AHB-Lite pins.
+
+14.4 Utilization
+----------------
+
+Utilization is the standard-cell area divided by the core area less the macro
+area, measured on the final database without fill. It is measured by the
+project's own script, which the floorplan check of the continuous integration
+also uses. A figure that counts the macros as used area reads much higher for
+the same design and is not the specification's utilization.
+
+==========================
+15. Sizes and margins
+==========================
+
+15.1 SRAMs
+----------
+
+A region holds 64 × 32 × 8 = 16,384 bits of gradients, which is 256 words of
+64 bits, so each store buffer is one 256x64 macro and the double buffer needs
+two. The 2,048 records of 16 bits are split four ways by parity into 512x16
+banks. A walker's stack holds 11-bit addresses in 16-bit words and is 256 deep.
+The table below gives the macro sizes from the kit's abstracts.
+
+.. list-table:: SRAM area
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Macro
+     - Count
+     - Size (µm)
+     - Area (µm²)
+   * - RM_IHPSG13_1P_256x64
+     - 2
+     - 784.48 × 118.78
+     - 186,361
+   * - RM_IHPSG13_1P_512x16
+     - 4
+     - 236.8 × 191.34
+     - 181,237
+   * - RM_IHPSG13_1P_256x16
+     - 4
+     - 236.8 × 118.78
+     - 112,508
+   * - Total
+     - 10
+     -
+     - 480,107
+
+In the first outline the core is 1,560 µm by 1,020 µm, or 1,591,200 µm², of
+which the macros take 30%. The remaining 1,111,093 µm² would hold far more
+standard cells than the design needs at 53%, which is why the outline shrinks
+at RTL freeze.
+
+15.2 Channels
+-------------
+
+The macro column of the first outline leaves three horizontal channels. The
+channel between the bank pairs is 208.7 µm wide, the one between the north
+stack row and the upper bank pair 89.7 µm, and the one between the lower bank
+pair and the south stack row 81.2 µm. The stores and the stack column stand
+80.5 µm apart.
+
+A channel of 80 µm leaves 40 µm, about ten rows of 3.78 µm, between its two
+halos. That holds a pair of stack wrappers (output registers at the pin edge,
+hold delay cells and tie cells) and the stack logic of two walkers, whose few
+dozen nets each run along the channel to the ends of the bank pair. Metal3
+alone gives 190 horizontal tracks across 80 µm. A narrower channel does not
+route, since 40 µm channels between SRAM pairs leave almost no placeable
+width once the halos are taken.
+
+The crossbar channel carries the request buses of all requesters (the
+descent's quad write of 64 data bits, the scan's and the readout's quad
+addresses, and each walker's address, data and mask), the 64 read-data bits of
+the bank output registers, and the 4 × 62 pin connections of the banks. That
+is about 350 nets along the channel against about 500 Metal3 tracks, with
+Metal5 on top, which leaves room for the crossbar's own wiring.
+
+At RTL freeze the resized core is lower and narrower than the first one, so
+the widths above cannot all be kept. The placement is derived again under the
+halo and channel rules of section 14.2, and the run records give the result.
+
+15.3 SRAM read budget
+---------------------
+
+Every SRAM output is registered by a flip-flop at the macro's pin edge with
+nothing in between. The following table gives the read budget at the slow
+corner.
+
+.. list-table:: SRAM read budget, slow corner
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - Bank
+     - Store
+     - Stack
+   * - Clock to data, from the kit's Liberty
+     - 6.25 ns
+     - 5.15 ns
+     - 5.00 ns
+   * - Clock to data with the derate
+     - 6.56 ns
+     - 5.41 ns
+     - 5.25 ns
+   * - Left of the period after setup uncertainty
+     - 1.52 ns
+     - 2.67 ns
+     - 2.83 ns
+
+The scan flip-flop's setup (about 0.35 ns at the slow corner) and the clock's
+on-chip variation take about half a nanosecond of that. A bank read is then
+left with about 1.0 ns for the wire from the pin to the register and for the
+skew between the macro's clock pin and the register's.
+
+The SRAM address setup is negative (about −0.7 ns at the slow corner), but the
+address hold is 0.85 ns at the slow corner and 0.34 ns at the fast one. Each
+SRAM input therefore needs about one ``sg13g2_dlygate4sd3_1``, about 600 delay
+cells over the ten macros.
+
+15.4 Walker loop budget
+-----------------------
+
+The walker step of section 7.3 must fit decode, address arithmetic,
+arbitration, the crossbar and the wire into the cycle after the registered
+read. The budget below is the one confirmed by the design review.
+
+.. list-table:: Walker loop budget, slow corner
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Time
+   * - Clock period
+     - 8.333 ns
+   * - Setup uncertainty
+     - −0.25 ns
+   * - Clock-to-output of the record register, clock on-chip variation and
+       the data-path derate
+     - about −0.8 ns
+   * - Left before the hold delay
+     - about 7.3 ns
+   * - Hold delay cell on the bank inputs
+     - about −0.9 ns
+   * - Left for decode, next address, arbitration, crossbar and wire
+     - about 6.4 ns
+
+The bank's negative address setup is not counted and is kept as margin.
+
+15.5 Throughput
+---------------
+
+A 5-megapixel camera at 15 frames/s delivers 75 Mpixel/s. Regions overlap by
+two pixels in each direction, so each region adds 62 × 30 = 1,860 new pixels,
+and the camera needs 40,323 regions/s. At 120 MHz that allows 2,976 cycles a
+region. The target is a mean of at most 2,400 cycles a region on the
+testbench images with four walkers, which gives 50,000 regions/s, or
+93 Mpixel/s net, 24% above the camera's rate.
+
+Pass 0 and the readout take 512 cycles each plus their fills, which leaves
+about 1,300 cycles a region for the later passes and the walk phase. Following
+every chain from the banks alone would need about 9,900 bank accesses a
+region, or 2,475 cycles with all four banks busy every cycle. Labeling at
+descent time (section 5.5) removes most of them. A count on synthetic Sobel
+images left 450 to 640 pixels a region for the walkers, with chains of at most
+4 to 7 steps.
+
+The region cycles are measured by the workload run of the testbench as the
+mean number of ``clk_core`` cycles between the last beats of consecutive
+regions on the label stream, over at least 16 regions, with the DMA always
+ready. The figure is printed as ``FIGURE region_cycles N`` and is given in the
+run records. Should the mean exceed the target, the readout could start
+behind the walk front on quads below the lowest start pixel still in flight.
+That is not part of the present design.
+
+15.6 Cell count and outline
+---------------------------
+
+Synthesis at full size is expected to give about 20,000 logic cells. Scan,
+the clock trees, the hold delay cells and timing repair add 15 to 25%. The
+specification plans about 31,000 placed cells, and where four walkers stay
+below that, the planned size is corrected in the documents rather than
+padded. The measured counts are given in the run records.
+
+At RTL freeze the core height H follows from the measured standard-cell area
+A at 53% and the 3:2 die. The die is 1.5 (H + 60 µm) wide and H + 60 µm high,
+and H solves (1.5 (H + 60 µm) − 60 µm) · H = A / 0.53 + 480,107 µm².
+
+===============
+16. Revision B
+===============
+
+Revision B adds a noise threshold to the pointer rule. A neighbour counts as
+lower only when the pixel's gradient exceeds it by more than delta, as
+g_p − g_n > delta in 9 bits. Delta is programmed from 0 to 15 in
+``CONTROL.DELTA``. Neighbours lower by delta or less count as neither lower
+nor equal, so a pixel whose only lower neighbours are within delta becomes a
+plateau pixel or a single minimum. Delta = 0 gives revision A exactly.
+
+Delta is sampled from the core's copy of ``CONTROL.DELTA`` when pass 0 of a
+region starts and stays fixed for the whole region. A 9-bit compare is
+needed, because an 8-bit threshold g − delta wraps (with delta 15, gradients
+3 and 4 side by side would each count the other as lower).
+
+The threshold adds about 8% logic to the descent's compare paths. The compare
+is pipelined in two stages after the window registers, and the subtraction
+sits in the first stage. Its area and delay are allowed for in revision A's
+floorplan and timing, where revision A's utilization is near 49%.
+
+Revision A has no delta logic. Its ``DELTA`` field reads 0 and ignores writes,
+and its ``ID`` register shows revision A. Revision B is built from revision
+A's RTL with a patch applied to a copy, as the level ``dormer_revb``, in
+revision A's outline, pins and layers, with no target relaxed. Revision A
+ships until the customer approves the threshold, and both revisions are
+delivered.
+
+=================================================
+17. Descent passes in place of the walker flood
+=================================================
+
+The first version of the architecture resolved plateaus by a breadth-first
+flood in a walker, one plateau at a time, before the ordinary walks. The
+descent passes of section 5 replace it for the reasons below.
+
+* A walker sees only records. A flood therefore could not tell an exit from a
+  higher neighbour, whose unlabeled record also carries a pointer, and would
+  either take it for an exit and form a cycle or miss a real exit. In
+  revision B, pending pixels of different values would have merged into one
+  plateau (with delta 3, a pair of 10s beside a pair of 9s). The passes decide
+  equality from the gradients in the store, so neither can happen.
+* A serial flood of one pixel at a time, at two reads and one write a pixel,
+  took about 6,144 cycles on a flat region, which is a single plateau of
+  2,048 pixels, against the budget of section 15.5. A flat region now ends after pass 0 with every candidate 0.
+* The cases that the flood was introduced for still hold. A plateau drains to
+  an exit, and a plateau without exit is one regional minimum that carries its
+  lowest address.

@@ -1,0 +1,100 @@
+# ============================================================================
+# config.mk
+# Flow settings of the dormer block
+# ============================================================================
+
+export PROJECT_DIR     := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_DIR        := $(PROJECT_DIR)/flow
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = dormer
+export DESIGN_NICKNAME = dormer
+
+export NUM_CORES       = 8
+export OR_SEED         = 11
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist \
+              RM_IHPSG13_1P_512x16_c2_bm_bist \
+              RM_IHPSG13_1P_256x16_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+export CORNERS = slow fast
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES       = $(PROJECT_DIR)/rtl/dormer_pkg.sv \
+                             $(filter-out %/dormer_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE            = $(PROJECT_DIR)/constraints/dormer.sdc
+export DORMER_SDC          = $(SDC_FILE)
+
+export SYNTH_HDL_FRONTEND  = slang
+export SYNTH_SCRIPT        = $(FLOW_DIR)/synth.tcl
+export SYNTH_HIERARCHICAL  = 0
+export ABC_AREA            = 1
+export LEAF_GATE_MIN_FLOPS = 4
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export DIE_AREA            = 0 0 1620 1080
+export CORE_AREA           = 30 30 1590 1050
+export REMOVE_ABC_BUFFERS  = 1
+export UTILIZATION_MAX     = 53
+
+export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_HALO          = 20
+export MACRO_PLACE_HALO    = 20 20
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Timing-driven global placement stops in the resizer with RSZ-2008 (wire
+# step options empty) on this design, so the placer runs on wire length and
+# routability, and timing is repaired after placement and after the tree.
+export PLACE_DENSITY                 = 0.60
+export GPL_TIMING_DRIVEN             = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/place_checks.tcl
+export SCAN_CHAINS                   = 8
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+export TNS_END_PERCENT        = 100
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_pre.tcl
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

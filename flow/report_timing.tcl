@@ -1,0 +1,77 @@
+# ============================================================================
+# report_timing.tcl
+# Slow-corner setup by clock and by unit
+# ============================================================================
+
+# Reads TIMING_DB at the slow corner in functional mode, with placement
+# parasitics, and prints each clock's WNS and TNS and the worst paths with
+# the units that they start and end in.
+
+set kit  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set project [file dirname [file dirname [file normalize [info script]]]]
+
+read_liberty $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
+  read_liberty $sram/${macro}_slow_1p08V_125C.lib
+}
+read_db $::env(TIMING_DB)
+
+# The tree exists from the clock tree stage on
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
+set ::env(SIGNOFF_MODE) func
+read_sdc $project/constraints/dormer.sdc
+source $kit/setRC.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+proc unit_of {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {^(u_[a-z_]+)(\[[0-9]+\])?} $name -> unit index]} {
+    return $unit$index
+  }
+  return top
+}
+
+foreach clock {clk_core hclk} {
+  set ends [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 100000 -endpoint_path_count 1]
+  set wns 0.0
+  set tns 0.0
+  set failing 0
+  foreach path_end $ends {
+    set slack [get_property $path_end slack]
+    if {$slack < 0} {
+      set tns [expr {$tns + $slack}]
+      incr failing
+    }
+    set wns [expr {min($wns, $slack)}]
+  }
+  puts [format "%-9s WNS %8.3f ns  TNS %10.3f ns  failing endpoints %d of %d" $clock $wns $tns $failing [llength $ends]]
+}
+
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+
+set worst [find_timing_paths -sort_by_slack -group_path_count 20 -endpoint_path_count 1]
+set by_unit {}
+puts ""
+puts [format "%-8s %-9s %-16s %-16s %s" slack clock from to "start -> end"]
+foreach path_end $worst {
+  set start [get_property $path_end startpoint]
+  set end   [get_property $path_end endpoint]
+  set clock [get_name [get_property $path_end endpoint_clock]]
+  set pair  "[unit_of $start] -> [unit_of $end]"
+  dict incr by_unit $pair
+  puts [format "%8.3f %-9s %-16s %-16s %s -> %s" [get_property $path_end slack] $clock \
+    [unit_of $start] [unit_of $end] [get_full_name $start] [get_full_name $end]]
+}
+
+puts ""
+puts "Worst paths by unit"
+dict for {pair count} $by_unit {
+  puts [format "  %3d  %s" $count $pair]
+}

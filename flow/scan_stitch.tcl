@@ -1,0 +1,134 @@
+# ============================================================================
+# scan_stitch.tcl
+# Eight scan chains stitched by placement
+# ============================================================================
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+
+# ----------------------------------------------------------------------------
+# Scan flip-flops and synchronizer pairs
+# ----------------------------------------------------------------------------
+
+# A synchronizer's first stage is always followed in its chain by its own
+# second stage, so that it drives no other flip-flop and never ends a chain
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+
+set second_of {}
+foreach inst $flops {
+  if {![string match *first_stage* [$inst getName]]} continue
+  set net [[$inst findITerm Q] getNet]
+  set followers {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      lappend followers [$iterm getInst]
+    }
+  }
+  if {[llength $followers] != 1} {
+    utl::error FLW 931 "First stage [$inst getName] drives [llength $followers] flip-flops"
+  }
+  dict set second_of $inst [lindex $followers 0]
+}
+
+set seconds [dict values $second_of]
+set units {}
+foreach inst $flops {
+  if {$inst in $seconds} continue
+  if {[dict exists $second_of $inst]} {
+    lappend units [list $inst [dict get $second_of $inst]]
+  } else {
+    lappend units [list $inst]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Order by placement
+# ----------------------------------------------------------------------------
+
+# A serpentine over horizontal bands gives one path through every flip-flop.
+# Cutting it into equal runs keeps each chain in one part of the core.
+set band [expr {40.0 * $dbu}]
+set keyed {}
+foreach unit $units {
+  lassign [[lindex $unit 0] getLocation] x y
+  set row [expr {int($y / $band)}]
+  set along [expr {$row % 2 ? -$x : $x}]
+  lappend keyed [list $row $along $unit]
+}
+set ordered {}
+foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+  lappend ordered [lindex $item 2]
+}
+
+# ----------------------------------------------------------------------------
+# Cut into balanced chains
+# ----------------------------------------------------------------------------
+
+set total [llength $flops]
+set chain_flops {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
+  set members {}
+  while {[llength $members] < $length} {
+    set unit [lindex $ordered 0]
+
+    # A pair that would overrun the chain swaps with the next single flop
+    if {[llength $members] + [llength $unit] > $length} {
+      for {set index 1} {$index < [llength $ordered]} {incr index} {
+        if {[llength [lindex $ordered $index]] == 1} break
+      }
+      set unit [lindex $ordered $index]
+      set ordered [lreplace $ordered $index $index]
+    } else {
+      set ordered [lrange $ordered 1 end]
+    }
+    lappend members {*}$unit
+  }
+  lappend chain_flops $members
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+set net_index 0
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lindex $chain_flops $chain]
+
+  set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $members {
+    [$inst findITerm SCD] connect $source
+    set output [$inst findITerm Q]
+    set source [$output getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block "scan_link_[incr net_index]"]
+      $output connect $source
+    }
+  }
+
+  # scan_out was tied low in the RTL: drop its tie cell and hang the port
+  # on the last flip-flop
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  $port disconnect
+  if {![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
+    set tie [[lindex [$tied getITerms] 0] getInst]
+    if {[[$tie getMaster] getName] eq "sg13g2_tielo"} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tied
+    }
+  }
+  $port connect $source
+
+  puts $report [format "chain %d  %5d flip-flops  first %s  last %s" $chain [llength $members] \
+    [[lindex $members 0] getName] [[lindex $members end] getName]]
+  puts [format "Scan chain %d: %d flip-flops" $chain [llength $members]]
+}
+close $report

@@ -1,0 +1,73 @@
+# ============================================================================
+# synth.tcl
+# Flat synthesis with leaf clock gates
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# ----------------------------------------------------------------------------
+# Generic synthesis
+# ----------------------------------------------------------------------------
+
+set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $::env(DESIGN_NAME) -flatten -run :fine -extra-map $adder_map
+synth -top $::env(DESIGN_NAME) -run fine: -extra-map $adder_map
+
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# ----------------------------------------------------------------------------
+# Leaf clock gates
+# ----------------------------------------------------------------------------
+
+# Registers that share an enable get one sg13g2_slgcp_1. Its test enable is
+# joined to test_mode, because a gate tied closed in test mode would stop
+# the scan shift behind it.
+set root_gates [tee -q -s result.string select -list t:sg13g2_slgcp_1]
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size $::env(LEAF_GATE_MIN_FLOPS)
+
+set leaf_gates {}
+foreach gate [split [string trim [tee -q -s result.string select -list t:sg13g2_slgcp_1]] "\n"] {
+  if {$gate ni $root_gates} {
+    lappend leaf_gates [lindex [split $gate /] 1]
+  }
+}
+
+yosys cd $::env(DESIGN_NAME)
+foreach gate $leaf_gates {
+  connect -port $gate SCE test_mode
+}
+yosys cd ..
+puts "Leaf clock gates: [llength $leaf_gates]"
+
+# ----------------------------------------------------------------------------
+# Mapping
+# ----------------------------------------------------------------------------
+
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+
+setundef -zero
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# ----------------------------------------------------------------------------
+# Reports and netlist
+# ----------------------------------------------------------------------------
+
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
