@@ -44,8 +44,9 @@ SINGLE     = 2
 OFFSETS = ((-1, -1), (-1, 0), (-1, 1), (0, -1), (0, 1), (1, -1), (1, 0), (1, 1))
 
 # cycle schedule
-PASS_FILL      = 8
-CLASSIFY_LEAD  = 32
+# Pass 0 of the RTL descent takes 512 cycles plus this fill. Later passes
+# are taken to fill alike.
+PASS_FILL      = 18
 READOUT_FILL   = 4
 READ_LATENCY   = 2
 QUAD_READ_ROOM = 4
@@ -55,6 +56,10 @@ QUAD_READ_ROOM = 4
 # allow for the stack read that fetches the top entry.
 DISPATCH_DELAY = 1
 POP_DELAY      = 1
+
+# A walk phase that runs this long has lost a start or a walker, so the
+# estimate stops with an error instead of looping.
+WALK_CYCLE_LIMIT = 100000
 
 
 def neighbour_table():
@@ -152,10 +157,10 @@ def follows_forward(p, directions):
     return POSITION[NEIGHBOUR[p][directions[p]]] > POSITION[p]
 
 
-def descend(kind, target, equal, selective=True, label_later=False, exits_all=False):
-    """Descent passes, skipping unchanged quad rows when selective. With
-    exits_all a plateau pixel also drains to an equal descending neighbour
-    that follows it."""
+def descend(kind, target, equal, selective=True):
+    """Descent passes, skipping unchanged quad rows when selective. Each
+    later pass also gives its bank slots in cycle order: None for a cycle
+    without a bank access, ("read", quad) and ("write", quad, changes)."""
     directions = [0] * PIXELS
     flags      = [PENDING] * PIXELS
     value      = list(range(PIXELS))
@@ -167,31 +172,24 @@ def descend(kind, target, equal, selective=True, label_later=False, exits_all=Fa
     for index in range(MAX_PASSES):
         first   = index == 0
         forward = index % 2 == 0
-        label   = first or label_later
         rows    = range(QUAD_ROWS) if forward else range(QUAD_ROWS - 1, -1, -1)
+        columns = range(QUAD_COLUMNS) if forward else range(QUAD_COLUMNS - 1, -1, -1)
 
         next_marked  = set()
         processed    = 0
         reloads      = 0
-        classified   = 0
         written      = 0
-        bank_use     = []
+        slots        = [None] * PASS_FILL
         last_run     = True
         last_changed = False
 
         for position, row in enumerate(rows):
-            run = first or not selective or row in marked or last_changed
-            if not run:
-                # The row after a processed row is classified for its exits
-                # even when it is skipped, which takes the store but not the banks.
-                if exits_all and position > 0 and last_run:
-                    classified += 1
-                    bank_use += [False] * QUAD_COLUMNS
+            if not (first or not selective or row in marked or last_changed):
                 last_run, last_changed = False, False
                 continue
             if position > 0 and not last_run:
                 reloads += 1
-                bank_use += [True] * QUAD_COLUMNS
+                slots += [("read", None)] * QUAD_COLUMNS
             processed += 1
             before = [(directions[a], flags[a], value[a]) for a in ROW_PIXELS[row]]
 
@@ -205,7 +203,7 @@ def descend(kind, target, equal, selective=True, label_later=False, exits_all=Fa
                 elif kind[p] == DESCENDING or flags[p] == POINTER:
                     code = target[p] if kind[p] == DESCENDING else directions[p]
                     t = NEIGHBOUR[p][code]
-                    if label and precedes(t, p, forward) and flags[t] >= LABELED:
+                    if first and precedes(t, p, forward) and flags[t] >= LABELED:
                         directions[p], flags[p], value[p] = code, LABELED, value[t]
                     elif first:
                         directions[p], flags[p], value[p] = code, POINTER, 0
@@ -215,10 +213,6 @@ def descend(kind, target, equal, selective=True, label_later=False, exits_all=Fa
                     candidate = value[p]
                     for code in equal[p]:
                         n = NEIGHBOUR[p][code]
-                        if exits_all and kind[n] == DESCENDING:
-                            if drained is None:
-                                drained = code
-                            continue
                         if not precedes(n, p, forward):
                             continue
                         if flags[n] != PENDING:
@@ -229,7 +223,7 @@ def descend(kind, target, equal, selective=True, label_later=False, exits_all=Fa
 
                     if drained is not None:
                         n = NEIGHBOUR[p][drained]
-                        if label and precedes(n, p, forward) and flags[n] >= LABELED:
+                        if first and precedes(n, p, forward) and flags[n] >= LABELED:
                             directions[p], flags[p], value[p] = drained, LABELED, value[n]
                         else:
                             directions[p], flags[p], value[p] = drained, POINTER, 0
@@ -242,32 +236,32 @@ def descend(kind, target, equal, selective=True, label_later=False, exits_all=Fa
                         if flags[p] != PENDING or value[p] < value[n]:
                             next_marked.add(n // (2 * WIDTH))
 
-            after = [(directions[a], flags[a], value[a]) for a in ROW_PIXELS[row]]
-            changed = {i // 4 for i in range(len(after)) if before[i] != after[i]}
+            # bank slots of the row
+            # A quad without a plateau pixel cannot change in a later pass, so
+            # its records are neither read nor written.
+            changed = {}
+            for i, a in enumerate(ROW_PIXELS[row]):
+                if before[i] != (directions[a], flags[a], value[a]):
+                    changed.setdefault(i // 4, {})[a] = (directions[a], flags[a], value[a])
             written += len(changed)
             last_run, last_changed = True, bool(changed)
-
-            # banks taken by plateau quad reads and their write stalls
-            quads = range(QUAD_COLUMNS) if forward else range(QUAD_COLUMNS - 1, -1, -1)
-            for column in quads:
-                bank_use.append(any(kind[a] == PLATEAU for a in ROW_PIXELS[row][4 * column:4 * column + 4]))
+            for column in columns:
+                quad = QUAD_COLUMNS * row + column
+                plateau = any(kind[a] == PLATEAU for a in quad_pixels(quad))
+                slots.append(("read", quad) if plateau else None)
                 if column in changed:
-                    bank_use.append(True)
+                    slots.append(("write", quad, changed[column]))
 
         again_list.append(bool(next_marked))
         snapshots.append((tuple(directions), tuple(flags), tuple(value)))
-        lead = CLASSIFY_LEAD if exits_all else 0
         if first:
-            first_cycles = QUADS + lead + PASS_FILL
-            cycles = first_cycles
-        elif selective:
-            cycles = QUAD_COLUMNS * (processed + reloads + classified) + written + PASS_FILL
+            first_cycles = QUADS + PASS_FILL
         else:
-            cycles = QUADS + written + PASS_FILL
-        if not first:
-            later.append({"rows": processed, "reloads": reloads, "classified": classified,
-                          "written": written, "cycles": cycles,
-                          "bank_use": bank_use + [False] * PASS_FILL})
+            cycles = QUAD_COLUMNS * (processed + reloads) + written + PASS_FILL
+            if cycles != len(slots):
+                raise AssertionError("pass slots disagree with the pass cycle count")
+            later.append({"rows": processed, "reloads": reloads, "written": written,
+                          "cycles": cycles, "slots": slots})
         marked = next_marked
         if not next_marked:
             break
@@ -377,16 +371,12 @@ def round_robin(candidates, last, count):
     return None
 
 
-def walk_cycles(directions, flags, value, walkers, follow=False, bank_use=(), early=(),
-                quad_hint=False):
-    """Cycle-stepped scan, dispatch queue, walkers, bank arbiters and, when
-    follow is set, the readout behind the walk front. While bank_use lasts,
-    the later passes hold the banks in its marked cycles and only the early
-    starts are walked. With quad_hint a start whose target lies in its own
-    quad takes the target record from the scan's quad read."""
-    flags = list(flags)
-    value = list(value)
-    passes_end = len(bank_use)
+def walk_cycles(records, walkers, slots=()):
+    """Cycle-stepped walk phase from the end of pass 0, alongside the later
+    passes' bank slots: the scan over the pending bitmap, the dispatch queue,
+    walkers and bank arbiters."""
+    directions, flags, value = (list(field) for field in records)
+    passes_end = len(slots)
 
     def target_of(address):
         return NEIGHBOUR[address][directions[address]]
@@ -394,11 +384,7 @@ def walk_cycles(directions, flags, value, walkers, follow=False, bank_use=(), ea
     def is_start(address):
         return flags[address] == POINTER and follows_forward(address, directions)
 
-    def pending_quads(allowed):
-        return [quad for quad in range(QUADS)
-                if any(is_start(a) and allowed(a) for a in quad_pixels(quad))]
-
-    pending = pending_quads(lambda a: a in early) if passes_end else pending_quads(lambda a: True)
+    bitmap = {quad for quad in range(QUADS) if any(is_start(a) for a in quad_pixels(quad))}
 
     crew       = [Walker() for _ in range(walkers)]
     last_grant = [walkers - 1] * 4
@@ -406,19 +392,25 @@ def walk_cycles(directions, flags, value, walkers, follow=False, bank_use=(), ea
     in_flight  = []
     hints      = {}
     reserved   = 0
-    scan_next  = 0
-    read_quad  = 0 if follow else QUADS
-    read_flags = list(flags)
-    read_value = list(value)
+    scan_row   = -1
+    row_bits   = []
     stats = {"walks": 0, "shortcuts": 0, "hinted": 0, "overflows": 0, "walk_errors": 0,
-             "conflicts": 0, "scan_cycles": 0, "readout_waits": 0}
+             "conflicts": 0, "scan_cycles": 0, "sweeps": 0,
+             "abandoned": 0, "pass_starts": 0}
 
     cycle = 0
     while True:
-        if passes_end and cycle == passes_end:
-            pending = pending_quads(lambda a: True)
-            scan_next = 0
         in_passes = cycle < passes_end
+        slot = slots[cycle] if in_passes else None
+
+        # descent writes
+        if slot is not None and slot[0] == "write":
+            for a, record in slot[2].items():
+                directions[a], flags[a], value[a] = record
+            added = [a for a in slot[2] if is_start(a)]
+            if added:
+                bitmap.add(slot[1])
+                stats["pass_starts"] += len(added)
 
         # scan data into the queue
         # Pixels labeled while their quad read is in flight are dropped here,
@@ -426,19 +418,28 @@ def walk_cycles(directions, flags, value, walkers, follow=False, bank_use=(), ea
         for item in [item for item in in_flight if item[0] == cycle]:
             in_flight.remove(item)
             reserved -= QUAD_READ_ROOM
-            for a in quad_pixels(item[1]):
-                if is_start(a) and a not in queue and (not in_passes or a in early):
+            _, quad, quad_records, stale = item
+            for a in quad_pixels(quad):
+                if quad_records[a][0] == POINTER and is_start(a) and a not in queue:
                     queue.append(a)
-                    if quad_hint and target_of(a) in item[2]:
-                        hints[a] = item[2][target_of(a)]
+                    if target_of(a) in quad_records:
+                        hints[a] = quad_records[target_of(a)] + (stale,)
 
         # walker decisions on registered read data
+        # A PENDING record read while the passes run may still drain. The walk
+        # is abandoned and its start's quad goes back into the bitmap, even
+        # when the data return after the passes have ended, since a pass write
+        # may have followed the read.
         for walker in crew:
             if walker.state != "wait" or walker.earliest != cycle:
                 continue
-            record_flags, record_value = walker.record
+            record_flags, record_value, stale = walker.record
             if walker.rewalk:
                 walker.state = "rewrite" if record_flags == POINTER else "idle"
+            elif record_flags == PENDING and stale:
+                walker.state = "idle"
+                bitmap.add(quad_of(walker.start))
+                stats["abandoned"] += 1
             elif record_flags == POINTER:
                 if walker.reads >= WALK_READ_LIMIT:
                     stats["walk_errors"] += 1
@@ -480,22 +481,25 @@ def walk_cycles(directions, flags, value, walkers, follow=False, bank_use=(), ea
                 walker.state = "wait"
                 stats["hinted"] += 1
 
-        # walk front
-        # The readout may read a quad only when no start at or before it is
-        # still queued, in flight or ahead of the scan.
-        front = [pending[scan_next]] if scan_next < len(pending) else []
-        front += [item[1] for item in in_flight]
-        front += [quad_of(a) for a in queue]
-        front += [quad_of(w.start) for w in crew if w.state != "idle"]
-        front = min(front, default=QUADS)
+        # scan sweep
+        # The sweep moves one quad row a cycle and wraps to row 0 while the
+        # passes run or the bitmap holds a quad, since later passes and
+        # abandoned walks add starts behind it.
+        held = slot is not None
+        scan_request = False
+        if not row_bits:
+            if in_passes or bitmap:
+                scan_row += 1
+                if scan_row == QUAD_ROWS:
+                    scan_row = 0
+                    stats["sweeps"] += 1
+                row_bits = sorted(q for q in bitmap if q // QUAD_COLUMNS == scan_row)
+                bitmap.difference_update(row_bits)
+        else:
+            room = reserved + len(queue) <= QUEUE_DEPTH - QUAD_READ_ROOM
+            scan_request = not held and room
 
-        # requests
-        held = in_passes and bank_use[cycle]
-        room = reserved + len(queue) <= QUEUE_DEPTH - QUAD_READ_ROOM
-        scan_request = not held and scan_next < len(pending) and room
-        readout_request = not in_passes and read_quad < QUADS and read_quad < front
-        if read_quad < QUADS and not readout_request:
-            stats["readout_waits"] += 1
+        # walker requests
         requests = {}
         for number, walker in enumerate(crew):
             if walker.earliest > cycle or held:
@@ -506,21 +510,16 @@ def walk_cycles(directions, flags, value, walkers, follow=False, bank_use=(), ea
                 requests[number] = bank_of(walker.stack[-1])
 
         # arbitration
-        # The scan, and then the readout, take all four banks whenever they
+        # The descent and then the scan take all four banks whenever they
         # request. Walkers share what is left round-robin per bank.
         granted = set()
         if scan_request:
-            pending_quad = pending[scan_next]
+            pending_quad = row_bits.pop(0)
             quad_records = {a: (flags[a], value[a]) for a in quad_pixels(pending_quad)}
-            in_flight.append((cycle + READ_LATENCY, pending_quad, quad_records))
+            in_flight.append((cycle + READ_LATENCY, pending_quad, quad_records, in_passes))
             reserved += QUAD_READ_ROOM
-            scan_next += 1
             stats["scan_cycles"] += 1
-        elif readout_request:
-            for a in quad_pixels(read_quad):
-                read_flags[a], read_value[a] = flags[a], value[a]
-            read_quad += 1
-        else:
+        elif not held:
             for bank in range(4):
                 candidates = {r for r, b in requests.items() if b == bank}
                 winner = round_robin(candidates, last_grant[bank], walkers)
@@ -534,7 +533,7 @@ def walk_cycles(directions, flags, value, walkers, follow=False, bank_use=(), ea
             if number not in granted:
                 continue
             if walker.state == "read":
-                walker.record = (flags[walker.address], value[walker.address])
+                walker.record = (flags[walker.address], value[walker.address], in_passes)
                 walker.state = "wait"
                 walker.earliest = cycle + READ_LATENCY
                 continue
@@ -560,16 +559,17 @@ def walk_cycles(directions, flags, value, walkers, follow=False, bank_use=(), ea
 
         cycle += 1
         busy = any(walker.state != "idle" for walker in crew)
-        walking = scan_next < len(pending) or in_flight or queue or busy
-        if not walking and read_quad >= QUADS and cycle > passes_end:
+        walking = bitmap or row_bits or in_flight or queue or busy
+        if not walking and cycle >= passes_end:
             break
+        if cycle >= WALK_CYCLE_LIMIT:
+            raise AssertionError("walk phase did not end")
 
     return {
         "cycles":     cycle,
+        "directions": directions,
         "flags":      flags,
         "value":      value,
-        "read_flags": read_flags,
-        "read_value": read_value,
         "stats":      stats,
     }
 
@@ -631,55 +631,17 @@ def readout(directions, flags, value):
     return beats
 
 
-def early_starts(directions, flags, kind):
-    """Starts whose chains hold no plateau quad and end at a final label,
-    judged on the records after pass 0."""
-    plateau_quads = {quad_of(a) for a in range(PIXELS) if kind[a] == PLATEAU}
-    early = set()
-    for start in walk_starts(directions, flags):
-        address = start
-        while flags[address] == POINTER and quad_of(address) not in plateau_quads:
-            address = NEIGHBOUR[address][directions[address]]
-        if flags[address] in (LABELED, MINIMUM):
-            early.add(start)
-    return early
-
-
-def label_view(snapshot):
-    """Records with walker or pass labels taken back to POINTER."""
-    directions, flags, value = snapshot
-    view_flags = tuple(POINTER if f == LABELED else f for f in flags)
-    view_value = tuple(0 if f == LABELED else v for f, v in zip(flags, value))
-    return directions, view_flags, view_value
-
-
 # =============================================================================
 # One region
 # =============================================================================
 
-OPTIONS = ("follow_front", "label_later", "walk_in_passes", "exits_all", "quad_hint")
-
-
-def run_region(gradient, delta=0, walker_counts=(2, 3, 4), options=()):
+def run_region(gradient, delta=0, walker_counts=(2, 3, 4)):
     kind, target, equal = classify(gradient, delta)
-    label_later = "label_later" in options
-    follow      = "follow_front" in options
-    overlap     = "walk_in_passes" in options
-    exits_all   = "exits_all" in options
-    quad_hint   = "quad_hint" in options
-    if label_later and overlap:
-        raise ValueError("label_later and walk_in_passes would both write the same quads")
 
     # passes, skipped rows against full passes
-    descent = descend(kind, target, equal, selective=True, label_later=label_later,
-                      exits_all=exits_all)
-    full    = descend(kind, target, equal, selective=False, exits_all=exits_all)
-    if label_later:
-        same = [label_view(s) for s in descent["snapshots"]] == \
-               [label_view(s) for s in full["snapshots"]]
-    else:
-        same = descent["snapshots"] == full["snapshots"]
-    if not same or descent["again"] != full["again"]:
+    descent = descend(kind, target, equal, selective=True)
+    full    = descend(kind, target, equal, selective=False)
+    if descent["snapshots"] != full["snapshots"] or descent["again"] != full["again"]:
         raise AssertionError("skipped quad rows changed the records after the passes")
     directions = descent["directions"]
 
@@ -700,27 +662,19 @@ def run_region(gradient, delta=0, walker_counts=(2, 3, 4), options=()):
 
     starts = walk_starts(directions, descent["flags"])
     lengths = chain_lengths(directions, descent["flags"])
-    pass_cycles = descent["cycles"]
-    readout_cycles = READOUT_FILL if follow else QUADS + READOUT_FILL
+    slots = [slot for entry in descent["later"] for slot in entry["slots"]]
+    readout_cycles = QUADS + READOUT_FILL
 
-    # starts that may be walked while the later passes run
-    bank_use, early = [], set()
-    if overlap:
-        bank_use = [busy for entry in descent["later"] for busy in entry["bank_use"]]
-        early = early_starts(directions, descent["snapshots"][0][1], kind)
-        pass_cycles = pass_cycles[:1]
-
+    # walk phase from the end of pass 0, alongside the later passes
     walk_phase = {}
     for walkers in walker_counts:
-        sim = walk_cycles(directions, descent["flags"], descent["value"], walkers, follow,
-                          bank_use, early, quad_hint)
+        sim = walk_cycles(descent["snapshots"][0], walkers, slots)
         if sim["stats"]["walk_errors"] == 0 and walk_errors == 0:
-            if sim["flags"] != flags or sim["value"] != value:
+            if (sim["directions"], sim["flags"], sim["value"]) != (directions, flags, value):
                 raise AssertionError("walk schedule changed the records")
-            if follow and readout(directions, sim["read_flags"], sim["read_value"]) != reference:
-                raise AssertionError("readout behind the walk front sent other labels")
         walk_phase[walkers] = sim
 
+    first_pass = descent["cycles"][0]
     return {
         "kind":             kind,
         "descent":          descent,
@@ -735,14 +689,26 @@ def run_region(gradient, delta=0, walker_counts=(2, 3, 4), options=()):
         "resolved":         sum(1 for f in flags if f == POINTER),
         "chain_max":        max(lengths.values(), default=0),
         "chain_mean":       sum(lengths.values()) / len(lengths) if lengths else 0.0,
-        "pass_cycles":      pass_cycles,
+        "first_pass":       first_pass,
+        "later_cycles":     len(slots),
         "full_pass_cycles": full["cycles"],
         "walk_cycles":      {w: s["cycles"] for w, s in walk_phase.items()},
         "walk_stats":       {w: s["stats"] for w, s in walk_phase.items()},
         "readout_cycles":   readout_cycles,
-        "region_cycles":    {w: sum(pass_cycles) + s["cycles"] + readout_cycles
+        "region_cycles":    {w: first_pass + s["cycles"] + readout_cycles
                              for w, s in walk_phase.items()},
     }
+
+
+def record_beats(directions, flags, value):
+    """Records as stored in the banks, one quad a word {BR, BL, TR, TL}."""
+    beats = []
+    for quad in range(QUADS):
+        beat = 0
+        for slot, a in enumerate(quad_pixels(quad)):
+            beat |= record_word(directions[a], flags[a], value[a]) << (16 * slot)
+        beats.append(beat)
+    return beats
 
 
 # =============================================================================
@@ -796,82 +762,106 @@ def histogram_text(values):
     return ", ".join("%d x %d" % (counts[n], n) for n in sorted(counts)) or "none"
 
 
-def report_case(directory, case, counts, options, table):
+def report_case(directory, case, counts, table):
     regions, delta, _ = load_case(directory, case)
-    print("case %s, %d regions, delta %d, options %s" % (
-        case, len(regions), delta, ",".join(options) or "none"))
+    print("case %s, %d regions, delta %d" % (case, len(regions), delta))
 
     if table:
         print()
-        print("region passes again     rows      starts resolved chain   "
-              "passes  " + "  ".join("walk%d" % w for w in counts) + " readout  "
+        print("region passes again     rows                 starts resolved chain     later  "
+              + "  ".join("walk%d" % w for w in counts) + "  abandon%d readout  " % counts[-1]
               + " ".join("total%d" % w for w in counts))
 
     results = []
     for number, gradient in enumerate(regions):
-        result = run_region(gradient, delta, counts, options)
+        result = run_region(gradient, delta, counts)
         results.append(result)
         if table:
             again = "".join("1" if a else "0" for a in result["descent"]["again"])
             rows = ",".join(str(entry["rows"]) for entry in result["descent"]["later"]) or "-"
-            print("%6d %6d %-9s %-9s %6d %8d %3d/%-4.1f %6d  %s %7d  %s" % (
+            print("%6d %6d %-9s %-20s %6d %8d %4d/%-5.1f %6d  %s  %8d %7d  %s" % (
                 number, result["passes"], again, rows, result["starts"], result["resolved"],
-                result["chain_max"], result["chain_mean"], sum(result["pass_cycles"]),
+                result["chain_max"], result["chain_mean"], result["later_cycles"],
                 "  ".join("%5d" % result["walk_cycles"][w] for w in counts),
-                result["readout_cycles"],
+                result["walk_stats"][counts[-1]]["abandoned"], result["readout_cycles"],
                 " ".join("%6d" % result["region_cycles"][w] for w in counts)))
     if table:
         print()
 
     later = [entry for r in results for entry in r["descent"]["later"]]
-    print("  passes mean %.0f (full passes %.0f), readout mean %.0f" % (
-        np.mean([sum(r["pass_cycles"]) for r in results]),
-        np.mean([sum(r["full_pass_cycles"]) for r in results]),
+    print("  pass 0 %d, later passes mean %.0f (full passes %.0f), readout %.0f" % (
+        results[0]["first_pass"], np.mean([r["later_cycles"] for r in results]),
+        np.mean([sum(r["full_pass_cycles"][1:]) for r in results]),
         np.mean([r["readout_cycles"] for r in results])))
     for walkers in counts:
         totals = [r["region_cycles"][walkers] for r in results]
+        stats = [r["walk_stats"][walkers] for r in results]
+        tails = [r["walk_cycles"][walkers] - r["later_cycles"] for r in results]
         worst = int(np.argmax(totals))
-        print("  walkers %d: region mean %.0f, walk mean %.0f, worst region %d with %d "
-              "(passes %d, walk %d, readout %d)" % (
+        print("  walkers %d: region mean %.0f, walk phase mean %.0f (%.0f after the passes), "
+              "worst region %d with %d (later passes %d, walk phase %d)" % (
                   walkers, np.mean(totals), np.mean([r["walk_cycles"][walkers] for r in results]),
-                  worst, totals[worst], sum(results[worst]["pass_cycles"]),
-                  results[worst]["walk_cycles"][walkers], results[worst]["readout_cycles"]))
+                  np.mean(tails), worst, totals[worst], results[worst]["later_cycles"],
+                  results[worst]["walk_cycles"][walkers]))
+        print("             walks abandoned on PENDING %.1f a region (%d in all, %d regions), "
+              "walks %.0f, from the quad read %.0f, sweeps %.1f" % (
+                  np.mean([s["abandoned"] for s in stats]), sum(s["abandoned"] for s in stats),
+                  sum(1 for s in stats if s["abandoned"]), np.mean([s["walks"] for s in stats]),
+                  np.mean([s["hinted"] for s in stats]), np.mean([s["sweeps"] for s in stats])))
     print("  regions by pass count: " + histogram_text(r["passes"] for r in results))
     print("  later passes by rows processed: " + histogram_text(e["rows"] for e in later))
     if later:
-        print("  later passes: %d, rows %.1f, reloads %.2f, rows only classified %.2f, written quads %.1f, "
-              "cycles %.0f on average" % (
-                  len(later), np.mean([e["rows"] for e in later]), np.mean([e["reloads"] for e in later]),
-                  np.mean([e["classified"] for e in later]), np.mean([e["written"] for e in later]),
+        print("  later passes: %d, rows %.1f, reloads %.2f, written quads %.1f, cycles %.0f "
+              "on average" % (
+                  len(later), np.mean([e["rows"] for e in later]),
+                  np.mean([e["reloads"] for e in later]), np.mean([e["written"] for e in later]),
                   np.mean([e["cycles"] for e in later])))
-    if "quad_hint" in options:
-        print("  walks taken from the quad read %.0f of %.0f a region with %d walkers" % (
-            np.mean([r["walk_stats"][counts[-1]]["hinted"] for r in results]),
-            np.mean([r["walk_stats"][counts[-1]]["walks"] for r in results]), counts[-1]))
-    print("  walk starts %.0f, pixels left to the readout %.0f, POINTER pixels after the passes %.0f "
-          "on average" % (
-              np.mean([r["starts"] for r in results]), np.mean([r["resolved"] for r in results]),
+    print("  walk starts %.0f (%.1f added by later passes), pixels left to the readout %.0f, "
+          "POINTER pixels after the passes %.0f on average" % (
+              np.mean([r["starts"] for r in results]),
+              np.mean([r["walk_stats"][counts[-1]]["pass_starts"] for r in results]),
+              np.mean([r["resolved"] for r in results]),
               np.mean([r["walk_pixels"] for r in results])))
     print("  pass limit in %d regions, walk errors %d, stack overflows %d" % (
         sum(r["pass_limit"] for r in results), sum(r["walk_errors"] for r in results),
         sum(r["overflows"] for r in results)))
-    print("  every region: skipped-row passes equal full passes, no forward POINTER after the walk, "
+    print("  every region: skipped-row passes equal full passes, walks alongside the passes "
+          "leave the records of a walk after them, no forward POINTER after the walk, "
           "resolved stream equals the fully walked stream")
     print()
     return results
 
 
+def write_records(directory, case, results):
+    """Post-pass records of every region, for the unit benches."""
+    directory.mkdir(parents=True, exist_ok=True)
+    lines = ["// generated by model/twe_model.py: post-pass records {BR, BL, TR, TL}, "
+             "512 a region, %s case" % case]
+    for result in results:
+        descent = result["descent"]
+        beats = record_beats(descent["directions"], descent["flags"], descent["value"])
+        lines.extend("%016x" % beat for beat in beats)
+    path = directory / (case + "_records.hex")
+    path.write_text("\n".join(lines) + "\n")
+    print("  records written to %s" % path)
+    print()
+
+
 def main():
+    root = pathlib.Path(__file__).resolve().parent.parent
     parser = argparse.ArgumentParser(description="Dormer-TWE region model")
     parser.add_argument("--case", action="append", required=True, help="case name in tests/cases")
-    parser.add_argument("--cases", default=pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases")
-    parser.add_argument("--option", action="append", default=[], choices=OPTIONS,
-                        help="schedule option to estimate")
+    parser.add_argument("--cases", default=root / "tests" / "cases")
     parser.add_argument("--regions", action="store_true", help="print one line a region")
+    parser.add_argument("--records", nargs="?", const=root / "build" / "model", type=pathlib.Path,
+                        metavar="DIRECTORY",
+                        help="write the post-pass records of each case (default build/model)")
     arguments = parser.parse_args()
 
     for case in arguments.case:
-        report_case(arguments.cases, case, (2, 3, 4), tuple(arguments.option), arguments.regions)
+        results = report_case(arguments.cases, case, (2, 3, 4), arguments.regions)
+        if arguments.records is not None:
+            write_records(arguments.records, case, results)
     return 0
 
 

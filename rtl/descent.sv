@@ -9,7 +9,6 @@ module descent (
   input  logic        start,
   input  logic        first,
   input  logic        forward,
-  input  logic        buffer,
   output logic        busy,
   output logic        done,
   output logic        again,
@@ -18,6 +17,7 @@ module descent (
   input  logic [63:0] store_data,
   output logic        bank_request,
   output logic        bank_write,
+  output logic [3:0]  bank_write_enable,
   output logic [8:0]  bank_address,
   output logic [63:0] bank_write_data,
   input  logic        bank_grant,
@@ -26,12 +26,15 @@ module descent (
   output logic [8:0]  pending_quad
 );
 
-  // A pass reads 512 store words, one per slot. Slot u fetches canonical
-  // row 2q-1+r, word j of quad row q (u = 32q + 4j + r), and the window of
-  // quad u-5 is formed when slot u arrives. The last five slots read nothing.
-  localparam int LEAD_SLOTS   = 5;
-  localparam int LAST_SLOT    = 516;
-  localparam int LAST_QUAD    = 511;
+  // A pass reads 32 store words a quad row. Slot u fetches canonical row
+  // 2q-1+r, word j of quad row q (u = 32q + 4j + r), and the window of quad
+  // u-5 is formed when slot u arrives, so the first five slots of a row
+  // finish the row fetched before it. Slots 512 to 516 read nothing.
+  localparam int         LEAD_SLOTS   = 5;
+  localparam logic [9:0] STOP_SLOT    = 10'd517;
+  localparam logic [3:0] LAST_ROW     = 4'd15;
+  localparam logic [4:0] LAST_COLUMN  = 5'd31;
+  localparam logic [4:0] NO_ROW       = 5'd16;
 
   // A quad is popped at the earliest seven cycles after its slot is issued,
   // so seven entries keep the front end at one quad per cycle.
@@ -39,61 +42,162 @@ module descent (
   localparam int STATIC_WIDTH = 45;
 
   localparam int WRITE_DEPTH  = 2;
-  localparam int WRITE_WIDTH  = 74;
+  localparam int WRITE_WIDTH  = 78;
+
+  // Quad rows in pass order, row 0 first (its own inverse)
+  function automatic logic [15:0] in_order(input logic [15:0] rows, input logic forward_order);
+    for (int y = 0; y < 16; y++) begin
+      in_order[y] = forward_order ? rows[y] : rows[15 - y];
+    end
+  endfunction
+
+  // First row of rows at or after row from, NO_ROW when there is none
+  function automatic logic [4:0] first_from(input logic [15:0] rows, input logic [4:0] from);
+    first_from = NO_ROW;
+    for (int y = 15; y >= 0; y--) begin
+      if (rows[y] && (5'(y) >= from)) begin
+        first_from = 5'(y);
+      end
+    end
+  endfunction
 
   // ==========================================================================
   // Pass control
   // ==========================================================================
 
-  // The store takes its buffer select from the sequencer directly, so buffer
-  // is not used inside this unit.
-  logic first_pass;
-  logic forward_pass;
-  logic finished;
-  logic again_seen;
-  logic write_empty;
+  logic        begin_pass;
+  logic [15:0] start_rows;
+  logic [4:0]  start_row;
+  logic        first_pass;
+  logic        forward_pass;
+  logic [15:0] marked;
+  logic [15:0] marking;
+  logic [15:0] marked_order;
+  logic        finished;
+  logic        drained;
+  logic        write_empty;
 
-  assign done  = busy & finished & write_empty;
-  assign again = again_seen;
+  assign begin_pass   = start & ~busy;
+  assign start_rows   = first ? 16'hFFFF : marking;
+  assign start_row    = first_from(in_order(start_rows, forward), 5'd0);
+  assign marked_order = in_order(marked, forward_pass);
+
+  assign done  = busy & finished & drained & write_empty & ~bank_request;
+  assign again = |marking;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy         <= 1'b0;
       first_pass   <= 1'b0;
       forward_pass <= 1'b1;
-    end else if (start & ~busy) begin
+      marked       <= '0;
+    end else if (begin_pass) begin
       busy         <= 1'b1;
       first_pass   <= first;
       forward_pass <= forward;
+      marked       <= start_rows;
     end else if (done) begin
       busy         <= 1'b0;
     end
   end
 
   // ==========================================================================
-  // Store reads
+  // Row skipping
   // ==========================================================================
 
-  logic [9:0] slot;
-  logic [3:0] outstanding;
-  logic       issue;
-  logic       issue_quad;
-  logic       pop;
+  // A row is decided when the last quad of the row before it finishes. The
+  // front end meanwhile fetches the row, and the quads of a row that is
+  // skipped are dropped at the finish and flushed from the front end.
+  logic        finish_take;
+  logic        finish_reload;
+  logic [8:0]  finish_address;
+  logic        finish_changed;
+  logic        row_alive;
+  logic        row_changed;
+  logic        live;
+  logic        row_end;
+  logic        next_alive;
+  logic        skip;
+  logic        flush;
+  logic [4:0]  flush_row;
+  logic        flush_found;
 
-  assign issue_quad = (slot >= 10'(LEAD_SLOTS));
-  assign issue      = busy & (slot <= 10'(LAST_SLOT)) & (~issue_quad | (outstanding < 4'(QUAD_DEPTH)));
+  assign live       = row_alive & ~finish_reload;
+  assign row_end    = finish_take & ~finish_reload & (finish_address[4:0] == LAST_COLUMN);
+  assign next_alive = (finish_address[8:5] != LAST_ROW) & marked_order[4'(finish_address[8:5] + 4'd1)]
+                    | row_changed | (live & finish_changed);
+  assign skip       = row_end & ~next_alive & (finish_address[8:5] != LAST_ROW);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot        <= '0;
+      row_alive   <= 1'b1;
+      row_changed <= 1'b0;
+      finished    <= 1'b0;
+      flush       <= 1'b0;
+    end else begin
+      flush <= skip;
+      if (begin_pass) begin
+        row_alive   <= 1'b1;
+        row_changed <= 1'b0;
+        finished    <= (start_row == NO_ROW);
+      end else begin
+        if (finish_take & finish_reload) begin
+          row_alive <= 1'b1;
+        end else if (row_end) begin
+          row_alive   <= next_alive;
+          row_changed <= 1'b0;
+        end else if (finish_take) begin
+          row_changed <= row_changed | (live & finish_changed);
+        end
+        if (row_end & (finish_address[8:5] == LAST_ROW)) begin
+          finished <= 1'b1;
+        end
+        if (flush & ~flush_found) begin
+          finished <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_row   <= first_from(marked_order, 5'(finish_address[8:5]) + 5'd2);
+  end
+
+  assign flush_found = (flush_row != NO_ROW);
+
+  // ==========================================================================
+  // Store reads
+  // ==========================================================================
+
+  // A slot forms a window unless it is one of the first five of a row that
+  // follows no fetched row.
+  logic [9:0] slot;
+  logic       fresh;
+  logic [3:0] outstanding;
+  logic       forms;
+  logic       issue;
+  logic       pop;
+
+  assign forms = ~fresh | (slot[4:0] >= 5'(LEAD_SLOTS));
+  assign issue = busy & ~flush & (slot < STOP_SLOT) & (~forms | (outstanding < 4'(QUAD_DEPTH)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot        <= STOP_SLOT;
+      fresh       <= 1'b1;
       outstanding <= '0;
     end else begin
-      if (start & ~busy) begin
-        slot <= '0;
+      if (begin_pass) begin
+        slot  <= (start_row == NO_ROW) ? STOP_SLOT : {1'b0, start_row[3:0], 5'd0};
+        fresh <= 1'b1;
+      end else if (flush) begin
+        slot  <= flush_found ? {1'b0, flush_row[3:0], 5'd0} : STOP_SLOT;
+        fresh <= 1'b1;
       end else if (issue) begin
-        slot <= slot + 1'b1;
+        slot  <= slot + 1'b1;
+        fresh <= fresh & (slot[4:0] != 5'(LEAD_SLOTS - 1));
       end
-      outstanding <= outstanding + 4'(issue & issue_quad) - 4'(pop);
+      outstanding <= flush ? '0 : outstanding + 4'(issue & forms) - 4'(pop);
     end
   end
 
@@ -117,18 +221,20 @@ module descent (
   // ==========================================================================
 
   logic [1:0]      flight;
+  logic [1:0]      flight_forms;
   logic [1:0][9:0] flight_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flight <= '0;
     end else begin
-      flight <= {flight[0], issue};
+      flight <= {flight[0] & ~flush, issue};
     end
   end
 
   always_ff @(posedge clk) begin
-    flight_slot <= {flight_slot[0], slot};
+    flight_slot  <= {flight_slot[0], slot};
+    flight_forms <= {flight_forms[0], forms};
   end
 
   logic [9:0]      arrive_slot;
@@ -149,11 +255,12 @@ module descent (
   descent_window u_window (
     .clk            (clk),
     .rst_n          (rst_n),
+    .flush          (flush),
     .arrive         (flight[1]),
     .arrive_row     (arrive_slot[1:0]),
     .arrive_column  (arrive_slot[1:0] - 2'd1),
     .arrive_shift   ((arrive_slot[1:0] == 2'd0) & (arrive_slot[9:2] != 8'd0)),
-    .arrive_quad    (arrive_slot >= 10'(LEAD_SLOTS)),
+    .arrive_quad    (flight_forms[1]),
     .arrive_address (9'(arrive_slot - 10'(LEAD_SLOTS))),
     .arrive_data    (arrive_data),
     .window_valid   (window_valid),
@@ -171,6 +278,7 @@ module descent (
   descent_classify u_classify (
     .clk            (clk),
     .rst_n          (rst_n),
+    .flush          (flush),
     .window_valid   (window_valid),
     .window_address (window_address),
     .window         (window),
@@ -214,6 +322,7 @@ module descent (
   ) u_quad_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .clear     (flush),
     .push      (quad_valid),
     .push_data (quad_static),
     .pop       (pop),
@@ -223,60 +332,117 @@ module descent (
   );
 
   // ==========================================================================
+  // Line buffer reload
+  // ==========================================================================
+
+  // Before a processed row whose row before it was skipped, the bank records
+  // of that row are read in 32 quad reads and shifted into the line buffer.
+  logic       reload_active;
+  logic [3:0] reload_row;
+  logic [4:0] reload_column;
+  logic       enter;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reload_active <= 1'b0;
+      reload_row    <= '0;
+      reload_column <= '0;
+    end else if (begin_pass) begin
+      reload_active <= (start_row != NO_ROW) & (start_row != 5'd0);
+      reload_row    <= start_row[3:0] - 4'd1;
+      reload_column <= '0;
+    end else if (flush) begin
+      reload_active <= flush_found;
+      reload_row    <= flush_row[3:0] - 4'd1;
+      reload_column <= '0;
+    end else if (enter & reload_active) begin
+      reload_active <= (reload_column != LAST_COLUMN);
+      reload_column <= reload_column + 5'd1;
+    end
+  end
+
+  // ==========================================================================
   // Bank port
   // ==========================================================================
 
   // Writes go first and a quad that needs its records waits, so a write in a
-  // later pass costs one cycle. The pipeline advances while the write queue
-  // has room, which keeps the grant off every stage enable.
-  logic [8:0]             head_address;
-  logic                   head_read;
+  // later pass costs one cycle. Requests pass through one register, so that
+  // every bank output comes from a flip-flop. The pipeline advances while the
+  // write queue has room and the quad at the end of the wait holds its
+  // record, which keeps the grant off every stage enable.
+  logic [8:0]             read_address;
+  logic                   entry_ready;
+  logic                   entry_read;
   logic                   write_pending;
+  logic                   record_ready;
   logic                   read_request;
   logic                   advance;
+  logic                   accept;
   logic [WRITE_WIDTH-1:0] write_head;
   logic [1:0]             write_count;
+  logic [1:0]             returning;
+  logic                   request_start;
+  logic [3:1]             wait_valid;
+  logic [3:1]             wait_read;
 
-  assign head_address  = head_static[STATIC_WIDTH-1 -: 9];
-  assign head_read     = ~first_pass & (|head_static[31:28]);
+  assign read_address  = reload_active ? {reload_row, reload_column} : head_static[STATIC_WIDTH-1 -: 9];
+  assign entry_ready   = reload_active | ~quad_empty;
+  assign entry_read    = reload_active | (~first_pass & (|head_static[31:28]));
   assign write_pending = ~write_empty;
-  assign read_request  = ~quad_empty & head_read & ~write_pending;
-  assign advance       = (write_count < 2'(WRITE_DEPTH));
-  assign pop           = ~quad_empty & advance & (~head_read | (read_request & bank_grant));
+  assign advance       = (write_count < 2'(WRITE_DEPTH)) & record_ready;
+  assign read_request  = entry_ready & entry_read & ~write_pending & advance;
+  assign accept        = ~bank_request | bank_grant;
+  assign enter         = entry_ready & advance & (~entry_read | (read_request & accept));
+  assign pop           = enter & ~reload_active;
 
-  assign bank_request    = write_pending | read_request;
-  assign bank_write      = write_pending;
-  assign bank_address    = write_pending ? write_head[72:64] : (forward_pass ? head_address : ~head_address);
-  assign bank_write_data = write_head[63:0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_request <= 1'b0;
+    end else if (accept) begin
+      bank_request <= write_pending | read_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      bank_write        <= write_pending;
+      bank_write_enable <= write_head[67:64] & {4{write_pending}};
+      bank_address      <= write_pending ? write_head[76:68] : (forward_pass ? read_address : ~read_address);
+      bank_write_data   <= write_head[63:0];
+      request_start     <= write_pending & write_head[77];
+    end
+  end
 
   // ==========================================================================
   // Record wait
   // ==========================================================================
 
-  logic [2:1]                   wait_valid;
-  logic [2:1]                   wait_read;
-  logic [2:1][STATIC_WIDTH-1:0] wait_static;
+  logic [3:1]                   wait_reload;
+  logic [3:1][STATIC_WIDTH-1:0] wait_static;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_valid <= '0;
     end else if (advance) begin
-      wait_valid <= {wait_valid[1], pop};
+      wait_valid <= {wait_valid[2:1], enter & ~first_pass};
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      wait_read   <= {wait_read[1], head_read};
-      wait_static <= {wait_static[1], head_static};
+      wait_read   <= {wait_read[2:1], entry_read};
+      wait_reload <= {wait_reload[2:1], reload_active};
+      wait_static <= {wait_static[2:1], head_static};
     end
   end
 
   // Read data returns two cycles after the grant whether or not the
   // pipeline advanced, so it is queued until its quad moves on.
-  logic [1:0]  returning;
   logic        take_record;
+  logic        record_push;
+  logic        record_pop;
   logic        record_empty;
+  logic [1:0]  record_count;
   logic [63:0] record_head;
   logic [63:0] record_word;
 
@@ -284,11 +450,11 @@ module descent (
     if (!rst_n) begin
       returning <= '0;
     end else begin
-      returning <= {returning[0], read_request & bank_grant};
+      returning <= {returning[0], bank_request & ~bank_write & bank_grant};
     end
   end
 
-  assign take_record = advance & wait_valid[2] & wait_read[2];
+  assign take_record = advance & wait_valid[3] & wait_read[3];
   assign record_word = record_empty ? bank_read_data : record_head;
 
   descent_fifo #(
@@ -297,13 +463,42 @@ module descent (
   ) u_record_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (returning[1] & ~(take_record & record_empty)),
+    .clear     (1'b0),
+    .push      (record_push),
     .push_data (bank_read_data),
-    .pop       (take_record & ~record_empty),
+    .pop       (record_pop),
     .head      (record_head),
     .empty     (record_empty),
-    .count     ()
+    .count     (record_count)
   );
+
+  // The quad at the end of the wait holds its record next cycle. This is
+  // formed a cycle ahead, so that the stage enable stays one gate from
+  // flip-flops.
+  logic       last_valid_next;
+  logic       last_read_next;
+  logic [1:0] record_count_next;
+
+  assign record_push       = returning[1] & ~(take_record & record_empty);
+  assign record_pop        = take_record & ~record_empty;
+  assign last_valid_next   = advance ? wait_valid[2] : wait_valid[3];
+  assign last_read_next    = advance ? wait_read[2] : wait_read[3];
+  assign record_count_next = record_count + 2'(record_push) - 2'(record_pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_ready <= 1'b1;
+    end else begin
+      record_ready <= ~(last_valid_next & last_read_next) | (record_count_next != 2'd0) | returning[0];
+    end
+  end
+
+  // Pass 0 reads no records, so its quads skip the wait.
+  logic                    prepare_valid;
+  logic [STATIC_WIDTH-1:0] prepare_static;
+
+  assign prepare_valid  = first_pass ? enter : wait_valid[3];
+  assign prepare_static = first_pass ? head_static : wait_static[3];
 
   logic [3:0][15:0] record;
 
@@ -319,23 +514,33 @@ module descent (
 
   logic [2:0]       stage_valid;
   logic [3:0][12:0] above;
+  logic [3:0][12:0] finish_above;
   logic [3:0][12:0] state;
   logic [1:0][12:0] previous;
+  logic [3:0]       finish_active;
+  logic [3:0][10:0] finish_value;
+  logic [1:0][12:0] shift_state;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else if (advance) begin
-      stage_valid <= {stage_valid[1:0], wait_valid[2]};
+      stage_valid <= {stage_valid[1:0], prepare_valid};
     end
   end
 
+  // A reloaded record enters as its state in a later pass: pending with its
+  // candidate, or neither pending nor labeled.
+  assign shift_state = finish_reload ? {{finish_active[3], 1'b0, finish_value[3]}, {finish_active[2], 1'b0, finish_value[2]}}
+                                     : {state[3], state[2]};
+
   descent_line u_line (
-    .clk         (clk),
-    .shift       (advance & stage_valid[2]),
-    .shift_state ({state[3], state[2]}),
-    .ahead       (2'(stage_valid[0]) + 2'(stage_valid[1]) + 2'(stage_valid[2])),
-    .above       (above)
+    .clk          (clk),
+    .shift        (finish_take),
+    .shift_state  (shift_state),
+    .ahead        (2'(stage_valid[0]) + 2'(stage_valid[1]) + 2'(stage_valid[2])),
+    .above        (above),
+    .oldest_above (finish_above)
   );
 
   // ==========================================================================
@@ -356,18 +561,19 @@ module descent (
   logic [3:0][2:0]  carry_target;
   logic [3:0][7:0]  carry_equal;
   logic [3:0]       carry_active;
-  logic [3:0][15:0] carry_record;
-  logic [3:0][12:0] carry_above;
+  logic [3:0][10:0] carry_value;
+  logic             carry_reload;
 
   descent_prepare u_prepare (
     .clk              (clk),
     .advance          (advance),
     .first            (first_pass),
-    .address          (wait_static[2][STATIC_WIDTH-1 -: 9]),
-    .descending       (wait_static[2][35:32]),
-    .plateau          (wait_static[2][31:28]),
-    .target           (wait_static[2][27:16]),
-    .equal            (unpack_equal(wait_static[2][15:0])),
+    .reload           (wait_reload[3]),
+    .address          (prepare_static[STATIC_WIDTH-1 -: 9]),
+    .descending       (prepare_static[35:32]),
+    .plateau          (prepare_static[31:28]),
+    .target           (prepare_static[27:16]),
+    .equal            (unpack_equal(prepare_static[15:0])),
     .record           (record),
     .above            (above),
     .value            (chain_value),
@@ -384,8 +590,8 @@ module descent (
     .carry_target     (carry_target),
     .carry_equal      (carry_equal),
     .carry_active     (carry_active),
-    .carry_record     (carry_record),
-    .carry_above      (carry_above)
+    .carry_value      (carry_value),
+    .carry_reload     (carry_reload)
   );
 
   descent_chain u_chain (
@@ -408,14 +614,10 @@ module descent (
   // Finish
   // ==========================================================================
 
-  logic [8:0]       finish_address;
-  logic [3:0]       finish_descending;
-  logic [3:0]       finish_plateau;
-  logic [3:0][2:0]  finish_target;
-  logic [3:0][7:0]  finish_equal;
-  logic [3:0]       finish_active;
-  logic [3:0][15:0] finish_record;
-  logic [3:0][12:0] finish_above;
+  logic [3:0]      finish_descending;
+  logic [3:0]      finish_plateau;
+  logic [3:0][2:0] finish_target;
+  logic [3:0][7:0] finish_equal;
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -425,17 +627,18 @@ module descent (
       finish_target     <= carry_target;
       finish_equal      <= carry_equal;
       finish_active     <= carry_active;
-      finish_record     <= carry_record;
-      finish_above      <= carry_above;
+      finish_value      <= carry_value;
+      finish_reload     <= carry_reload;
     end
   end
 
   logic        finish_write;
+  logic [3:0]  finish_enable;
   logic [8:0]  finish_quad;
   logic [63:0] finish_data;
-  logic        finish_pointer;
-  logic        finish_again;
-  logic        finish_take;
+  logic        finish_start;
+  logic        finish_mark_row;
+  logic        finish_mark_above;
 
   descent_finish u_finish (
     .first      (first_pass),
@@ -446,35 +649,46 @@ module descent (
     .target     (finish_target),
     .equal      (finish_equal),
     .active     (finish_active),
-    .record     (finish_record),
+    .candidate  (finish_value),
     .above      (finish_above),
     .previous   (previous),
     .state      (state),
     .write      (finish_write),
+    .changed    (finish_changed),
+    .enable     (finish_enable),
     .quad       (finish_quad),
     .data       (finish_data),
-    .pointer    (finish_pointer),
-    .again      (finish_again)
+    .start      (finish_start),
+    .mark_row   (finish_mark_row),
+    .mark_above (finish_mark_above)
   );
 
   assign finish_take = advance & stage_valid[2];
 
+  // ==========================================================================
+  // Marks for the next pass
+  // ==========================================================================
+
+  logic [16:0] mark_order;
+
+  assign mark_order = ({16'b0, finish_mark_row} << finish_address[8:5])
+                    | (({16'b0, finish_mark_above} << finish_address[8:5]) >> 1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      finished   <= 1'b0;
-      again_seen <= 1'b0;
-    end else if (start & ~busy) begin
-      finished   <= 1'b0;
-      again_seen <= 1'b0;
-    end else if (finish_take) begin
-      finished   <= finished | (finish_address == 9'(LAST_QUAD));
-      again_seen <= again_seen | finish_again;
+      marking <= '0;
+    end else if (begin_pass) begin
+      marking <= '0;
+    end else if (finish_take & live) begin
+      marking <= marking | in_order(mark_order[15:0], forward_pass);
     end
   end
 
   // ==========================================================================
-  // Writes and pending quads
+  // Writes and walker starts
   // ==========================================================================
+
+  assign drained = ~(|wait_valid) & ~(|stage_valid) & ~reload_active;
 
   descent_fifo #(
     .WIDTH     (WRITE_WIDTH),
@@ -482,9 +696,10 @@ module descent (
   ) u_write_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (finish_take & finish_write),
-    .push_data ({finish_pointer, finish_quad, finish_data}),
-    .pop       (write_pending & bank_grant),
+    .clear     (1'b0),
+    .push      (finish_take & live & finish_write),
+    .push_data ({finish_start, finish_quad, finish_enable, finish_data}),
+    .pop       (write_pending & accept),
     .head      (write_head),
     .empty     (write_empty),
     .count     (write_count)
@@ -495,8 +710,8 @@ module descent (
       pending_set  <= 1'b0;
       pending_quad <= '0;
     end else begin
-      pending_set  <= write_pending & bank_grant & write_head[73];
-      pending_quad <= write_head[72:64];
+      pending_set  <= bank_request & bank_grant & request_start;
+      pending_quad <= bank_address;
     end
   end
 

@@ -63,8 +63,11 @@ module descent_chain (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      automatic logic top_below    = top_value < value[p];
-      automatic logic bottom_below = bottom_value < value[p];
+      logic top_below;
+      logic bottom_below;
+
+      top_below    = top_value < value[p];
+      bottom_below = bottom_value < value[p];
       take_top[p]    = through_top[p] & top_below & (~through_bottom[p] | top_first);
       take_bottom[p] = through_bottom[p] & bottom_below & (~through_top[p] | ~top_first);
     end
@@ -142,7 +145,9 @@ module descent_chain (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      automatic logic [10:0] chosen = '0;
+      logic [10:0] chosen;
+
+      chosen = '0;
       for (int s = 0; s < 6; s++) begin
         chosen = chosen | ({11{select[p][s]}} & source_value[s]);
       end

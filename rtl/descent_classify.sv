@@ -6,6 +6,7 @@
 module descent_classify (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  flush,
   input  logic                  window_valid,
   input  logic [8:0]            window_address,
   input  logic [3:0][3:0][7:0]  window,
@@ -19,10 +20,20 @@ module descent_classify (
 
   // Codes of the neighbours that precede each pixel of the quad in a
   // forward pass: TL, TR, BL, BR
-  localparam logic [3:0][7:0] PRECEDING = {8'b0000_1011, 8'b0000_1111, 8'b0000_1111, 8'b0010_1111};
+  localparam logic [31:0] PRECEDING = {8'b0000_1011, 8'b0000_1111, 8'b0000_1111, 8'b0010_1111};
 
-  localparam int ROW_STEP    [8] = '{-1, -1, -1,  0,  0,  1,  1,  1};
-  localparam int COLUMN_STEP [8] = '{-1,  0,  1, -1,  1, -1,  0,  1};
+  // Row and column steps of a neighbour code
+  function automatic int row_step(input int code);
+    return (code < 3) ? -1 : ((code < 5) ? 0 : 1);
+  endfunction
+
+  function automatic int column_step(input int code);
+    case (code)
+      0, 3, 5: return -1;
+      1, 6:    return 0;
+      default: return 1;
+    endcase
+  endfunction
 
   typedef struct packed {
     logic       found;
@@ -58,10 +69,13 @@ module descent_classify (
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int c = 0; c < 8; c++) begin
-        automatic int                row    = 1 + p / 2 + ROW_STEP[c];
-        automatic int                column = 1 + p % 2 + COLUMN_STEP[c];
-        automatic logic signed [8:0] difference;
-        automatic logic              exists;
+        int                row;
+        int                column;
+        logic signed [8:0] difference;
+        logic              exists;
+
+        row    = 1 + p / 2 + row_step(c);
+        column = 1 + p % 2 + column_step(c);
 
         difference       = $signed({1'b0, window[1 + p / 2][1 + p % 2]}) - $signed({1'b0, window[row][column]});
         exists           = exists_row[row] & exists_column[column];
@@ -81,7 +95,7 @@ module descent_classify (
     if (!rst_n) begin
       relation_valid <= 1'b0;
     end else begin
-      relation_valid <= window_valid;
+      relation_valid <= window_valid & ~flush;
     end
   end
 
@@ -103,7 +117,7 @@ module descent_classify (
       lowest_t candidate [8];
       for (int c = 0; c < 8; c++) begin
         candidate[c].found    = relation_lower[p][c];
-        candidate[c].gradient = relation_window[1 + p / 2 + ROW_STEP[c]][1 + p % 2 + COLUMN_STEP[c]];
+        candidate[c].gradient = relation_window[1 + p / 2 + row_step(c)][1 + p % 2 + column_step(c)];
         candidate[c].code     = 3'(c);
       end
       half_next[p][0] = lower_of(lower_of(candidate[0], candidate[1]), lower_of(candidate[2], candidate[3]));
@@ -120,7 +134,7 @@ module descent_classify (
     if (!rst_n) begin
       half_valid <= 1'b0;
     end else begin
-      half_valid <= relation_valid;
+      half_valid <= relation_valid & ~flush;
     end
   end
 
@@ -139,11 +153,13 @@ module descent_classify (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      automatic lowest_t lowest = lower_of(half[p][0], half[p][1]);
+      lowest_t lowest;
+
+      lowest = lower_of(half[p][0], half[p][1]);
       descending[p] = lowest.found;
       plateau[p]    = ~lowest.found & (|half_equal[p]);
       target[p]     = lowest.code;
-      equal[p]      = half_equal[p] & PRECEDING[p];
+      equal[p]      = half_equal[p] & PRECEDING[8 * p +: 8];
     end
   end
 

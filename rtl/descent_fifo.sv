@@ -9,6 +9,7 @@ module descent_fifo #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         clear,
   input  logic                         push,
   input  logic [WIDTH-1:0]             push_data,
   input  logic                         pop,
@@ -33,6 +34,10 @@ module descent_fifo #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else if (clear) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;

@@ -12,15 +12,18 @@ module descent_finish (
   input  logic [3:0][2:0]       target,
   input  logic [3:0][7:0]       equal,
   input  logic [3:0]            active,
-  input  logic [3:0][15:0]      record,
+  input  logic [3:0][10:0]      candidate,
   input  logic [3:0][12:0]      above,
   input  logic [1:0][12:0]      previous,
   input  logic [3:0][12:0]      state,
   output logic                  write,
+  output logic                  changed,
+  output logic [3:0]            enable,
   output logic [8:0]            quad,
   output logic [63:0]           data,
-  output logic                  pointer,
-  output logic                  again
+  output logic                  start,
+  output logic                  mark_row,
+  output logic                  mark_above
 );
 
   localparam int STATE_PENDING = 12;
@@ -30,6 +33,9 @@ module descent_finish (
   localparam logic [1:0] FLAGS_PENDING = 2'b01;
   localparam logic [1:0] FLAGS_LABELED = 2'b10;
   localparam logic [1:0] FLAGS_MINIMUM = 2'b11;
+
+  localparam logic [2:0] CODE_UR = 3'd2;
+  localparam logic [2:0] CODE_DL = 3'd5;
 
   // ==========================================================================
   // Preceding neighbours by code
@@ -65,20 +71,30 @@ module descent_finish (
   // half a turn, so its code c is 7 - c in the region and its lowest code
   // is the highest canonical one.
   logic [3:0][15:0] fresh;
-  logic [3:0][15:0] result;
-  logic [3:0]       disagree;
-  logic [3:0]       changed;
+  logic [3:0]       modified;
+  logic [3:0]       walk_start;
+  logic [3:0]       disagree_row;
+  logic [3:0]       disagree_above;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      automatic logic        pending = state[p][STATE_PENDING];
-      automatic logic        labeled = state[p][STATE_LABELED];
-      automatic logic [10:0] value   = state[p][10:0];
-      automatic logic        minimum = ~descending[p] & ~plateau[p];
-      automatic logic [7:0]  open    = '0;
-      automatic logic [2:0]  drain   = '0;
-      automatic logic [2:0]  direction;
-      automatic logic [1:0]  flags;
+      logic        pending;
+      logic        labeled;
+      logic [10:0] value;
+      logic        minimum;
+      int          lane;
+      logic [7:0]  open;
+      logic [2:0]  drain;
+      logic [2:0]  direction;
+      logic [1:0]  flags;
+
+      pending = state[p][STATE_PENDING];
+      labeled = state[p][STATE_LABELED];
+      value   = state[p][10:0];
+      minimum = ~descending[p] & ~plateau[p];
+      lane    = forward ? p : 3 - p;
+      open    = '0;
+      drain   = '0;
 
       for (int c = 0; c < 8; c++) begin
         open[c] = equal[p][c] & ~neighbour[p][c][STATE_PENDING];
@@ -115,15 +131,24 @@ module descent_finish (
         flags = FLAGS_POINTER;
       end
 
-      fresh[p]  = {direction, flags, (pending | labeled) ? value : 11'd0};
-      result[p] = (first | active[p]) ? fresh[p] : record[p];
-      changed[p] = active[p] & (~pending | (value != record[p][10:0]));
+      fresh[p]    = {direction, flags, (pending | labeled) ? value : 11'd0};
+      modified[p] = active[p] & (~pending | (value != candidate[p]));
 
-      // Disagreement with a pending neighbour that precedes
-      disagree[p] = 1'b0;
+      // Pointer to a pixel later in forward quad order, a walker start
+      walk_start[p] = (first | modified[p]) & (flags == FLAGS_POINTER)
+                    & ((direction[2] & ~((lane == 0) & (direction == CODE_DL))) | ((lane == 3) & (direction == CODE_UR)));
+
+      // Disagreement with a pending neighbour that precedes, in this quad
+      // row or in the row above it
+      disagree_row[p]   = 1'b0;
+      disagree_above[p] = 1'b0;
       for (int c = 0; c < 8; c++) begin
         if (equal[p][c] & neighbour[p][c][STATE_PENDING] & (~pending | (value != neighbour[p][c][10:0]))) begin
-          disagree[p] = 1'b1;
+          if ((p < 2) && (c < 3)) begin
+            disagree_above[p] = 1'b1;
+          end else begin
+            disagree_row[p] = 1'b1;
+          end
         end
       end
     end
@@ -133,15 +158,17 @@ module descent_finish (
   // Quad outputs
   // ==========================================================================
 
+  // A later pass writes only the banks whose record changed, so a label
+  // that a walker wrote meanwhile is kept.
   always_comb begin
-    write   = first | (|changed);
-    again   = |disagree;
-    pointer = 1'b0;
-    for (int p = 0; p < 4; p++) begin
-      pointer = pointer | (result[p][12:11] == FLAGS_POINTER);
-    end
-    quad = forward ? address : ~address;
-    data = forward ? {result[3], result[2], result[1], result[0]} : {result[0], result[1], result[2], result[3]};
+    write      = first | (|modified);
+    changed    = |modified;
+    enable     = first ? 4'b1111 : (forward ? modified : {modified[0], modified[1], modified[2], modified[3]});
+    start      = |walk_start;
+    mark_row   = |disagree_row;
+    mark_above = |disagree_above;
+    quad       = forward ? address : ~address;
+    data       = forward ? {fresh[3], fresh[2], fresh[1], fresh[0]} : {fresh[0], fresh[1], fresh[2], fresh[3]};
   end
 
 endmodule

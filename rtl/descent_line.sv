@@ -8,7 +8,8 @@ module descent_line (
   input  logic             shift,
   input  logic [1:0][12:0] shift_state,
   input  logic [1:0]       ahead,
-  output logic [3:0][12:0] above
+  output logic [3:0][12:0] above,
+  output logic [3:0][12:0] oldest_above
 );
 
   // Pair j holds columns 2j and 2j+1 of the row above the quad row. Every
@@ -40,5 +41,8 @@ module descent_line (
       default: above = {pair[4][0], pair[3], pair[2][1]};
     endcase
   end
+
+  // Oldest quad not yet shifted, the one at the finish
+  assign oldest_above = {pair[1][0], pair[0], departed};
 
 endmodule

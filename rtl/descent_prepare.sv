@@ -7,6 +7,7 @@ module descent_prepare (
   input  logic                   clk,
   input  logic                   advance,
   input  logic                   first,
+  input  logic                   reload,
   input  logic [8:0]             address,
   input  logic [3:0]             descending,
   input  logic [3:0]             plateau,
@@ -28,8 +29,8 @@ module descent_prepare (
   output logic [3:0][2:0]        carry_target,
   output logic [3:0][7:0]        carry_equal,
   output logic [3:0]             carry_active,
-  output logic [3:0][15:0]       carry_record,
-  output logic [3:0][12:0]       carry_above
+  output logic [3:0][10:0]       carry_value,
+  output logic                   carry_reload
 );
 
   // State word: pending, labeled, value
@@ -58,11 +59,13 @@ module descent_prepare (
   logic [3:0]       bottom_next;
   logic [7:0][7:0]  order_next;
 
+  // A reloaded quad of the row above is active where its record is pending,
+  // which gives its line buffer state at the finish.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       source_next[p]     = first ? {address[8:5], 1'(p / 2), address[4:0], 1'(p % 2)} : record[p][10:0];
       source_next[4 + p] = above[p][10:0];
-      active_next[p]     = plateau[p] & (first | (record[p][12:11] == FLAGS_PENDING));
+      active_next[p]     = (reload | plateau[p]) & (first | (record[p][12:11] == FLAGS_PENDING));
     end
 
     // Pixels that a pending pixel must have merged with
@@ -96,7 +99,6 @@ module descent_prepare (
   logic [3:0]       stage_plateau;
   logic [3:0][2:0]  stage_target;
   logic [3:0][7:0]  stage_equal;
-  logic [3:0][15:0] stage_record;
   logic [3:0][12:0] stage_above;
   logic [7:0][10:0] stage_source;
   logic [3:0]       stage_active;
@@ -104,6 +106,7 @@ module descent_prepare (
   logic [3:0]       stage_top;
   logic [3:0]       stage_bottom;
   logic [7:0][7:0]  stage_order;
+  logic             stage_reload;
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -112,7 +115,6 @@ module descent_prepare (
       stage_plateau    <= plateau;
       stage_target     <= target;
       stage_equal      <= equal;
-      stage_record     <= record;
       stage_above      <= above;
       stage_source     <= source_next;
       stage_active     <= active_next;
@@ -120,6 +122,7 @@ module descent_prepare (
       stage_top        <= top_next;
       stage_bottom     <= bottom_next;
       stage_order      <= order_next;
+      stage_reload     <= reload;
     end
   end
 
@@ -133,7 +136,9 @@ module descent_prepare (
     for (int p = 0; p < 4; p++) begin
       lowest[p] = '0;
       for (int i = 0; i < 8; i++) begin
-        automatic logic pick = stage_member[p][i];
+        logic pick;
+
+        pick = stage_member[p][i];
         for (int j = 0; j < 8; j++) begin
           if (j < i) begin
             pick = pick & (~stage_member[p][j] | ~stage_order[j][i]);
@@ -173,9 +178,13 @@ module descent_prepare (
     link_next[3][FROM_BL]       = stage_equal[3][3];
 
     for (int p = 0; p < 4; p++) begin
-      automatic logic       minimum = ~stage_descending[p] & ~stage_plateau[p];
-      automatic logic [2:0] open    = '0;
-      automatic int         base    = (p == 0) ? 0 : 1;
+      logic       minimum;
+      logic [2:0] open;
+      int         base;
+
+      minimum = ~stage_descending[p] & ~stage_plateau[p];
+      open    = '0;
+      base    = (p == 0) ? 0 : 1;
 
       // Drains to the row above are known here, only TL and TR have them
       if (p < 2) begin
@@ -186,7 +195,9 @@ module descent_prepare (
 
       if (stage_active[p]) begin
         if (|open) begin
-          automatic int chosen = open[0] ? 0 : (open[1] ? 1 : 2);
+          int chosen;
+
+          chosen = open[0] ? 0 : (open[1] ? 1 : 2);
           fixed_next[p]   = 1'b1;
           labeled_next[p] = first & stage_above[base + chosen][STATE_LABELED];
           value_next[p]   = stage_above[base + chosen][10:0];
@@ -198,7 +209,9 @@ module descent_prepare (
         labeled_next[p] = 1'b1;
         value_next[p]   = stage_source[p];
       end else if (first & stage_descending[p]) begin
-        automatic int code = int'(stage_target[p]);
+        int code;
+
+        code = int'(stage_target[p]);
         fixed_next[p] = 1'b1;
         if ((p < 2) && (code <= 2)) begin
           labeled_next[p] = stage_above[base + code][STATE_LABELED];
@@ -248,8 +261,8 @@ module descent_prepare (
       carry_target     <= stage_target;
       carry_equal      <= stage_equal;
       carry_active     <= stage_active;
-      carry_record     <= stage_record;
-      carry_above      <= stage_above;
+      carry_value      <= stage_source[3:0];
+      carry_reload     <= stage_reload;
     end
   end
 

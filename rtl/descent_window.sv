@@ -6,6 +6,7 @@
 module descent_window (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  flush,
   input  logic                  arrive,
   input  logic [1:0]            arrive_row,
   input  logic [1:0]            arrive_column,
@@ -67,7 +68,7 @@ module descent_window (
     if (!rst_n) begin
       window_valid <= 1'b0;
     end else begin
-      window_valid <= arrive & arrive_quad;
+      window_valid <= arrive & arrive_quad & ~flush;
     end
   end
 

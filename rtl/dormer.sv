@@ -208,6 +208,7 @@ module dormer
   logic                          descent_again;
   logic                          descent_request;
   logic                          descent_write;
+  logic [BANKS-1:0]              descent_write_enable;
   logic [QUAD_ADDRESS_WIDTH-1:0] descent_address;
   logic [QUAD_WIDTH-1:0]         descent_write_data;
   logic                          descent_grant;
@@ -216,26 +217,26 @@ module dormer
   logic [QUAD_ADDRESS_WIDTH-1:0] pending_quad;
 
   descent u_descent (
-    .clk             (descent_clock),
-    .rst_n           (core_reset_n),
-    .start           (descent_start),
-    .first           (descent_first),
-    .forward         (descent_forward),
-    .buffer          (descent_buffer),
-    .busy            (),
-    .done            (descent_done),
-    .again           (descent_again),
-    .store_read      (store_read),
-    .store_address   (store_read_address),
-    .store_data      (store_read_data),
-    .bank_request    (descent_request),
-    .bank_write      (descent_write),
-    .bank_address    (descent_address),
-    .bank_write_data (descent_write_data),
-    .bank_grant      (descent_grant),
-    .bank_read_data  (quad_read_data),
-    .pending_set     (pending_set),
-    .pending_quad    (pending_quad)
+    .clk               (descent_clock),
+    .rst_n             (core_reset_n),
+    .start             (descent_start),
+    .first             (descent_first),
+    .forward           (descent_forward),
+    .busy              (),
+    .done              (descent_done),
+    .again             (descent_again),
+    .store_read        (store_read),
+    .store_address     (store_read_address),
+    .store_data        (store_read_data),
+    .bank_request      (descent_request),
+    .bank_write        (descent_write),
+    .bank_write_enable (descent_write_enable),
+    .bank_address      (descent_address),
+    .bank_write_data   (descent_write_data),
+    .bank_grant        (descent_grant),
+    .bank_read_data    (quad_read_data),
+    .pending_set       (pending_set),
+    .pending_quad      (pending_quad)
   );
 
   assign store_read_buffer = descent_buffer;
@@ -279,33 +280,34 @@ module dormer
   xbar #(
     .WALKERS (WALKERS)
   ) u_xbar (
-    .clk                (clk_core),
-    .rst_n              (core_reset_n),
-    .descent_request    (descent_request),
-    .descent_write      (descent_write),
-    .descent_address    (descent_address),
-    .descent_write_data (descent_write_data),
-    .descent_grant      (descent_grant),
-    .scan_request       (scan_request),
-    .scan_address       (scan_address),
-    .scan_grant         (scan_grant),
-    .readout_request    (readout_request),
-    .readout_address    (readout_address),
-    .readout_grant      (readout_grant),
-    .quad_read_data     (quad_read_data),
-    .walker_request     (walker_request),
-    .walker_write       (walker_write),
-    .walker_address     (walker_address),
-    .walker_write_data  (walker_write_data),
-    .walker_write_mask  (walker_write_mask),
-    .walker_grant       (walker_grant),
-    .walker_read_data   (walker_read_data),
-    .bank_select        (bank_select),
-    .bank_write         (bank_write),
-    .bank_address       (bank_address),
-    .bank_write_data    (bank_write_data),
-    .bank_write_mask    (bank_write_mask),
-    .bank_read_data     (bank_read_data)
+    .clk                  (clk_core),
+    .rst_n                (core_reset_n),
+    .descent_request      (descent_request),
+    .descent_write        (descent_write),
+    .descent_write_enable (descent_write_enable),
+    .descent_address      (descent_address),
+    .descent_write_data   (descent_write_data),
+    .descent_grant        (descent_grant),
+    .scan_request         (scan_request),
+    .scan_address         (scan_address),
+    .scan_grant           (scan_grant),
+    .readout_request      (readout_request),
+    .readout_address      (readout_address),
+    .readout_grant        (readout_grant),
+    .quad_read_data       (quad_read_data),
+    .walker_request       (walker_request),
+    .walker_write         (walker_write),
+    .walker_address       (walker_address),
+    .walker_write_data    (walker_write_data),
+    .walker_write_mask    (walker_write_mask),
+    .walker_grant         (walker_grant),
+    .walker_read_data     (walker_read_data),
+    .bank_select          (bank_select),
+    .bank_write           (bank_write),
+    .bank_address         (bank_address),
+    .bank_write_data      (bank_write_data),
+    .bank_write_mask      (bank_write_mask),
+    .bank_read_data       (bank_read_data)
   );
 
   // ==========================================================================
@@ -321,51 +323,72 @@ module dormer
   logic [WALKERS-1:0]             walker_start;
   logic [PIXEL_ADDRESS_WIDTH-1:0] start_address;
   logic [2:0]                     start_dir;
+  logic                           start_hint;
+  logic                           start_hint_stale;
+  logic [RECORD_WIDTH-1:0]        start_target;
+  logic [WALKERS-1:0]             walker_abandon;
+  logic [WALKERS-1:0][QUAD_ADDRESS_WIDTH-1:0] walker_abandon_quad;
+  logic [WALKERS-1:0]             abandon_accept;
+  logic                           passes_running;
   logic [WALKERS-1:0]             walk_error;
 
   scan #(
     .WALKERS (WALKERS)
   ) u_scan (
-    .clk                (scan_clock),
-    .rst_n              (core_reset_n),
-    .gate_enable        (scan_gate_enable),
-    .clear              (scan_clear),
-    .pending_set        (pending_set),
-    .pending_quad       (pending_quad),
-    .start              (scan_start),
-    .idle               (scan_idle),
-    .dispatch_available (scan_dispatch_available),
-    .bank_request       (scan_request),
-    .bank_address       (scan_address),
-    .bank_grant         (scan_grant),
-    .bank_read_data     (quad_read_data),
-    .walker_ready       (walker_ready),
-    .walker_start       (walker_start),
-    .start_address      (start_address),
-    .start_dir          (start_dir),
-    .walker_request     (walker_request),
-    .walker_write       (walker_write),
-    .walker_grant       (walker_grant),
-    .walker_address     (walker_address)
+    .clk                 (scan_clock),
+    .rst_n               (core_reset_n),
+    .gate_enable         (scan_gate_enable),
+    .passes_running      (passes_running),
+    .clear               (scan_clear),
+    .pending_set         (pending_set),
+    .pending_quad        (pending_quad),
+    .start               (scan_start),
+    .idle                (scan_idle),
+    .dispatch_available  (scan_dispatch_available),
+    .bank_request        (scan_request),
+    .bank_address        (scan_address),
+    .bank_grant          (scan_grant),
+    .bank_read_data      (quad_read_data),
+    .walker_ready        (walker_ready),
+    .walker_start        (walker_start),
+    .start_address       (start_address),
+    .start_dir           (start_dir),
+    .start_hint          (start_hint),
+    .start_hint_stale    (start_hint_stale),
+    .start_target        (start_target),
+    .walker_abandon      (walker_abandon),
+    .walker_abandon_quad (walker_abandon_quad),
+    .abandon_accept      (abandon_accept),
+    .walker_request      (walker_request),
+    .walker_write        (walker_write),
+    .walker_grant        (walker_grant),
+    .walker_address      (walker_address)
   );
 
   walker u_walker [WALKERS-1:0] (
-    .clk             (walker_clock),
-    .rst_n           (core_reset_n),
-    .gate_enable     (walker_gate_enable),
-    .ready           (walker_ready),
-    .busy            (walker_busy),
-    .start           (walker_start),
-    .start_address   (start_address),
-    .start_dir       (start_dir),
-    .bank_request    (walker_request),
-    .bank_write      (walker_write),
-    .bank_address    (walker_address),
-    .bank_write_data (walker_write_data),
-    .bank_write_mask (walker_write_mask),
-    .bank_grant      (walker_grant),
-    .bank_read_data  (walker_read_data),
-    .walk_error      (walk_error)
+    .clk              (walker_clock),
+    .rst_n            (core_reset_n),
+    .gate_enable      (walker_gate_enable),
+    .passes_running   (passes_running),
+    .ready            (walker_ready),
+    .busy             (walker_busy),
+    .start            (walker_start),
+    .start_address    (start_address),
+    .start_dir        (start_dir),
+    .start_hint       (start_hint),
+    .start_hint_stale (start_hint_stale),
+    .start_target     (start_target),
+    .abandon          (walker_abandon),
+    .abandon_quad     (walker_abandon_quad),
+    .abandon_accept   (abandon_accept),
+    .bank_request     (walker_request),
+    .bank_write       (walker_write),
+    .bank_address     (walker_address),
+    .bank_write_data  (walker_write_data),
+    .bank_write_mask  (walker_write_mask),
+    .bank_grant       (walker_grant),
+    .bank_read_data   (walker_read_data),
+    .walk_error       (walk_error)
   );
 
   // ==========================================================================
@@ -418,6 +441,7 @@ module dormer
     .descent_buffer          (descent_buffer),
     .descent_done            (descent_done),
     .descent_again           (descent_again),
+    .passes_running          (passes_running),
     .scan_clear              (scan_clear),
     .scan_start              (scan_start),
     .scan_idle               (scan_idle),

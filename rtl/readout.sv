@@ -31,41 +31,53 @@ module readout
   // ==========================================================================
 
   logic                          reading;
+  logic                          reading_next;
   logic [QUAD_ADDRESS_WIDTH-1:0] read_address;
   logic                          read_granted;
   logic                          read_stage_1;
   logic                          read_stage_2;
   logic [1:0]                    reads_in_flight;
+  logic [1:0]                    reads_in_flight_next;
   logic [1:0]                    buffer_count;
-  logic                          read_room;
+  logic [1:0]                    buffer_count_next;
+  logic                          read_room_next;
 
   // Every read in flight has a buffer entry kept for it, so a stalled stream
-  // never loses a record.
-  assign read_room    = (3'(buffer_count) + 3'(reads_in_flight)) < 3'(BUFFER_DEPTH);
-  assign bank_request = reading & read_room;
-  assign bank_address = read_address;
-  assign read_granted = bank_request & bank_grant;
+  // never loses a record. The request is a flip-flop, set from the room of
+  // the next cycle, because the walker grants wait on it.
+  assign read_granted         = bank_request & bank_grant;
+  assign reads_in_flight_next = reads_in_flight + 2'(read_granted) - 2'(read_stage_2);
+  assign read_room_next       = (3'(buffer_count_next) + 3'(reads_in_flight_next)) < 3'(BUFFER_DEPTH);
+  assign bank_address         = read_address;
+
+  always_comb begin
+    reading_next = reading;
+    if (start) begin
+      reading_next = 1'b1;
+    end else if (read_granted & (read_address == QUAD_ADDRESS_WIDTH'(QUADS - 1))) begin
+      reading_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading         <= 1'b0;
       read_address    <= '0;
+      bank_request    <= 1'b0;
       read_stage_1    <= 1'b0;
       read_stage_2    <= 1'b0;
       reads_in_flight <= '0;
     end else begin
+      reading      <= reading_next;
+      bank_request <= reading_next & read_room_next;
       if (start) begin
-        reading      <= 1'b1;
         read_address <= '0;
       end else if (read_granted) begin
         read_address <= read_address + 1'b1;
-        if (read_address == QUAD_ADDRESS_WIDTH'(QUADS - 1)) begin
-          reading <= 1'b0;
-        end
       end
       read_stage_1    <= read_granted;
       read_stage_2    <= read_stage_1;
-      reads_in_flight <= reads_in_flight + 2'(read_granted) - 2'(read_stage_2);
+      reads_in_flight <= reads_in_flight_next;
     end
   end
 
@@ -165,7 +177,6 @@ module readout
   logic                                         from_buffer;
   logic [BUFFER_DEPTH-1:0][QUAD_WIDTH-1:0]      buffer;
   logic [BUFFER_DEPTH-1:0][QUAD_WIDTH-1:0]      buffer_next;
-  logic [1:0]                                   buffer_count_next;
 
   // tready drives the load enable of the output register slice
   assign output_load = m_axis_tready | ~m_axis_tvalid;

@@ -13,6 +13,7 @@ module scan
   input  logic                                       rst_n,
 
   input  logic                                       gate_enable,
+  input  logic                                       passes_running,
   input  logic                                       clear,
   input  logic                                       pending_set,
   input  logic [QUAD_ADDRESS_WIDTH-1:0]              pending_quad,
@@ -29,6 +30,13 @@ module scan
   output logic [WALKERS-1:0]                         walker_start,
   output logic [PIXEL_ADDRESS_WIDTH-1:0]             start_address,
   output logic [2:0]                                 start_dir,
+  output logic                                       start_hint,
+  output logic                                       start_hint_stale,
+  output logic [RECORD_WIDTH-1:0]                    start_target,
+
+  input  logic [WALKERS-1:0]                         walker_abandon,
+  input  logic [WALKERS-1:0][QUAD_ADDRESS_WIDTH-1:0] walker_abandon_quad,
+  output logic [WALKERS-1:0]                         abandon_accept,
 
   input  logic [WALKERS-1:0]                         walker_request,
   input  logic [WALKERS-1:0]                         walker_write,
@@ -36,34 +44,35 @@ module scan
   input  logic [WALKERS-1:0][PIXEL_ADDRESS_WIDTH-1:0] walker_address
 );
 
-  // ==========================================================================
-  // Pending bitmap
-  // ==========================================================================
-
-  logic [QUADS-1:0] pending;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending <= '0;
-    end else if (clear) begin
-      pending <= '0;
-    end else if (pending_set) begin
-      pending[pending_quad] <= 1'b1;
-    end
-  end
+  localparam int COUNT_WIDTH   = $clog2(DISPATCH_DEPTH) + 1;
+  localparam int POINTER_WIDTH = $clog2(DISPATCH_DEPTH);
 
   // ==========================================================================
-  // Sweep over quad rows
+  // Pending bitmap and sweep
   // ==========================================================================
 
-  logic                       sweeping;
-  logic [3:0]                 row;
-  logic [QUAD_COLUMNS-1:0]    row_bits;
-  logic                       row_loaded;
-  logic [4:0]                 first_column;
-  logic                       candidate_valid;
-  logic [QUAD_ADDRESS_WIDTH-1:0] candidate_address;
-  logic                       candidate_taken;
+  // The sweep loads one quad row a cycle into row_bits, taking those quads
+  // out of the bitmap, reads them, and moves to the next row, wrapping round
+  // while the passes run or the bitmap holds a quad. A quad marked again, by
+  // a later pass, a walk abandoned on a PENDING record or a read whose starts
+  // did not fit the queue, is read on a later lap. A mark that arrives in the
+  // cycle its row is loaded stays in the bitmap too, and the quad is read
+  // twice.
+  logic [QUADS-1:0]              pending;
+  logic                          sweeping;
+  logic [3:0]                    row;
+  logic [3:0]                    next_row;
+  logic [QUAD_COLUMNS-1:0]       row_bits;
+  logic                          row_load;
+  logic [4:0]                    first_column;
+  logic                          take;
+  logic                          mark;
+  logic [QUAD_ADDRESS_WIDTH-1:0] mark_quad;
+  logic                          retry;
+  logic [QUAD_ADDRESS_WIDTH-1:0] retry_quad;
+
+  assign next_row = row + 1'b1;
+  assign row_load = sweeping & (row_bits == 0) & (passes_running | (pending != 0));
 
   always_comb begin
     first_column = '0;
@@ -74,42 +83,60 @@ module scan
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sweeping          <= 1'b0;
-      row               <= '0;
-      row_bits          <= '0;
-      row_loaded        <= 1'b0;
-      candidate_valid   <= 1'b0;
-      candidate_address <= '0;
-    end else if (clear) begin
-      sweeping          <= 1'b0;
-      row_loaded        <= 1'b0;
-      candidate_valid   <= 1'b0;
-    end else begin
-      if (start) begin
-        sweeping   <= 1'b1;
-        row        <= '0;
-        row_bits   <= pending[QUAD_COLUMNS-1:0];
-        row_loaded <= 1'b1;
-      end else if (row_loaded) begin
-        if (row_bits == 0) begin
-          if (row == 4'(QUAD_ROWS - 1)) begin
-            sweeping   <= 1'b0;
-            row_loaded <= 1'b0;
-          end else begin
-            row      <= row + 1'b1;
-            row_bits <= pending[{row + 4'd1, 5'd0} +: QUAD_COLUMNS];
-          end
-        end else if (!candidate_valid | candidate_taken) begin
-          row_bits[first_column] <= 1'b0;
-          candidate_valid        <= 1'b1;
-          candidate_address      <= {row, first_column};
+  // One mark port serves the read retry and, when that is free, the lowest
+  // abandoning walker. The other walkers wait.
+  always_comb begin
+    abandon_accept = '0;
+    mark           = retry;
+    mark_quad      = retry_quad;
+    if (!retry) begin
+      for (int w = WALKERS - 1; w >= 0; w--) begin
+        if (walker_abandon[w]) begin
+          abandon_accept    = '0;
+          abandon_accept[w] = 1'b1;
+          mark              = 1'b1;
+          mark_quad         = walker_abandon_quad[w];
         end
       end
+    end
+  end
 
-      if (candidate_taken & ~(row_loaded & (row_bits != 0))) begin
-        candidate_valid <= 1'b0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else if (clear) begin
+      pending <= '0;
+    end else begin
+      if (row_load) begin
+        pending[QUAD_COLUMNS*next_row +: QUAD_COLUMNS] <= '0;
+      end
+      if (mark) begin
+        pending[mark_quad] <= 1'b1;
+      end
+      if (pending_set) begin
+        pending[pending_quad] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweeping <= 1'b0;
+      row      <= '0;
+      row_bits <= '0;
+    end else if (clear) begin
+      sweeping <= 1'b0;
+      row      <= '0;
+      row_bits <= '0;
+    end else begin
+      if (start) begin
+        sweeping <= 1'b1;
+        row      <= 4'(QUAD_ROWS - 1);
+      end else if (row_load) begin
+        row      <= next_row;
+        row_bits <= pending[QUAD_COLUMNS*next_row +: QUAD_COLUMNS];
+      end else if (take) begin
+        row_bits[first_column] <= 1'b0;
       end
     end
   end
@@ -118,41 +145,62 @@ module scan
   // Quad reads
   // ==========================================================================
 
-  localparam int COUNT_WIDTH = $clog2(DISPATCH_DEPTH) + 1;
-
+  // A read is issued while the queue has four entries free and at most one
+  // other read is outstanding. A quad whose starts do not all fit when its
+  // records arrive is marked again and read later, which costs one bank
+  // cycle but lets reads follow one another without reserving entries. The
+  // request comes from a flip-flop, because the walker grants wait on it.
   logic [COUNT_WIDTH-1:0]        queue_count;
   logic [1:0]                    reads_in_flight;
+  logic                          read_granted;
+  logic                          queue_room;
   logic                          read_stage_1;
   logic                          read_stage_2;
+  logic                          read_final_1;
+  logic                          read_final_2;
   logic [QUAD_ADDRESS_WIDTH-1:0] read_address_1;
   logic [QUAD_ADDRESS_WIDTH-1:0] read_address_2;
-  logic                          queue_room;
 
-  // Every read reserves four entries, whatever the quad turns out to hold
-  always_comb begin
-    case (reads_in_flight)
-      2'd0    : queue_room = (queue_count <= COUNT_WIDTH'(DISPATCH_DEPTH - 4));
-      2'd1    : queue_room = (queue_count == 0);
-      default : queue_room = 1'b0;
-    endcase
+  assign read_granted = bank_request & bank_grant;
+
+  assign queue_room = (queue_count <= COUNT_WIDTH'(DISPATCH_DEPTH - 4))
+                    & ((2'(reads_in_flight) - 2'(read_stage_2) + 2'(read_granted)) <= 2'd1);
+
+  assign take = (row_bits != 0) & (~bank_request | bank_grant) & queue_room;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_request <= 1'b0;
+      bank_address <= '0;
+    end else if (clear) begin
+      bank_request <= 1'b0;
+    end else begin
+      if (take) begin
+        bank_request <= 1'b1;
+        bank_address <= {row, first_column};
+      end else if (bank_grant) begin
+        bank_request <= 1'b0;
+      end
+    end
   end
 
-  assign bank_request    = candidate_valid & queue_room;
-  assign bank_address    = candidate_address;
-  assign candidate_taken = bank_request & bank_grant;
-
+  // A read taken after the passes have ended returns final records
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage_1    <= 1'b0;
       read_stage_2    <= 1'b0;
+      read_final_1    <= 1'b0;
+      read_final_2    <= 1'b0;
       reads_in_flight <= '0;
       read_address_1  <= '0;
       read_address_2  <= '0;
     end else begin
-      read_stage_1    <= candidate_taken & ~clear;
+      read_stage_1    <= read_granted & ~clear;
       read_stage_2    <= read_stage_1 & ~clear;
-      reads_in_flight <= reads_in_flight + 2'(candidate_taken) - 2'(read_stage_2);
-      read_address_1  <= candidate_address;
+      read_final_1    <= ~passes_running;
+      read_final_2    <= read_final_1;
+      reads_in_flight <= reads_in_flight + 2'(read_granted) - 2'(read_stage_2);
+      read_address_1  <= bank_address;
       read_address_2  <= read_address_1;
       if (clear) begin
         reads_in_flight <= '0;
@@ -201,38 +249,96 @@ module scan
   // the others. A walker write granted in the cycle after the quad read is
   // not in the returned records, so it is compared here on its way into the
   // queue.
+  //
+  // A start whose target lies in the same quad takes the target's record
+  // along, with a note whether the read came before the passes had ended.
+  function automatic logic [2:0] hint_position(input logic [1:0] position, input logic [2:0] code);
+    logic [2:0] target;
+    target = 3'b100;
+    case (position)
+      2'd0 : begin
+        if (code == NEIGHBOUR_R)  target = 3'd1;
+        if (code == NEIGHBOUR_D)  target = 3'd2;
+        if (code == NEIGHBOUR_DR) target = 3'd3;
+      end
+      2'd1 : begin
+        if (code == NEIGHBOUR_DL) target = 3'd2;
+        if (code == NEIGHBOUR_D)  target = 3'd3;
+      end
+      2'd2 : begin
+        if (code == NEIGHBOUR_R)  target = 3'd3;
+      end
+      default : begin
+        target = 3'b100;
+      end
+    endcase
+    return target;
+  endfunction
 
+  logic [BANKS-1:0]                          record_start;
   logic [BANKS-1:0]                          record_take;
+  logic [2:0]                                start_count;
+  logic                                      records_fit;
   logic [BANKS-1:0][PIXEL_ADDRESS_WIDTH-1:0] record_address;
   logic [BANKS-1:0][2:0]                     record_dir;
+  logic [BANKS-1:0]                          record_hint;
+  logic [BANKS-1:0][RECORD_WIDTH-1:0]        record_target;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_record
     logic [RECORD_WIDTH-1:0] record;
+    logic [2:0]              target;
 
     assign record            = bank_read_data[RECORD_WIDTH*b +: RECORD_WIDTH];
     assign record_address[b] = {read_address_2[8:5], 1'(b >> 1), read_address_2[4:0], 1'(b & 1)};
     assign record_dir[b]     = record[DIR_MSB:DIR_LSB];
-    assign record_take[b]    = read_stage_2
+    assign record_start[b]   = read_stage_2
                              & (record[FLAGS_MSB:FLAGS_LSB] == FLAGS_POINTER)
                              & target_follows(2'(b), record[DIR_MSB:DIR_LSB])
                              & ~labeled_now(labeled, labeled_address, record_address[b]);
+
+    assign target           = hint_position(2'(b), record[DIR_MSB:DIR_LSB]);
+    assign record_target[b] = bank_read_data[RECORD_WIDTH*target[1:0] +: RECORD_WIDTH];
+    assign record_hint[b]   = ~target[2];
   end
+
+  always_comb begin
+    start_count = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      start_count = start_count + 3'(record_start[b]);
+    end
+  end
+
+  assign records_fit = (COUNT_WIDTH'(start_count) + queue_count) <= COUNT_WIDTH'(DISPATCH_DEPTH);
+  assign record_take = records_fit ? record_start : '0;
+  assign retry       = (start_count != 0) & ~records_fit;
+  assign retry_quad  = read_address_2;
 
   // ==========================================================================
   // Dispatch queue
   // ==========================================================================
 
-  localparam int POINTER_WIDTH = $clog2(DISPATCH_DEPTH);
-
+  // Entries that a walker labels while queued die in place. Dispatch takes
+  // the first live entry from the head and the head moves past the dead ones
+  // in the same cycle.
   logic [DISPATCH_DEPTH-1:0]                          entry_valid;
   logic [DISPATCH_DEPTH-1:0][PIXEL_ADDRESS_WIDTH-1:0] entry_address;
   logic [DISPATCH_DEPTH-1:0][2:0]                     entry_dir;
+  logic [DISPATCH_DEPTH-1:0]                          entry_hint;
+  logic [DISPATCH_DEPTH-1:0]                          entry_stale;
+  logic [DISPATCH_DEPTH-1:0][RECORD_WIDTH-1:0]        entry_target;
   logic [DISPATCH_DEPTH-1:0]                          entry_hit;
+  logic [DISPATCH_DEPTH-1:0]                          entry_live;
+  logic [2*DISPATCH_DEPTH-1:0]                        live_twice;
+  logic [DISPATCH_DEPTH-1:0]                          live_from_head;
   logic [POINTER_WIDTH-1:0]                           head;
   logic [POINTER_WIDTH-1:0]                           tail;
-  logic                                               head_live;
+  logic [POINTER_WIDTH-1:0]                           live_offset;
+  logic                                               live_found;
+  logic [POINTER_WIDTH-1:0]                           chosen;
   logic [WALKERS-1:0]                                 chosen_walker;
-  logic                                               head_advance;
+  logic                                               dispatch;
+  logic [POINTER_WIDTH-1:0]                           head_next;
+  logic [COUNT_WIDTH-1:0]                             consumed;
   logic [2:0]                                         take_count;
   logic [BANKS-1:0][POINTER_WIDTH-1:0]                record_slot;
 
@@ -240,24 +346,58 @@ module scan
     assign entry_hit[e] = labeled_now(labeled, labeled_address, entry_address[e]);
   end
 
-  assign head_live = entry_valid[head] & ~entry_hit[head];
+  assign entry_live     = entry_valid & ~entry_hit;
+  assign live_twice     = {entry_live, entry_live} >> head;
+  assign live_from_head = live_twice[DISPATCH_DEPTH-1:0];
+
+  always_comb begin
+    live_offset = '0;
+    live_found  = 1'b0;
+    for (int e = DISPATCH_DEPTH - 1; e >= 0; e--) begin
+      if (live_from_head[e]) begin
+        live_offset = POINTER_WIDTH'(e);
+        live_found  = 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     chosen_walker = '0;
     for (int w = WALKERS - 1; w >= 0; w--) begin
       if (walker_ready[w]) begin
-        chosen_walker = '0;
+        chosen_walker    = '0;
         chosen_walker[w] = 1'b1;
       end
     end
   end
 
-  assign walker_start  = (queue_count != 0) & head_live ? chosen_walker : '0;
-  assign start_address = entry_address[head];
-  assign start_dir     = entry_dir[head];
+  assign chosen           = head + live_offset;
+  assign dispatch         = live_found & (|walker_ready);
+  assign walker_start     = dispatch ? chosen_walker : '0;
+  assign start_address    = entry_address[chosen];
+  assign start_dir        = entry_dir[chosen];
+  assign start_hint       = entry_hint[chosen];
+  assign start_hint_stale = entry_stale[chosen];
+  assign start_target     = entry_target[chosen];
 
-  // A dead head entry is skipped without a dispatch
-  assign head_advance = (queue_count != 0) & (~head_live | (|walker_ready));
+  // Entries that the head leaves behind, dead ones included
+  always_comb begin
+    if (!live_found) begin
+      consumed = queue_count;
+    end else begin
+      consumed = COUNT_WIDTH'(live_offset) + COUNT_WIDTH'(dispatch);
+    end
+  end
+
+  always_comb begin
+    if (!live_found) begin
+      head_next = tail;
+    end else if (dispatch) begin
+      head_next = chosen + 1'b1;
+    end else begin
+      head_next = chosen;
+    end
+  end
 
   // Taken records fill consecutive slots from the tail
   always_comb begin
@@ -280,13 +420,13 @@ module scan
       tail        <= '0;
       queue_count <= '0;
     end else begin
-      entry_valid <= entry_valid & ~entry_hit;
-      if (head_advance) begin
-        entry_valid[head] <= 1'b0;
-        head              <= head + 1'b1;
+      entry_valid <= entry_live;
+      if (dispatch) begin
+        entry_valid[chosen] <= 1'b0;
       end
+      head        <= head_next;
       tail        <= tail + POINTER_WIDTH'(take_count);
-      queue_count <= queue_count + COUNT_WIDTH'(take_count) - COUNT_WIDTH'(head_advance);
+      queue_count <= queue_count + COUNT_WIDTH'(take_count) - consumed;
       for (int b = 0; b < BANKS; b++) begin
         if (record_take[b]) begin
           entry_valid[record_slot[b]] <= 1'b1;
@@ -300,6 +440,9 @@ module scan
       if (record_take[b]) begin
         entry_address[record_slot[b]] <= record_address[b];
         entry_dir[record_slot[b]]     <= record_dir[b];
+        entry_hint[record_slot[b]]    <= record_hint[b];
+        entry_stale[record_slot[b]]   <= ~read_final_2;
+        entry_target[record_slot[b]]  <= record_target[b];
       end
     end
   end
@@ -308,10 +451,11 @@ module scan
   // Status
   // ==========================================================================
 
-  assign dispatch_available = (queue_count != 0);
+  assign dispatch_available = live_found;
   assign idle               = gate_enable
-                            & ~sweeping
-                            & ~candidate_valid
+                            & (pending == 0)
+                            & (row_bits == 0)
+                            & ~bank_request
                             & (reads_in_flight == 0)
                             & (queue_count == 0);
 

@@ -26,6 +26,8 @@ module sequencer
   input  logic                descent_done,
   input  logic                descent_again,
 
+  output logic                passes_running,
+
   output logic                scan_clear,
   output logic                scan_start,
   input  logic                scan_idle,
@@ -54,7 +56,6 @@ module sequencer
     CLEAR,
     PASS_START,
     PASS,
-    WALK_START,
     WALK,
     READOUT_START,
     READOUT,
@@ -64,6 +65,7 @@ module sequencer
   phase_t     phase;
   logic [1:0] loaded;
   logic [2:0] pass_count;
+  logic       walking;
   logic       walk_finished;
   logic       pass_finished;
 
@@ -73,6 +75,11 @@ module sequencer
 
   // The loader fills the buffers alternately, so the region to process next
   // is in the buffer after the one last freed.
+  //
+  // The walk phase begins when pass 0 ends and runs beside the later passes.
+  // WALK is what remains of it once the passes have ended. The last pending
+  // quad of a pass reaches the scan one cycle after the pass ends, which is
+  // before the first cycle of WALK.
   assign pass_finished = (phase == PASS) & descent_done;
   assign walk_finished = (phase == WALK) & scan_idle & ~(|walker_busy);
 
@@ -81,12 +88,16 @@ module sequencer
       phase          <= IDLE;
       loaded         <= '0;
       pass_count     <= '0;
+      walking        <= 1'b0;
+      passes_running <= 1'b0;
+      scan_start     <= 1'b0;
       descent_buffer <= 1'b0;
       pass_limit     <= 1'b0;
       region_done    <= 1'b0;
     end else begin
       pass_limit  <= 1'b0;
       region_done <= 1'b0;
+      scan_start  <= 1'b0;
 
       if (buffer_loaded) begin
         loaded[buffer_loaded_id] <= 1'b1;
@@ -100,8 +111,9 @@ module sequencer
         end
 
         CLEAR : begin
-          phase      <= PASS_START;
-          pass_count <= '0;
+          phase          <= PASS_START;
+          pass_count     <= '0;
+          passes_running <= 1'b1;
         end
 
         PASS_START : begin
@@ -110,11 +122,17 @@ module sequencer
 
         PASS : begin
           if (pass_finished) begin
+            if (pass_count == 0) begin
+              walking    <= 1'b1;
+              scan_start <= 1'b1;
+            end
             if (!descent_again) begin
-              phase <= WALK_START;
+              phase          <= WALK;
+              passes_running <= 1'b0;
             end else if (pass_count == 3'(MAX_PASSES - 1)) begin
-              phase      <= WALK_START;
-              pass_limit <= 1'b1;
+              phase          <= WALK;
+              passes_running <= 1'b0;
+              pass_limit     <= 1'b1;
             end else begin
               phase      <= PASS_START;
               pass_count <= pass_count + 1'b1;
@@ -122,13 +140,10 @@ module sequencer
           end
         end
 
-        WALK_START : begin
-          phase <= WALK;
-        end
-
         WALK : begin
           if (walk_finished) begin
-            phase <= READOUT_START;
+            phase   <= READOUT_START;
+            walking <= 1'b0;
           end
         end
 
@@ -160,7 +175,6 @@ module sequencer
   assign descent_start   = (phase == PASS_START);
   assign descent_first   = (pass_count == 0);
   assign descent_forward = ~pass_count[0];
-  assign scan_start      = (phase == WALK_START);
   assign readout_start   = (phase == READOUT_START);
   assign buffer_free     = (phase == FREE);
   assign buffer_free_id  = descent_buffer;
@@ -176,12 +190,11 @@ module sequencer
   assign scan_gate_enable    = (phase == CLEAR)
                              | (phase == PASS_START)
                              | (phase == PASS)
-                             | (phase == WALK_START)
                              | (phase == WALK);
   assign readout_gate_enable = (phase == READOUT_START) | (phase == READOUT);
 
   for (genvar w = 0; w < WALKERS; w++) begin : g_walker_gate
-    assign walker_gate_enable[w] = (phase == WALK) & (walker_busy[w] | scan_dispatch_available);
+    assign walker_gate_enable[w] = walking & (walker_busy[w] | scan_dispatch_available);
   end
 
   // ==========================================================================

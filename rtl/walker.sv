@@ -10,12 +10,20 @@ module walker
   input  logic                            rst_n,
 
   input  logic                            gate_enable,
+  input  logic                            passes_running,
   output logic                            ready,
   output logic                            busy,
 
   input  logic                            start,
   input  logic [PIXEL_ADDRESS_WIDTH-1:0]  start_address,
   input  logic [2:0]                      start_dir,
+  input  logic                            start_hint,
+  input  logic                            start_hint_stale,
+  input  logic [RECORD_WIDTH-1:0]         start_target,
+
+  output logic                            abandon,
+  output logic [QUAD_ADDRESS_WIDTH-1:0]   abandon_quad,
+  input  logic                            abandon_accept,
 
   output logic                            bank_request,
   output logic                            bank_write,
@@ -33,6 +41,7 @@ module walker
     READ,
     WAIT,
     DECODE,
+    ABANDON,
     RELABEL,
     WRITE
   } state_t;
@@ -75,46 +84,96 @@ module walker
   logic [PIXEL_ADDRESS_WIDTH-1:0] overflow_address;
   logic [1:0]                     record_flags;
   logic [2:0]                     record_dir;
+  logic [10:0]                    record_label;
   logic                           record_pointer;
+  logic                           record_pending;
   logic [10:0]                    read_count;
   logic                           read_limit;
+  logic                           read_in_passes;
+  logic                           decode;
   logic                           walk_on;
+  logic                           stale_pending;
+  logic                           label_found;
 
   assign record_flags   = bank_read_data[FLAGS_MSB:FLAGS_LSB];
   assign record_dir     = bank_read_data[DIR_MSB:DIR_LSB];
+  assign record_label   = bank_read_data[LABEL_MSB:LABEL_LSB];
   assign record_pointer = (record_flags == FLAGS_POINTER);
+  assign record_pending = (record_flags == FLAGS_PENDING);
   assign next_address   = step(current_address, record_dir);
   assign read_limit     = (read_count == 11'(WALK_READ_LIMIT));
-  assign walk_on        = (state == DECODE) & ~forward & record_pointer & ~read_limit;
+
+  // A PENDING record read while passes run may still drain into a pointer,
+  // even when the data return after the passes have ended. The walk is then
+  // abandoned and its start's quad marked for the scan again.
+  assign decode        = (state == DECODE) & ~forward;
+  assign walk_on       = decode & record_pointer & ~read_limit;
+  assign stale_pending = decode & record_pending & read_in_passes;
+  assign label_found   = decode & ~record_pointer & ~stale_pending;
+
+  // ==========================================================================
+  // Start
+  // ==========================================================================
+
+  // The scan may hand over the target's record from its own quad read. A
+  // pointer there is stepped over at once, and a label ends the walk before
+  // any read. A PENDING record from a read during the passes is treated as
+  // such a read would be.
+  logic [PIXEL_ADDRESS_WIDTH-1:0] start_step;
+  logic [1:0]                     hint_flags;
+  logic                           hint_pointer;
+  logic                           hint_abandon;
+  logic                           hint_label;
+
+  assign start_step   = step(start_address, start_dir);
+  assign hint_flags   = start_target[FLAGS_MSB:FLAGS_LSB];
+  assign hint_pointer = start & start_hint & (hint_flags == FLAGS_POINTER);
+  assign hint_abandon = start & start_hint & (hint_flags == FLAGS_PENDING) & start_hint_stale;
+  assign hint_label   = start & start_hint & ~hint_pointer & ~hint_abandon;
 
   // ==========================================================================
   // Stack
   // ==========================================================================
 
-  logic [8:0]                     stack_count;
+  // The top of the stack is held in top_address and the macro holds the
+  // entries below it, 256 in all. A push moves the old top into the macro.
+  // The entry below the top is read ahead in WAIT, and the next one in
+  // DECODE when the label is found, so the relabel writes follow one another
+  // without a gap.
+  logic [STACK_ADDRESS_WIDTH-1:0] stack_count;
   logic                           stack_full;
   logic                           overflow;
+  logic                           push;
+  logic                           read_ahead;
+  logic                           pop_second;
+  logic                           pop_issue;
   logic                           stack_select;
   logic                           stack_write;
   logic [STACK_ADDRESS_WIDTH-1:0] stack_address;
   logic [RECORD_WIDTH-1:0]        stack_write_data;
   logic [RECORD_WIDTH-1:0]        stack_read_data;
-  logic                           pop_issue;
-  logic                           push;
   logic [PIXEL_ADDRESS_WIDTH-1:0] top_address;
+  logic [1:0]                     pop_outstanding;
 
-  assign stack_full = stack_count[8];
-
-  // The top of the stack is held in top_address, and the macro holds the
-  // entries below it, so a walk that ends at its first target never uses the
-  // macro. A push moves the old top into the macro.
-  assign push = walk_on & ~stack_full;
+  assign stack_full = (stack_count == STACK_ADDRESS_WIDTH'(STACK_DEPTH - 1));
+  assign push       = walk_on & ~stack_full;
+  assign read_ahead = (state == WAIT) & (stack_count != 0);
+  assign pop_second = label_found & (stack_count > 8'd1);
+  assign pop_issue  = (state == RELABEL) & (stack_count != 0) & (pop_outstanding != 2'd3);
 
   always_comb begin
-    stack_select     = push | pop_issue;
-    stack_write      = ~pop_issue;
-    stack_address    = pop_issue ? 8'(stack_count - 1'b1) : stack_count[7:0];
-    stack_write_data = RECORD_WIDTH'(top_address);
+    stack_select     = hint_pointer | read_ahead | push | pop_second | pop_issue;
+    stack_write      = hint_pointer | push;
+    stack_write_data = RECORD_WIDTH'(hint_pointer ? start_address : top_address);
+    if (hint_pointer) begin
+      stack_address = '0;
+    end else if (push) begin
+      stack_address = stack_count;
+    end else if (pop_second) begin
+      stack_address = stack_count - 8'd2;
+    end else begin
+      stack_address = stack_count - 8'd1;
+    end
   end
 
   sram_stack u_stack (
@@ -130,33 +189,36 @@ module walker
   // Relabel queue
   // ==========================================================================
 
-  // The top is written first, which hides the stack read latency. Popped
-  // addresses pass through the register at the macro edge into a four-entry
-  // ring, which holds every pop that can be outstanding. An arriving address
-  // is always stored and a label write only moves the head, so the bank
-  // grant reaches no data register.
-
+  // Popped addresses pass through the register at the macro edge into a
+  // four-entry ring, which holds every pop that can be outstanding. An
+  // arriving address is always stored and a label write only moves the head,
+  // so the bank grant reaches no data register.
   logic                                pop_in_flight;
+  logic                                read_ahead_in_flight;
   logic                                pop_data_valid;
   logic [PIXEL_ADDRESS_WIDTH-1:0]      pop_data;
   logic [3:0][PIXEL_ADDRESS_WIDTH-1:0] pop_queue;
   logic [1:0]                          pop_head_index;
   logic [1:0]                          pop_tail_index;
   logic [1:0]                          pop_queue_count;
-  logic [1:0]                          pop_outstanding;
   logic                                pop_head_valid;
   logic [PIXEL_ADDRESS_WIDTH-1:0]      pop_head;
+  logic [1:0]                          pop_commit;
   logic                                pop_write;
-  logic                                relabel_done;
   logic                                top_pending;
   logic                                top_write;
+  logic                                last_write;
 
-  assign pop_issue      = (state == RELABEL) & (stack_count != 0) & (pop_outstanding != 2'd3);
   assign pop_head_valid = (pop_queue_count != 0) | pop_data_valid;
   assign pop_head       = (pop_queue_count != 0) ? pop_queue[pop_head_index] : pop_data;
   assign top_write      = (state == RELABEL) & top_pending & bank_grant;
   assign pop_write      = (state == RELABEL) & ~top_pending & pop_head_valid & bank_grant;
-  assign relabel_done   = (state == RELABEL) & ~top_pending & (stack_count == 0) & (pop_outstanding == 0);
+  assign pop_commit     = 2'(label_found & (stack_count != 0)) + 2'(pop_second) + 2'(pop_issue);
+
+  // The walker is idle in the cycle after its last label write
+  assign last_write = (stack_count == 0)
+                    & (((state == RELABEL) & top_write & (pop_outstanding == 0))
+                     | ((state == RELABEL) & pop_write & (pop_outstanding == 2'd1)));
 
   always_ff @(posedge clk) begin
     pop_data <= stack_read_data[PIXEL_ADDRESS_WIDTH-1:0];
@@ -167,19 +229,21 @@ module walker
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pop_in_flight   <= 1'b0;
-      pop_data_valid  <= 1'b0;
-      pop_head_index  <= '0;
-      pop_tail_index  <= '0;
-      pop_queue_count <= '0;
-      pop_outstanding <= '0;
+      pop_in_flight        <= 1'b0;
+      read_ahead_in_flight <= 1'b0;
+      pop_data_valid       <= 1'b0;
+      pop_head_index       <= '0;
+      pop_tail_index       <= '0;
+      pop_queue_count      <= '0;
+      pop_outstanding      <= '0;
     end else begin
-      pop_in_flight   <= pop_issue;
-      pop_data_valid  <= pop_in_flight;
-      pop_tail_index  <= pop_tail_index + 2'(pop_data_valid);
-      pop_head_index  <= pop_head_index + 2'(pop_write);
-      pop_queue_count <= pop_queue_count + 2'(pop_data_valid) - 2'(pop_write);
-      pop_outstanding <= pop_outstanding + 2'(pop_issue) - 2'(pop_write);
+      pop_in_flight        <= pop_second | pop_issue;
+      read_ahead_in_flight <= read_ahead;
+      pop_data_valid       <= pop_in_flight | (read_ahead_in_flight & label_found);
+      pop_tail_index       <= pop_tail_index + 2'(pop_data_valid);
+      pop_head_index       <= pop_head_index + 2'(pop_write);
+      pop_queue_count      <= pop_queue_count + 2'(pop_data_valid) - 2'(pop_write);
+      pop_outstanding      <= pop_outstanding + pop_commit - 2'(pop_write);
     end
   end
 
@@ -187,6 +251,7 @@ module walker
   // Bank request
   // ==========================================================================
 
+  // The label is written to the top in the cycle that finds it
   logic [10:0] label;
 
   always_comb begin
@@ -198,8 +263,9 @@ module walker
         bank_request = 1'b1;
       end
       DECODE : begin
-        bank_request = walk_on;
-        bank_address = next_address;
+        bank_request = walk_on | label_found;
+        bank_write   = ~record_pointer;
+        bank_address = record_pointer ? next_address : top_address;
       end
       RELABEL : begin
         bank_request = top_pending | pop_head_valid;
@@ -216,7 +282,7 @@ module walker
     endcase
   end
 
-  assign bank_write_data = {3'b000, FLAGS_LABELED, label};
+  assign bank_write_data = {3'b000, FLAGS_LABELED, (state == DECODE) ? record_label : label};
   assign bank_write_mask = LABEL_WRITE_MASK;
 
   // ==========================================================================
@@ -230,10 +296,12 @@ module walker
       overflow         <= 1'b0;
       stack_count      <= '0;
       read_count       <= '0;
+      read_in_passes   <= 1'b0;
       current_address  <= '0;
       forward_address  <= '0;
       overflow_address <= '0;
       top_address      <= '0;
+      abandon_quad     <= '0;
       top_pending      <= 1'b0;
       label            <= '0;
       walk_error       <= 1'b0;
@@ -243,20 +311,37 @@ module walker
       case (state)
         IDLE : begin
           if (start) begin
-            state           <= READ;
-            forward         <= 1'b0;
-            overflow        <= 1'b0;
-            stack_count     <= '0;
-            read_count      <= '0;
-            top_address     <= start_address;
-            current_address <= step(start_address, start_dir);
+            forward      <= 1'b0;
+            overflow     <= 1'b0;
+            top_address  <= start_address;
+            abandon_quad <= pixel_quad(start_address);
+            if (hint_abandon) begin
+              state <= ABANDON;
+            end else if (hint_pointer) begin
+              state           <= READ;
+              stack_count     <= 8'd1;
+              read_count      <= 11'd1;
+              top_address     <= start_step;
+              current_address <= step(start_step, start_target[DIR_MSB:DIR_LSB]);
+            end else if (hint_label) begin
+              state       <= RELABEL;
+              stack_count <= '0;
+              label       <= start_target[LABEL_MSB:LABEL_LSB];
+              top_pending <= 1'b1;
+            end else begin
+              state           <= READ;
+              stack_count     <= '0;
+              read_count      <= '0;
+              current_address <= start_step;
+            end
           end
         end
 
         READ : begin
           if (bank_grant) begin
-            state      <= WAIT;
-            read_count <= read_count + 1'b1;
+            state          <= WAIT;
+            read_count     <= read_count + 1'b1;
+            read_in_passes <= passes_running;
           end
         end
 
@@ -265,21 +350,31 @@ module walker
         end
 
         DECODE : begin
-          if (!record_pointer) begin
-            if (forward) begin
+          if (forward) begin
+            if (!record_pointer) begin
+              state <= IDLE;
+            end else if (read_limit) begin
+              state      <= IDLE;
+              walk_error <= 1'b1;
+            end else begin
+              state           <= WRITE;
+              forward_address <= next_address;
+            end
+          end else if (stale_pending) begin
+            state <= ABANDON;
+          end else if (label_found) begin
+            label       <= record_label;
+            top_pending <= ~bank_grant;
+            stack_count <= stack_count - 8'(stack_count != 0) - 8'(pop_second);
+            if (bank_grant & (stack_count == 0) & !overflow) begin
               state <= IDLE;
             end else begin
-              state       <= RELABEL;
-              label       <= bank_read_data[LABEL_MSB:LABEL_LSB];
-              top_pending <= 1'b1;
+              state <= RELABEL;
             end
           end else if (read_limit) begin
             state       <= IDLE;
             stack_count <= '0;
             walk_error  <= 1'b1;
-          end else if (forward) begin
-            state           <= WRITE;
-            forward_address <= next_address;
           end else begin
             current_address <= next_address;
             if (!stack_full) begin
@@ -290,11 +385,18 @@ module walker
               overflow_address <= current_address;
             end
             if (bank_grant) begin
-              state      <= WAIT;
-              read_count <= read_count + 1'b1;
+              state          <= WAIT;
+              read_count     <= read_count + 1'b1;
+              read_in_passes <= passes_running;
             end else begin
               state <= READ;
             end
+          end
+        end
+
+        ABANDON : begin
+          if (abandon_accept) begin
+            state <= IDLE;
           end
         end
 
@@ -305,7 +407,7 @@ module walker
           if (top_write) begin
             top_pending <= 1'b0;
           end
-          if (relabel_done) begin
+          if (last_write) begin
             if (overflow) begin
               state           <= READ;
               forward         <= 1'b1;
@@ -330,6 +432,8 @@ module walker
       endcase
     end
   end
+
+  assign abandon = (state == ABANDON);
 
   // The error pulse keeps the gate open for the edge that clears it
   assign busy  = (state != IDLE) | walk_error;

@@ -14,6 +14,7 @@ module xbar
 
   input  logic                             descent_request,
   input  logic                             descent_write,
+  input  logic [BANKS-1:0]                 descent_write_enable,
   input  logic [QUAD_ADDRESS_WIDTH-1:0]    descent_address,
   input  logic [QUAD_WIDTH-1:0]            descent_write_data,
   output logic                             descent_grant,
@@ -50,53 +51,16 @@ module xbar
   // Quad requesters
   // ==========================================================================
 
-  // Descent, scan and readout take all four banks together, so they share one
-  // round-robin arbiter. A quad request always wins over the walkers, which
-  // keeps dispatch from starving and keeps the walker requests out of the
-  // quad decision.
+  // The descent, the scan and the readout take all four banks together, in
+  // that order of priority, and each of them holds every walker off. Their
+  // requests come straight from flip-flops, so the walker grants stay one
+  // gate level away from them.
+  logic quad_active;
 
-  logic [2:0] quad_request;
-  logic [2:0] quad_priority;
-  logic [2:0] quad_winner;
-  logic       quad_active;
-
-  assign quad_request = {readout_request, scan_request, descent_request};
-
-  always_comb begin
-    quad_winner = '0;
-    case (quad_priority)
-      3'b010 : begin
-        if      (quad_request[1]) quad_winner = 3'b010;
-        else if (quad_request[2]) quad_winner = 3'b100;
-        else if (quad_request[0]) quad_winner = 3'b001;
-      end
-      3'b100 : begin
-        if      (quad_request[2]) quad_winner = 3'b100;
-        else if (quad_request[0]) quad_winner = 3'b001;
-        else if (quad_request[1]) quad_winner = 3'b010;
-      end
-      default : begin
-        if      (quad_request[0]) quad_winner = 3'b001;
-        else if (quad_request[1]) quad_winner = 3'b010;
-        else if (quad_request[2]) quad_winner = 3'b100;
-      end
-    endcase
-  end
-
-  assign quad_active   = |quad_request;
-  assign descent_grant = quad_winner[0];
-  assign scan_grant    = quad_winner[1];
-  assign readout_grant = quad_winner[2];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      quad_priority <= 3'b001;
-    end else begin
-      if (quad_active) begin
-        quad_priority <= {quad_winner[1:0], quad_winner[2]};
-      end
-    end
-  end
+  assign quad_active   = descent_request | scan_request | readout_request;
+  assign descent_grant = descent_request;
+  assign scan_grant    = scan_request & ~descent_request;
+  assign readout_grant = readout_request & ~descent_request & ~scan_request;
 
   // ==========================================================================
   // Walker arbiters, one per bank
@@ -165,12 +129,16 @@ module xbar
 
   logic [QUAD_ADDRESS_WIDTH-1:0] quad_address;
   logic                          quad_write;
+  logic [BANKS-1:0]              quad_select;
 
-  assign quad_address = ({QUAD_ADDRESS_WIDTH{quad_winner[0]}} & descent_address)
-                      | ({QUAD_ADDRESS_WIDTH{quad_winner[1]}} & scan_address)
-                      | ({QUAD_ADDRESS_WIDTH{quad_winner[2]}} & readout_address);
+  assign quad_address = descent_request ? descent_address
+                      : scan_request    ? scan_address
+                      :                   readout_address;
 
-  assign quad_write = quad_winner[0] & descent_write;
+  assign quad_write = descent_request & descent_write;
+
+  // A descent write leaves the banks whose record did not change deselected
+  assign quad_select = quad_write ? descent_write_enable : '1;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_pins
     logic [WALKERS-1:0] grant;
@@ -195,7 +163,7 @@ module xbar
       end
     end
 
-    assign bank_select[b]     = quad_active | (|grant);
+    assign bank_select[b]     = quad_active ? quad_select[b] : (|grant);
     assign bank_write[b]      = quad_active ? quad_write : write;
     assign bank_address[b]    = quad_active ? quad_address : address;
     assign bank_write_data[b] = quad_active ? descent_write_data[16*b +: 16] : write_data;
@@ -207,23 +175,40 @@ module xbar
   // ==========================================================================
 
   // Each walker's read comes back from the bank it was granted two cycles
-  // earlier. The bank index is registered every cycle, since only the cycles
-  // that follow a grant are used.
-  logic [WALKERS-1:0][1:0] walker_bank_delay_1;
-  logic [WALKERS-1:0][1:0] walker_bank_delay_2;
+  // earlier, selected by a one-hot tag. The tag is held twice so that no tag
+  // bit drives more than eleven gates. The copy for the flag and direction
+  // bits, which the walker decodes in its one-cycle step, follows the bank of
+  // every cycle. The copy for the label bits is cleared when no read was
+  // granted, which also keeps synthesis from merging the two.
+  logic [WALKERS-1:0][1:0]       tag_bank;
+  logic [WALKERS-1:0]            tag_read;
+  logic [WALKERS-1:0][BANKS-1:0] tag_decode;
+  logic [WALKERS-1:0][BANKS-1:0] tag_label;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walker_bank_delay_1 <= '0;
-      walker_bank_delay_2 <= '0;
+      tag_bank   <= '0;
+      tag_read   <= '0;
+      tag_decode <= '0;
+      tag_label  <= '0;
     end else begin
-      walker_bank_delay_1 <= walker_bank;
-      walker_bank_delay_2 <= walker_bank_delay_1;
+      for (int w = 0; w < WALKERS; w++) begin
+        tag_bank[w]   <= walker_bank[w];
+        tag_read[w]   <= walker_grant[w] & ~walker_write[w];
+        tag_decode[w] <= BANKS'(1) << tag_bank[w];
+        tag_label[w]  <= tag_read[w] ? BANKS'(1) << tag_bank[w] : '0;
+      end
     end
   end
 
   for (genvar w = 0; w < WALKERS; w++) begin : g_walker_read
-    assign walker_read_data[w] = bank_read_data[walker_bank_delay_2[w]];
+    logic [BANKS-1:0][15:0] term;
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign term[b] = {{5{tag_decode[w][b]}}, {11{tag_label[w][b]}}} & bank_read_data[b];
+    end
+
+    assign walker_read_data[w] = term[0] | term[1] | term[2] | term[3];
   end
 
   assign quad_read_data = bank_read_data;

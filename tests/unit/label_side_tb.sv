@@ -68,12 +68,14 @@ module label_side_tb;
   logic                          descent_again;
   logic                          descent_request;
   logic                          descent_write;
+  logic [3:0]                    descent_write_enable;
   logic [8:0]                    descent_address;
   logic [63:0]                   descent_write_data;
   logic                          descent_grant;
   logic                          pending_set;
   logic [8:0]                    pending_quad;
 
+  logic                          passes_running;
   logic                          scan_clear;
   logic                          scan_start;
   logic                          scan_idle;
@@ -96,6 +98,12 @@ module label_side_tb;
   logic [WALKERS-1:0]            walker_start;
   logic [10:0]                   start_address;
   logic [2:0]                    start_dir;
+  logic                          start_hint;
+  logic                          start_hint_stale;
+  logic [15:0]                   start_target;
+  logic [WALKERS-1:0]            walker_abandon;
+  logic [WALKERS-1:0][8:0]       walker_abandon_quad;
+  logic [WALKERS-1:0]            abandon_accept;
   logic [WALKERS-1:0]            walker_request;
   logic [WALKERS-1:0]            walker_write;
   logic [WALKERS-1:0][10:0]      walker_address;
@@ -141,7 +149,8 @@ module label_side_tb;
     .clk                (clk),
     .rst_n              (rst_n),
     .descent_request    (descent_request),
-    .descent_write      (descent_write),
+    .descent_write        (descent_write),
+    .descent_write_enable (descent_write_enable),
     .descent_address    (descent_address),
     .descent_write_data (descent_write_data),
     .descent_grant      (descent_grant),
@@ -171,6 +180,7 @@ module label_side_tb;
     .clk                (scan_clk),
     .rst_n              (rst_n),
     .gate_enable        (scan_gate_enable),
+    .passes_running     (passes_running),
     .clear              (scan_clear),
     .pending_set        (pending_set),
     .pending_quad       (pending_quad),
@@ -185,6 +195,12 @@ module label_side_tb;
     .walker_start       (walker_start),
     .start_address      (start_address),
     .start_dir          (start_dir),
+    .start_hint         (start_hint),
+    .start_hint_stale   (start_hint_stale),
+    .start_target       (start_target),
+    .walker_abandon     (walker_abandon),
+    .walker_abandon_quad(walker_abandon_quad),
+    .abandon_accept     (abandon_accept),
     .walker_request     (walker_request),
     .walker_write       (walker_write),
     .walker_grant       (walker_grant),
@@ -196,11 +212,18 @@ module label_side_tb;
       .clk             (walker_clk[w]),
       .rst_n           (rst_n),
       .gate_enable     (walker_gate_enable[w]),
+      .passes_running  (passes_running),
       .ready           (walker_ready[w]),
       .busy            (walker_busy[w]),
       .start           (walker_start[w]),
       .start_address   (start_address),
       .start_dir       (start_dir),
+      .start_hint      (start_hint),
+      .start_hint_stale(start_hint_stale),
+      .start_target    (start_target),
+      .abandon         (walker_abandon[w]),
+      .abandon_quad    (walker_abandon_quad[w]),
+      .abandon_accept  (abandon_accept[w]),
       .bank_request    (walker_request[w]),
       .bank_write      (walker_write[w]),
       .bank_address    (walker_address[w]),
@@ -210,6 +233,7 @@ module label_side_tb;
       .bank_read_data  (walker_read_data[w]),
       .walk_error      (walk_error[w])
     );
+
   end
 
   readout u_readout (
@@ -243,6 +267,7 @@ module label_side_tb;
     .descent_buffer          (descent_buffer),
     .descent_done            (descent_done),
     .descent_again           (descent_again),
+    .passes_running          (passes_running),
     .scan_clear              (scan_clear),
     .scan_start              (scan_start),
     .scan_idle               (scan_idle),
@@ -270,7 +295,7 @@ module label_side_tb;
 
   logic [15:0] records        [MAX_CASES][PIXELS_TOTAL];
   logic [63:0] expected       [MAX_CASES][QUADS];
-  logic [7:0]  summary        [MAX_CASES + 1];
+  logic [7:0]  summary        [2 * MAX_CASES + 1];
   logic [15:0] case_records   [PIXELS_TOTAL];
   logic [63:0] case_expected  [QUADS];
   int          cases;
@@ -347,8 +372,21 @@ module label_side_tb;
   end
 
   // ==========================================================================
-  // Descent stand-in: one pass that writes the post-pass records
+  // Descent stand-in: pass 0 writes every quad, later passes replay the
+  // model's bank slots
   // ==========================================================================
+
+  localparam int SLOT_LIMIT = 8192;
+  localparam int SLOT_IDLE  = 0;
+  localparam int SLOT_READ  = 1;
+  localparam int SLOT_WRITE = 2;
+  localparam int SLOT_END   = 3;
+
+  logic [87:0] slot_words [SLOT_LIMIT];
+  int          slot_index;
+  int          pass_number;
+  int          passes_seen;
+  int          pass_case;
 
   function automatic logic [63:0] quad_records(int c, int quad);
     int q;
@@ -371,45 +409,75 @@ module label_side_tb;
     return found;
   endfunction
 
+  // One bank access, held until granted. Its pending mark follows one cycle
+  // after the grant, as the descent's does.
+  task automatic bank_access(input logic write, input logic [3:0] enable, input logic [8:0] quad,
+                             input logic [63:0] data, input logic mark);
+    descent_request      = 1'b1;
+    descent_write        = write;
+    descent_write_enable = enable;
+    descent_address      = quad;
+    descent_write_data   = data;
+    do begin
+      @(posedge clk);
+      #1;
+      pending_set = 1'b0;
+    end while (!descent_grant_seen);
+    descent_request = 1'b0;
+    pending_set     = mark;
+    pending_quad    = quad;
+  endtask
+
   initial begin
-    descent_request    = 1'b0;
-    descent_write      = 1'b0;
-    descent_address    = '0;
-    descent_write_data = '0;
-    descent_done       = 1'b0;
-    descent_again      = 1'b0;
-    pending_set        = 1'b0;
-    pending_quad       = '0;
+    descent_request      = 1'b0;
+    descent_write        = 1'b0;
+    descent_write_enable = '0;
+    descent_address      = '0;
+    descent_write_data   = '0;
+    descent_done         = 1'b0;
+    descent_again        = 1'b0;
+    pending_set          = 1'b0;
+    pending_quad         = '0;
     forever begin
       @(posedge clk);
       #1;
+      pending_set  = 1'b0;
+      descent_done = 1'b0;
       if (descent_start_seen) begin
-        automatic int c = buffer_case[descent_buffer];
-        if (!descent_first || !descent_forward) begin
-          $error("descent started as a later pass");
+        if (descent_first) begin
+          pass_case   = buffer_case[descent_buffer];
+          pass_number = 0;
+          slot_index  = 0;
+          $readmemh($sformatf("%s/case_%02d_slots.hex", directory, pass_case), slot_words);
+          if (!descent_forward) begin
+            $error("pass 0 started backward");
+          end
+          for (int quad = 0; quad < QUADS; quad++) begin
+            bank_access(1'b1, 4'b1111, 9'(quad), quad_records(pass_case, quad),
+                        quad_has_pointer(quad_records(pass_case, quad)));
+          end
+        end else begin
+          pass_number = pass_number + 1;
+          if (descent_forward != (pass_number % 2 == 0)) begin
+            $error("pass %0d started in the wrong direction", pass_number);
+          end
+          while (int'(slot_words[slot_index][87:84]) != SLOT_END) begin
+            case (int'(slot_words[slot_index][87:84]))
+              SLOT_READ  : bank_access(1'b0, 4'b1111, slot_words[slot_index][72:64], '0, 1'b0);
+              SLOT_WRITE : bank_access(1'b1, slot_words[slot_index][83:80], slot_words[slot_index][72:64],
+                                       slot_words[slot_index][63:0], slot_words[slot_index][76]);
+              default    : begin
+                @(posedge clk);
+                #1;
+                pending_set = 1'b0;
+              end
+            endcase
+            slot_index = slot_index + 1;
+          end
+          slot_index = slot_index + 1;
         end
-        for (int quad = 0; quad < QUADS; quad++) begin
-          descent_request    = 1'b1;
-          descent_write      = 1'b1;
-          descent_address    = 9'(quad);
-          descent_write_data = quad_records(c, quad);
-          do begin
-            @(posedge clk);
-            #1;
-            pending_set = 1'b0;
-          end while (!descent_grant_seen);
-          pending_set  = quad_has_pointer(quad_records(c, quad));
-          pending_quad = 9'(quad);
-        end
-        descent_request = 1'b0;
-        descent_write   = 1'b0;
-        @(posedge clk);
-        #1;
-        pending_set  = 1'b0;
-        descent_done = 1'b1;
-        @(posedge clk);
-        #1;
-        descent_done = 1'b0;
+        descent_again = (pass_number + 1 < int'(summary[2 * pass_case + 2]));
+        descent_done  = 1'b1;
       end
     end
   end
@@ -429,6 +497,9 @@ module label_side_tb;
   longint      cycle;
   longint      last_region_end;
   longint      walk_cycles;
+  longint      hinted_starts;
+  longint      abandoned;
+  longint      walk_total;
   longint      region_start;
 
   initial begin
@@ -447,12 +518,19 @@ module label_side_tb;
       region           <= 0;
       beat             <= 0;
       walk_errors_seen <= 0;
+      passes_seen      <= 0;
     end else begin
       walk_errors_seen <= walk_errors_seen + $countones(walk_error);
 
-      if (u_sequencer.phase == u_sequencer.WALK) begin
+      if (descent_start_seen && !region_done) begin
+        passes_seen <= passes_seen + 1;
+      end
+
+      if (u_sequencer.walking) begin
         walk_cycles <= walk_cycles + 1;
       end
+      hinted_starts <= hinted_starts + ((start_hint && walker_start != 0) ? 1 : 0);
+      abandoned     <= abandoned + $countones(abandon_accept);
 
       if (tvalid && tready) begin
         checks <= checks + 1;
@@ -471,18 +549,27 @@ module label_side_tb;
       end
 
       if (region_done) begin
-        automatic int expected_errors = int'(summary[region + 1]);
+        automatic int expected_errors = int'(summary[2 * region + 1]);
         if (walk_errors_seen - region_walk_errors != expected_errors) begin
           failures <= failures + 1;
           $display("WALK ERRORS region %0d: got %0d expected %0d",
                    region, walk_errors_seen - region_walk_errors, expected_errors);
         end
-        $display("region %0d done at cycle %0d: %0d cycles, walk phase %0d cycles, walk errors %0d",
-                 region, cycle, cycle - last_region_end, walk_cycles,
-                 walk_errors_seen - region_walk_errors);
+        if (passes_seen != int'(summary[2 * region + 2])) begin
+          failures <= failures + 1;
+          $display("PASSES region %0d: got %0d expected %0d", region, passes_seen,
+                   int'(summary[2 * region + 2]));
+        end
+        $display("region %0d done at cycle %0d: %0d cycles, %0d passes, walk phase %0d cycles, hinted starts %0d, abandoned walks %0d, walk errors %0d",
+                 region, cycle, cycle - last_region_end, passes_seen, walk_cycles, hinted_starts,
+                 abandoned, walk_errors_seen - region_walk_errors);
         region_walk_errors <= walk_errors_seen;
         last_region_end    <= cycle;
+        walk_total         <= walk_total + walk_cycles;
         walk_cycles        <= 0;
+        hinted_starts      <= 0;
+        abandoned          <= 0;
+        passes_seen        <= descent_start_seen ? 1 : 0;
         region             <= region + 1;
       end
     end
@@ -541,7 +628,8 @@ module label_side_tb;
       $display("banks selected in %0d idle cycles", idle_selects);
       failures = failures + 1;
     end
-    $display("beats checked %0d, LAST_CYCLES checks %0d", checks, last_cycles_checks);
+    $display("beats checked %0d, LAST_CYCLES checks %0d, walk phase %0d cycles in all",
+             checks, last_cycles_checks, walk_total);
     $display("%0d passed, %0d failed", (failures == 0) ? cases : 0, failures);
     $finish;
   end
