@@ -11,7 +11,7 @@ flow_work   = $(abspath $(FLOW_WORK))
 results     = $(flow_work)/results/ihp-sg13g2/dormer/base
 orfs        = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(flow_config) WORK_HOME=$(flow_work)
 
-.PHONY: synth floorplan place cts route final ci-flow check-floorplan clean-flow
+.PHONY: synth floorplan place cts route final ci-flow check-floorplan timing-report layout-image clean-flow
 
 # ----------------------------------------------------------------------------
 # Implementation
@@ -35,6 +35,23 @@ PLACED_DB ?= $(results)/3_place.odb
 
 check-floorplan:
 	PLACED_DB=$(PLACED_DB) openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+STAGE ?= 3_place
+
+timing-report:
+	TIMING_DB=$(results)/$(STAGE).odb openroad -exit -no_splash -threads 8 flow/report_timing.tcl
+
+kit_lef  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+sram_lef = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+layout-image:
+	echo "read_db $(results)/$(STAGE).odb; write_def $(flow_work)/$(STAGE).def" | openroad -exit -no_splash -no_init
+	LEFS="$(kit_lef)/sg13g2_tech.lef $(kit_lef)/sg13g2_stdcell.lef $(sram_lef)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(sram_lef)/RM_IHPSG13_1P_512x16_c2_bm_bist.lef $(sram_lef)/RM_IHPSG13_1P_256x16_c2_bm_bist.lef" \
+	DEF=$(flow_work)/$(STAGE).def PNG=$(flow_work)/$(STAGE).png klayout -b -r flow/layout_image.py
 
 clean-flow:
 	rm -rf $(flow_work)

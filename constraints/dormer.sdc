@@ -96,11 +96,12 @@ if {$mode eq "scan_capture"} {
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
 
-set_load 10 $grad_outputs
-set_load 20 $label_outputs
-set_load 20 $ahb_outputs
-set_load 20 $irq_output
-set_load 10 $scan_outputs
+# Loads in pF, the unit of the kit's Liberty
+set_load 0.010 $grad_outputs
+set_load 0.020 $label_outputs
+set_load 0.020 $ahb_outputs
+set_load 0.020 $irq_output
+set_load 0.010 $scan_outputs
 
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [ports_named {clk_core hclk}]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $grad_inputs
@@ -166,11 +167,14 @@ set_input_delay  {*}$core_reference -min 0.0 $scan_inputs
 set_output_delay {*}$core_reference -max 5.0 $scan_outputs
 set_output_delay {*}$core_reference -min 0.0 $scan_outputs
 
-# The flow times scan_en and test_mode like the other scan inputs, since
-# sign-off holds them by case analysis in every mode
+# scan_en and test_mode are static within a shift or a capture and held by
+# case analysis at sign-off. The flow leaves them free and times them with
+# no external delay, so that their paths to the root clock gates near the
+# tree's root still fit, and does not time their hold.
 if {$mode eq "flow"} {
-  set_input_delay {*}$core_reference -max 5.0 [concat $scan_enable $test_mode_input]
+  set_input_delay {*}$core_reference -max 0.0 [concat $scan_enable $test_mode_input]
   set_input_delay {*}$core_reference -min 0.0 [concat $scan_enable $test_mode_input]
+  set_false_path -hold -from [concat $scan_enable $test_mode_input]
 }
 
 # ----------------------------------------------------------------------------

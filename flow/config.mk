@@ -36,6 +36,8 @@ export CORNERS = slow fast
 
 export VERILOG_FILES       = $(PROJECT_DIR)/rtl/dormer_pkg.sv \
                              $(filter-out %/dormer_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+# The flow unsets SDC_FILE after synthesis, and the clock tree step reads the
+# constraints again, so they go under a name of their own as well
 export SDC_FILE            = $(PROJECT_DIR)/constraints/dormer.sdc
 export DORMER_SDC          = $(SDC_FILE)
 
@@ -84,6 +86,7 @@ export SCAN_CHAINS                   = 8
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The kit's fanout limit of 8 holds on clock nets too
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100

@@ -36,6 +36,7 @@ proc unit_of {pin} {
   return top
 }
 
+set failing_units {}
 foreach clock {clk_core hclk} {
   set ends [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 100000 -endpoint_path_count 1]
   set wns 0.0
@@ -46,24 +47,38 @@ foreach clock {clk_core hclk} {
     if {$slack < 0} {
       set tns [expr {$tns + $slack}]
       incr failing
+      set pair "[unit_of [get_property $path_end startpoint]] -> [unit_of [get_property $path_end endpoint]]"
+      if {![dict exists $failing_units $pair]} {
+        dict set failing_units $pair [list 0 0.0]
+      }
+      lassign [dict get $failing_units $pair] count worst
+      dict set failing_units $pair [list [incr count] [expr {min($worst, $slack)}]]
     }
     set wns [expr {min($wns, $slack)}]
   }
   puts [format "%-9s WNS %8.3f ns  TNS %10.3f ns  failing endpoints %d of %d" $clock $wns $tns $failing [llength $ends]]
 }
 
+puts ""
+puts "Failing endpoints by unit"
+foreach item [lsort -real -index 2 [lmap {pair value} $failing_units {list $pair {*}$value}]] {
+  lassign $item pair count worst
+  puts [format "  %5d  worst %8.3f ns  %s" $count $worst $pair]
+}
+
 # ----------------------------------------------------------------------------
 # Worst paths
 # ----------------------------------------------------------------------------
 
-set worst [find_timing_paths -sort_by_slack -group_path_count 20 -endpoint_path_count 1]
+set worst [lrange [find_timing_paths -sort_by_slack -group_path_count 20 -endpoint_path_count 1] 0 19]
 set by_unit {}
 puts ""
 puts [format "%-8s %-9s %-16s %-16s %s" slack clock from to "start -> end"]
 foreach path_end $worst {
   set start [get_property $path_end startpoint]
   set end   [get_property $path_end endpoint]
-  set clock [get_name [get_property $path_end endpoint_clock]]
+  set clock [get_property $path_end endpoint_clock]
+  set clock [expr {$clock eq "NULL" ? "none" : [get_name $clock]}]
   set pair  "[unit_of $start] -> [unit_of $end]"
   dict incr by_unit $pair
   puts [format "%8.3f %-9s %-16s %-16s %s -> %s" [get_property $path_end slack] $clock \

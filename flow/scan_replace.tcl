@@ -3,10 +3,10 @@
 # Every flip-flop replaced by its scan twin
 # ============================================================================
 
-# Runs after the floorplan and before the power grid, because the kit's
-# scan_replace stops once the grid exists. Each flip-flop is rebuilt as the
-# scan flip-flop with the same pins plus SCD and SCE. SCE takes scan_en, and
-# SCD waits for the chains, which are stitched after global placement.
+# Runs after the floorplan and ahead of the power grid, so that the new
+# cells join the supply nets with all others. Each flip-flop is rebuilt as
+# the scan flip-flop with the same pins plus SCD and SCE. SCE takes scan_en,
+# and SCD waits for the chains, which are stitched after global placement.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

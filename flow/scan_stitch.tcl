@@ -113,8 +113,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # scan_out was tied low in the RTL: drop its tie cell and hang the port
-  # on the last flip-flop
+  # The RTL ties scan_out low. The tie cell goes, and the port hangs on the
+  # last flip-flop of the chain.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$port getNet]
   $port disconnect

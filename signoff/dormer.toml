@@ -12,7 +12,7 @@ patience = 4
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/dormer/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/dormer/base/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/dormer/base/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/dormer/base/6_final.gds"
 
@@ -42,7 +42,79 @@ name = "scan_capture"
 sdc  = ["constraints/dormer.sdc"]
 
 # ----------------------------------------------------------------------------
-# Scan
+# Scan capture clock and test ports
+# ----------------------------------------------------------------------------
+
+# Capture runs at the shift clock's period, with both domains on clk_core.
+[[timing.clock]]
+name           = "*"
+modes          = ["scan_capture"]
+period_ns      = 20.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.port]]
+name      = "scan_in*"
+input_ns  = [0.0, 5.0]
+driver    = "sg13g2_buf_2"
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 5.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+
+[[timing.port]]
+name   = "scan_en"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name   = "test_mode"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name   = "core_rst_n"
+driver = "sg13g2_buf_2"
+
+# Functional ports keep their budgets in the scan modes.
+[[timing.port]]
+name      = "s_axis_grad_*"
+modes     = ["scan_shift", "scan_capture"]
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+
+[[timing.port]]
+name      = "m_axis_label_*"
+modes     = ["scan_shift", "scan_capture"]
+input_ns  = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "s_ahb_*"
+modes     = ["scan_shift", "scan_capture"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "hresetn"
+modes     = ["scan_shift", "scan_capture"]
+input_ns  = [0.0, 4.5]
+driver    = "sg13g2_buf_2"
+
+[[timing.port]]
+name      = "irq"
+modes     = ["scan_shift", "scan_capture"]
+output_ns = [0.0, 4.5]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+# ----------------------------------------------------------------------------
+# Scan insertion
 # ----------------------------------------------------------------------------
 
 [[inserted]]
