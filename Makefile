@@ -55,3 +55,25 @@ layout-image:
 
 clean-flow:
 	rm -rf $(flow_work)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: ci model-check signoff-function signoff-early signoff
+
+model-check:
+	python3 tests/check_model.py
+
+signoff-function:
+	signoff run signoff/dormer.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+signoff-early:
+	signoff run signoff/dormer.toml --early $(results)/3_3_place_gp.odb --out build/signoff-early
+
+ci:
+	scripts/ci_steps.sh \
+	    "model=$(MAKE) --no-print-directory model-check" \
+	    "function=$(MAKE) --no-print-directory signoff-function" \
+	    "flow=$(MAKE) --no-print-directory ci-flow FLOW_WORK=build/flow-ci" \
+	    "early=$(MAKE) --no-print-directory signoff-early FLOW_WORK=build/flow-ci"

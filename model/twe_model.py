@@ -153,14 +153,19 @@ def precedes(n, p, forward):
     return (POSITION[n] < POSITION[p]) == forward
 
 
-def follows_forward(p, directions):
-    return POSITION[NEIGHBOUR[p][directions[p]]] > POSITION[p]
+def is_walk_start(p, directions, flags):
+    return flags[p] == POINTER and quad_of(NEIGHBOUR[p][directions[p]]) > quad_of(p)
+
+
+def plateau_banks(kind, pixels):
+    return frozenset(bank_of(a) for a in pixels if kind[a] == PLATEAU)
 
 
 def descend(kind, target, equal, selective=True):
     """Descent passes, skipping unchanged quad rows when selective. Each
     later pass also gives its bank slots in cycle order: None for a cycle
-    without a bank access, ("read", quad) and ("write", quad, changes)."""
+    without a bank access, ("read", quad, banks) and ("write", quad,
+    changes), where changes maps each written pixel to its record."""
     directions = [0] * PIXELS
     flags      = [PENDING] * PIXELS
     value      = list(range(PIXELS))
@@ -187,9 +192,18 @@ def descend(kind, target, equal, selective=True):
             if not (first or not selective or row in marked or last_changed):
                 last_run, last_changed = False, False
                 continue
+            # line buffer reload
+            # Only the pixel row next to the processed row is needed, and of
+            # it only the plateau pixels, since every other state follows
+            # from the gradients.
             if position > 0 and not last_run:
                 reloads += 1
-                slots += [("read", None)] * QUAD_COLUMNS
+                neighbour_row = row - 1 if forward else row + 1
+                for column in columns:
+                    quad = QUAD_COLUMNS * neighbour_row + column
+                    edge = quad_pixels(quad)[2:] if forward else quad_pixels(quad)[:2]
+                    banks = plateau_banks(kind, edge)
+                    slots.append(("read", quad, banks) if banks else None)
             processed += 1
             before = [(directions[a], flags[a], value[a]) for a in ROW_PIXELS[row]]
 
@@ -237,8 +251,9 @@ def descend(kind, target, equal, selective=True):
                             next_marked.add(n // (2 * WIDTH))
 
             # bank slots of the row
-            # A quad without a plateau pixel cannot change in a later pass, so
-            # its records are neither read nor written.
+            # A later pass reads only the banks that hold plateau pixels and
+            # writes only the records that changed, so a quad without a
+            # plateau pixel takes no bank at all.
             changed = {}
             for i, a in enumerate(ROW_PIXELS[row]):
                 if before[i] != (directions[a], flags[a], value[a]):
@@ -247,8 +262,8 @@ def descend(kind, target, equal, selective=True):
             last_run, last_changed = True, bool(changed)
             for column in columns:
                 quad = QUAD_COLUMNS * row + column
-                plateau = any(kind[a] == PLATEAU for a in quad_pixels(quad))
-                slots.append(("read", quad) if plateau else None)
+                banks = plateau_banks(kind, quad_pixels(quad))
+                slots.append(("read", quad, banks) if banks else None)
                 if column in changed:
                     slots.append(("write", quad, changed[column]))
 
@@ -284,7 +299,7 @@ def descend(kind, target, equal, selective=True):
 # =============================================================================
 
 def walk_starts(directions, flags):
-    return [a for a in FORWARD_ORDER if flags[a] == POINTER and follows_forward(a, directions)]
+    return [a for a in FORWARD_ORDER if is_walk_start(a, directions, flags)]
 
 
 def walk(directions, flags, value, starts=None):
@@ -371,6 +386,14 @@ def round_robin(candidates, last, count):
     return None
 
 
+def slot_banks(slot):
+    if slot is None:
+        return frozenset()
+    if slot[0] == "read":
+        return slot[2]
+    return frozenset(bank_of(a) for a in slot[2])
+
+
 def walk_cycles(records, walkers, slots=()):
     """Cycle-stepped walk phase from the end of pass 0, alongside the later
     passes' bank slots: the scan over the pending bitmap, the dispatch queue,
@@ -382,7 +405,7 @@ def walk_cycles(records, walkers, slots=()):
         return NEIGHBOUR[address][directions[address]]
 
     def is_start(address):
-        return flags[address] == POINTER and follows_forward(address, directions)
+        return is_walk_start(address, directions, flags)
 
     bitmap = {quad for quad in range(QUADS) if any(is_start(a) for a in quad_pixels(quad))}
 
@@ -390,11 +413,10 @@ def walk_cycles(records, walkers, slots=()):
     last_grant = [walkers - 1] * 4
     queue      = collections.deque()
     in_flight  = []
-    hints      = {}
     reserved   = 0
     scan_row   = -1
     row_bits   = []
-    stats = {"walks": 0, "shortcuts": 0, "hinted": 0, "overflows": 0, "walk_errors": 0,
+    stats = {"walks": 0, "shortcuts": 0, "shared": 0, "overflows": 0, "walk_errors": 0,
              "conflicts": 0, "scan_cycles": 0, "sweeps": 0,
              "abandoned": 0, "pass_starts": 0}
 
@@ -418,12 +440,10 @@ def walk_cycles(records, walkers, slots=()):
         for item in [item for item in in_flight if item[0] == cycle]:
             in_flight.remove(item)
             reserved -= QUAD_READ_ROOM
-            _, quad, quad_records, stale = item
+            _, quad, quad_records = item
             for a in quad_pixels(quad):
                 if quad_records[a][0] == POINTER and is_start(a) and a not in queue:
                     queue.append(a)
-                    if target_of(a) in quad_records:
-                        hints[a] = quad_records[target_of(a)] + (stale,)
 
         # walker decisions on registered read data
         # A PENDING record read while the passes run may still drain. The walk
@@ -476,16 +496,12 @@ def walk_cycles(records, walkers, slots=()):
             walker.state = "read"
             walker.earliest = cycle + DISPATCH_DELAY
             stats["walks"] += 1
-            if start in hints:
-                walker.record = hints.pop(start)
-                walker.state = "wait"
-                stats["hinted"] += 1
 
         # scan sweep
         # The sweep moves one quad row a cycle and wraps to row 0 while the
         # passes run or the bitmap holds a quad, since later passes and
         # abandoned walks add starts behind it.
-        held = slot is not None
+        held = slot_banks(slot)
         scan_request = False
         if not row_bits:
             if in_passes or bitmap:
@@ -502,7 +518,7 @@ def walk_cycles(records, walkers, slots=()):
         # walker requests
         requests = {}
         for number, walker in enumerate(crew):
-            if walker.earliest > cycle or held:
+            if walker.earliest > cycle:
                 continue
             if walker.state in ("read", "rewrite"):
                 requests[number] = bank_of(walker.address)
@@ -510,23 +526,28 @@ def walk_cycles(records, walkers, slots=()):
                 requests[number] = bank_of(walker.stack[-1])
 
         # arbitration
-        # The descent and then the scan take all four banks whenever they
-        # request. Walkers share what is left round-robin per bank.
+        # The descent takes the banks of its slot and the scan all four.
+        # Walkers share the banks left over round-robin per bank, in the same
+        # cycle as a descent access to other banks.
         granted = set()
         if scan_request:
             pending_quad = row_bits.pop(0)
             quad_records = {a: (flags[a], value[a]) for a in quad_pixels(pending_quad)}
-            in_flight.append((cycle + READ_LATENCY, pending_quad, quad_records, in_passes))
+            in_flight.append((cycle + READ_LATENCY, pending_quad, quad_records))
             reserved += QUAD_READ_ROOM
             stats["scan_cycles"] += 1
-        elif not held:
+        else:
             for bank in range(4):
+                if bank in held:
+                    continue
                 candidates = {r for r, b in requests.items() if b == bank}
                 winner = round_robin(candidates, last_grant[bank], walkers)
                 if winner is not None:
                     last_grant[bank] = winner
                     granted.add(winner)
         stats["conflicts"] += len(set(requests) - granted)
+        if held:
+            stats["shared"] += len(granted)
 
         # granted walker accesses
         for number, walker in enumerate(crew):
@@ -542,7 +563,6 @@ def walk_cycles(records, walkers, slots=()):
             flags[address], value[address] = LABELED, walker.label
             if address in queue:
                 queue.remove(address)
-                hints.pop(address, None)
             if walker.state == "rewrite":
                 walker.address = target_of(address)
                 walker.state = "read"
@@ -588,39 +608,54 @@ def readout(directions, flags, value):
         q, k = divmod(quad, QUAD_COLUMNS)
         if k == 0:
             before = {}
+        pixels = quad_pixels(quad)
         own = {}
-        beat = 0
+        inside = {}
 
-        for slot, a in enumerate(quad_pixels(quad)):
-            if flags[a] == POINTER:
-                t = NEIGHBOUR[a][directions[a]]
-                ty, tx = divmod(t, WIDTH) if t is not None else (None, None)
-                if t in own:
-                    label = own[t]
-                elif t in before:
-                    label = before[t]
-                elif ty == 2 * q - 1:
-                    label = line[tx]
-                else:
-                    label = None
-                if label is None:
-                    word = record_word(directions[a], POINTER, value[a])
-                else:
-                    word = record_word(directions[a], LABELED, label)
-            elif flags[a] == PENDING:
-                label = value[a]
-                word = record_word(0, MINIMUM, label)
+        # labels from outside the quad
+        for a in pixels:
+            if flags[a] != POINTER:
+                own[a] = value[a]
+                continue
+            t = NEIGHBOUR[a][directions[a]]
+            if t in pixels:
+                inside[a] = t
+            elif t in before:
+                own[a] = before[t]
+            elif t is not None and t // WIDTH == 2 * q - 1:
+                own[a] = line[t % WIDTH]
             else:
-                label = value[a]
-                word = record_word(directions[a], flags[a], label)
-            own[a] = label
+                own[a] = None
+
+        # pointers inside the quad
+        # They form no cycle, so three steps in dependency order resolve
+        # every chain of the four pixels. A chain that ends in an
+        # unresolved pixel stays unresolved.
+        for _ in range(3):
+            for a, t in list(inside.items()):
+                if t in own:
+                    own[a] = own[t]
+                    del inside[a]
+        for a in inside:
+            own[a] = None
+
+        beat = 0
+        for slot, a in enumerate(pixels):
+            if flags[a] == POINTER and own[a] is None:
+                word = record_word(directions[a], POINTER, value[a])
+            elif flags[a] == POINTER:
+                word = record_word(directions[a], LABELED, own[a])
+            elif flags[a] == PENDING:
+                word = record_word(0, MINIMUM, value[a])
+            else:
+                word = record_word(directions[a], flags[a], value[a])
             beat |= word << (16 * slot)
         beats.append(beat)
 
         # line buffer
         # The bottom-right label enters the line buffer one quad late, because
         # the next quad still reads the old entry in that column (review R4).
-        top_left, top_right, bottom_left, bottom_right = quad_pixels(quad)
+        top_left, top_right, bottom_left, bottom_right = pixels
         line[2 * k] = own[bottom_left]
         if k > 0:
             line[2 * k - 1] = before[bottom_right - 2]
@@ -645,12 +680,12 @@ def run_region(gradient, delta=0, walker_counts=(2, 3, 4)):
         raise AssertionError("skipped quad rows changed the records after the passes")
     directions = descent["directions"]
 
-    # walk, then every remaining POINTER pixel points backward
+    # walk, then no POINTER pixel points into a later quad
     flags, value, walk_errors, overflows = walk(directions, descent["flags"], descent["value"])
-    forward_left = [a for a in range(PIXELS)
-                    if flags[a] == POINTER and follows_forward(a, directions)]
+    forward_left = walk_starts(directions, flags)
     if forward_left and not walk_errors:
-        raise AssertionError("POINTER pixel %d points forward after the walk" % forward_left[0])
+        raise AssertionError("POINTER pixel %d points into a later quad after the walk"
+                             % forward_left[0])
 
     # resolved stream against the stream of fully walked records
     every = [a for a in FORWARD_ORDER if full["flags"][a] == POINTER]
@@ -804,10 +839,10 @@ def report_case(directory, case, counts, table):
                   np.mean(tails), worst, totals[worst], results[worst]["later_cycles"],
                   results[worst]["walk_cycles"][walkers]))
         print("             walks abandoned on PENDING %.1f a region (%d in all, %d regions), "
-              "walks %.0f, from the quad read %.0f, sweeps %.1f" % (
+              "walks %.0f, walker accesses beside a pass access %.0f, sweeps %.1f" % (
                   np.mean([s["abandoned"] for s in stats]), sum(s["abandoned"] for s in stats),
                   sum(1 for s in stats if s["abandoned"]), np.mean([s["walks"] for s in stats]),
-                  np.mean([s["hinted"] for s in stats]), np.mean([s["sweeps"] for s in stats])))
+                  np.mean([s["shared"] for s in stats]), np.mean([s["sweeps"] for s in stats])))
     print("  regions by pass count: " + histogram_text(r["passes"] for r in results))
     print("  later passes by rows processed: " + histogram_text(e["rows"] for e in later))
     if later:
@@ -826,14 +861,29 @@ def report_case(directory, case, counts, table):
         sum(r["pass_limit"] for r in results), sum(r["walk_errors"] for r in results),
         sum(r["overflows"] for r in results)))
     print("  every region: skipped-row passes equal full passes, walks alongside the passes "
-          "leave the records of a walk after them, no forward POINTER after the walk, "
+          "leave the records of a walk after them, no POINTER into a later quad after the walk, "
           "resolved stream equals the fully walked stream")
     print()
     return results
 
 
+SLOT_IDLE  = 0
+SLOT_READ  = 1
+SLOT_WRITE = 2
+SLOT_END   = 3
+
+
+def slot_code(slot):
+    if slot is None:
+        return SLOT_IDLE << 13
+    kind = SLOT_READ if slot[0] == "read" else SLOT_WRITE
+    mask = sum(1 << bank for bank in slot_banks(slot))
+    return (kind << 13) | (mask << 9) | slot[1]
+
+
 def write_records(directory, case, results):
-    """Post-pass records of every region, for the unit benches."""
+    """Post-pass records and later-pass bank slots of every region, for the
+    unit benches."""
     directory.mkdir(parents=True, exist_ok=True)
     lines = ["// generated by model/twe_model.py: post-pass records {BR, BL, TR, TL}, "
              "512 a region, %s case" % case]
@@ -844,6 +894,17 @@ def write_records(directory, case, results):
     path = directory / (case + "_records.hex")
     path.write_text("\n".join(lines) + "\n")
     print("  records written to %s" % path)
+
+    lines = ["// generated by model/twe_model.py: later-pass bank slots {kind[14:13], "
+             "banks[12:9], quad[8:0]}, kind 0 idle, 1 read, 2 write, 3 end of pass, "
+             "%s case" % case]
+    for result in results:
+        for entry in result["descent"]["later"]:
+            lines.extend("%04x" % slot_code(slot) for slot in entry["slots"])
+            lines.append("%04x" % (SLOT_END << 13))
+    path = directory / (case + "_slots.hex")
+    path.write_text("\n".join(lines) + "\n")
+    print("  bank slots written to %s" % path)
     print()
 
 
@@ -855,7 +916,8 @@ def main():
     parser.add_argument("--regions", action="store_true", help="print one line a region")
     parser.add_argument("--records", nargs="?", const=root / "build" / "model", type=pathlib.Path,
                         metavar="DIRECTORY",
-                        help="write the post-pass records of each case (default build/model)")
+                        help="write the post-pass records and later-pass bank slots of each "
+                             "case (default build/model)")
     arguments = parser.parse_args()
 
     for case in arguments.case:

@@ -88,11 +88,10 @@ def check_region(gradient, delta, result, expected_beats, expected_info, name, c
         wrong = sum(a != b for a, b in zip(beats, expected_beats))
         failures.append("%d readout beats differ from the expected labels" % wrong)
 
-    # only backward pointers left to the readout
-    forward = [a for a in range(model.PIXELS)
-               if flags[a] == model.POINTER and model.follows_forward(a, directions)]
+    # no pointer into a later quad left to the readout
+    forward = model.walk_starts(directions, flags)
     if forward:
-        failures.append("%d POINTER records point forward after the walk, first %d" % (
+        failures.append("%d POINTER records point into a later quad after the walk, first %d" % (
             len(forward), forward[0]))
 
     # pointers lead to lower or equal neighbours
