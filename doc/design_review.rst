@@ -7,8 +7,8 @@ the customer's requirements by working concrete cases through it step by step
 and recomputing its budgets. Only faults that could be shown with a failing
 case were recorded. The architecture was then fixed, and the specification
 holds the fixes. A second review of the fixed architecture found four more
-cases, and the change that replaced the walker flood by descent passes went
-through the same questions.
+cases. The change that replaced the walker flood by descent passes, and the
+later change of the region schedule, went through the same questions.
 
 ==========
 1. Results
@@ -16,11 +16,11 @@ through the same questions.
 
 The table below lists every finding with its severity, its fix and the test or
 run that covers it. Cases R1 to R14 come from the first review, S1 to S4 from
-the second, and A1 is the architecture change. A serious finding gives wrong
-labels, loses or repeats a transfer, or misses a target, and a minor one does
-so only in a narrow case or misstates a budget. Bench runs are named by their
-test (``+test=NAME``), flow runs by their stage, and timing modes by their
-name in the constraints.
+the second, and A1 and A2 are the architecture changes. A serious finding
+gives wrong labels, loses or repeats a transfer, or misses a target, and a
+minor one does so only in a narrow case or misstates a budget. Bench runs are
+named by their test (``+test=NAME``), flow runs by their stage, and timing
+modes by their name in the constraints.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -49,9 +49,13 @@ name in the constraints.
        registered label tready, the pattern 0, 1, 1 sent quad 0 twice and
        1, 1, 0 lost quad 1. A registered ``hreadyout`` had the same fault.
      - serious
-     - Each stream's tready drives the load enable of its register slice.
-       The AHB-Lite slave is zero-wait, with a registered address phase and
-       read data from the read multiplexer. The specification, section 12.2.
+     - The label stream's tready drives the load enable of its register
+       slice. The gradient stream's tready comes from a flip-flop and is high
+       only in a cycle in which the beat held in the loader's one input
+       register is written. The AHB-Lite slave is zero-wait, with a
+       registered address phase and read data from the read multiplexer. The
+       specification, section 12.2, and the interface specification,
+       section 2.2.
      - ``backpressure``: label tready 0-1-1, 1-1-0 and random, gradient
        tvalid gaps. ``ahb``: back-to-back reads and writes, IDLE with hsel
        high.
@@ -183,7 +187,7 @@ name in the constraints.
        pair of 9s would merge into one plateau.
      - serious
      - Fixed by the descent passes, which decide equality from the
-       gradients. The specification, sections 5 and 17.
+       gradients. The specification, sections 5 and 17.1.
      - ``directed``: a pair of 5s in 9s. ``revision``: a pair of 10s beside
        a pair of 9s with delta 3.
    * - S2
@@ -228,9 +232,25 @@ name in the constraints.
      - AGAIN starts another pass in the other direction. After eight passes
        the region goes on with the records as they stand and raises
        ``PASS_LIMIT``. The line buffer delays the column that the next quad
-       reads in either direction. Each later pass costs 512 cycles plus
-       stalls within the walk budget. The specification, sections 5 and 17.
+       reads in either direction. The later passes first ran over the whole
+       region, which A2 changed. The specification, sections 5 and 17.1.
      - ``directed``: R1's cases, a plateau that needs more than eight
        passes, and a pointer across a quad boundary in a backward pass.
        ``revision``: S1's cases. ``workload``: region cycles. Absence of
        cycles is checked on every region.
+   * - A2
+     - The region-cycle budget was missed. The reference model counted
+       4,051 cycles a region with four walkers on the testbench images,
+       against 2,400. About 41% of the pixels are plateau pixels, because
+       sensor noise gives gradients of 0 to 6, so every later pass ran over
+       the whole region. Pixels whose target follows them in quad order
+       could not be labeled by pass 0 and were all left to the walkers,
+       whose walk phase waited for the last pass.
+     - serious
+     - Later passes process only the quad rows that can change. Walks start
+       when pass 0 ends and run alongside the later passes, which write only
+       changed records, and a walk that reads a PENDING record while passes
+       run is abandoned and restarted. Only pointers into a later quad start
+       walks, and the readout resolves the rest. The specification,
+       sections 5.6, 5.7, 7, 8 and 17.2.
+     - ``workload``: region cycles.

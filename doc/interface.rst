@@ -208,15 +208,27 @@ examples.
 
 A beat is accepted at a rising edge of ``clk_core`` at which
 ``s_axis_grad_tvalid`` and ``s_axis_grad_tready`` are both high. The sender
-may leave gaps in tvalid of any length. ``s_axis_grad_tready`` comes from a
-register and is high only while all of the following hold.
+may leave gaps in tvalid of any length.
+
+The loader takes each accepted beat into one input register and writes it
+from there into the store buffer that it is filling. ``s_axis_grad_tready``
+comes from a flip-flop and is high in a cycle only when all of the following
+hold.
 
 * The core is out of reset.
-* The core's copy of ``CONTROL.ENABLE`` is 1.
-* A store buffer is free. Both are taken while one region is processed and
-  the next one is loaded (``STATUS.INPUT_FULL``).
+* The core's copy of ``CONTROL.ENABLE`` was 1 in the cycle before.
+* The store buffer being filled is free in that cycle.
 
-Every accepted beat is stored. No beat is taken while the core is in reset.
+In every cycle in which tready is high, a beat held in the input register is
+therefore written to the store, and the register is free for the beat that
+tready accepts. tvalid has no combinational path to tready, and every
+accepted beat is stored. No beat is taken while the core is in reset.
+
+When the other store buffer is taken, the beat that follows the last beat of
+a region can still be accepted in the next cycle. It waits in the input
+register, with tready low, until a store buffer is freed. Both buffers are
+taken while one region is processed and the next one is loaded
+(``STATUS.INPUT_FULL``).
 
 2.3 tlast
 ---------
@@ -283,7 +295,8 @@ in the following table.
      - pointer
      - 0
      - a pixel left unlabeled by a walk that ended with a walk error
-       (the specification, section 7.2)
+       (the specification, section 7.2), or a pixel whose pointer chain
+       leads to one
 
 Flags 01 never appear at the port, and flags 00 appear only in a region that
 raised ``WALK_ERROR``.
@@ -318,20 +331,25 @@ Register bit 0 is data bit 0.
 -------------
 
 Every transfer completes with a zero-wait OKAY, except those listed below,
-which get an ERROR and have no effect.
+which get an ERROR and have no effect. Each applies to reads and writes
+alike.
 
-* ``s_ahb_hsize`` other than word, or ``s_ahb_haddr[1:0]`` other than 0.
-* An offset outside the register map, read or write.
-* Any access to ``REGIONS``, ``LAST_CYCLES`` or ``ERRORS`` while
+* ``s_ahb_hsize`` other than word.
+* A word access whose ``s_ahb_haddr[1:0]`` is not 0.
+* An offset outside the register map, from 0x020 to 0xFFF.
+* An access to ``REGIONS``, ``LAST_CYCLES`` or ``ERRORS`` while
   ``STATUS.CORE_READY`` is 0, which includes the whole of a core reset.
+
+The response is decided in the address phase. A write that gets an ERROR
+changes no register.
 
 A write to a read-only register that is mapped and accessible is ignored and
 completes with OKAY.
 
 ERROR is the two-cycle response of AHB-Lite. In the first cycle of the data
 phase ``s_ahb_hreadyout`` is low and ``s_ahb_hresp`` is high. In the second
-cycle ``s_ahb_hreadyout`` is high and ``s_ahb_hresp`` stays high. While ``hresetn`` is low,
-``s_ahb_hreadyout`` is high and ``s_ahb_hresp`` is low.
+cycle ``s_ahb_hreadyout`` is high and ``s_ahb_hresp`` stays high. While
+``hresetn`` is low, ``s_ahb_hreadyout`` is high and ``s_ahb_hresp`` is low.
 
 ============
 5. Registers
@@ -474,9 +492,9 @@ specification.
      - Label stream
      - AHB-Lite and registers
    * - ``core_rst_n`` alone
-     - tready low at once. The partly loaded region and both store buffers
-       are dropped. The first beat accepted after the release is beat 0 of
-       a new region.
+     - tready low at once. The partly loaded region, the input register and
+       both store buffers are dropped. The first beat accepted after the
+       release is beat 0 of a new region.
      - tvalid low at once. A region cut short is not completed, and its
        remaining beats are never sent.
      - ``CONTROL``, ``IRQ_ENABLE``, ``IRQ_STATUS`` and ``irq`` keep their
@@ -524,8 +542,17 @@ the only register that both the bus and the core change.
      - The queue entry is dropped. A pixel that the queue misses is walked
        again and gets the same label, so the output is unchanged.
    * - Several requesters ask for one bank in one cycle
-     - Round-robin per bank, and a quad requester takes all four banks or
-       none. The order is free and does not change any record.
+     - The descent, the scan and the readout are served in that order and
+       before any walker, and the walkers share each bank round-robin (the
+       specification, section 7.3). The grant order does not change any
+       record that is sent.
+   * - A later descent pass and a walker write records of one quad
+     - They never write the same record, because later passes change
+       PENDING records only and walkers POINTER records only, and a later
+       pass writes only the banks whose record changed. The order is free.
+   * - A walker reads a PENDING record while descent passes still run
+     - The walk is abandoned and its start is walked again on a later sweep
+       (the specification, section 7.2). The records sent do not change.
    * - A W1C write to ``IRQ_STATUS`` in the cycle in which an event sets the
        same bit
      - The event wins and the bit stays 1. Other bits of the write are
@@ -533,6 +560,13 @@ the only register that both the bus and the core change.
    * - An event on a bit of ``IRQ_STATUS`` that is already 1
      - The bit stays 1. The matching ``ERRORS`` or ``REGIONS`` counter counts
        every event.
+   * - Events of one kind in consecutive ``clk_core`` cycles
+     - The event crossing merges the events that arrive while it still
+       carries an earlier one, so the ``IRQ_STATUS`` bit is set fewer times
+       than there were events, and at least once after the last event of the
+       burst. A clear written during the burst therefore leaves the bit set.
+       The matching counter counts every event, and two walk errors in one
+       cycle count as two.
    * - An event and the counter that counts it
      - They cross separately, and the order in which ``IRQ_STATUS`` and the
        counter change is free. Both change within the crossing bound.
@@ -553,9 +587,12 @@ the only register that both the bus and the core change.
        after the release.
    * - An access to a core-side register during a core reset
      - ERROR. ``STATUS`` reads with OKAY and all bits 0.
-   * - A core reset that asserts during the data phase of an accepted read
-       of a core-side register or ``STATUS``
-     - OKAY, and the data are either the old value or 0. The order is free.
+   * - A core reset that asserts between the address phase of a read of a
+       core-side register, taken while ``STATUS.CORE_READY`` was 1, and the
+       end of its data phase
+     - The read completes with OKAY and zero data, because the core reset
+       clears the ``hclk`` copy of the status words at once. A read of
+       ``STATUS`` in the same case returns 0.
    * - An ``hresetn`` during an AHB-Lite transfer
      - The transfer is abandoned, and the register it addresses holds its
        reset value after the release.

@@ -35,7 +35,7 @@ may be set from 2 to 4, and walking time scales inversely with it.
      - Function
      - Macros
    * - ``loader``
-     - AXI4-Stream slave with a two-entry skid buffer, writes a region into the
+     - AXI4-Stream slave with one input register, writes a region into the
        free store buffer
      - none
    * - ``store``
@@ -43,24 +43,27 @@ may be set from 2 to 4, and walking time scales inversely with it.
      - 2 x RM_IHPSG13_1P_256x64
    * - ``descent``
      - 4x4 gradient window, one quad a cycle, runs the descent passes
-       (section 5), labels pixels at descent time, marks pending quads
+       (section 5), labels pixels at descent time, marks quads that hold
+       walker starts
      - none
    * - ``label_banks``
      - four banks of records, one output register each
      - 4 x RM_IHPSG13_1P_512x16
    * - ``xbar``
-     - one round-robin arbiter per bank over descent, scan, walkers and
-       readout, bit-masked writes
+     - fixed priority of descent, scan and readout over the walkers, one
+       round-robin arbiter per bank among the walkers, bit-masked writes
      - none
    * - ``scan``
-     - reads pending quads and fills the dispatch queue
+     - sweeps the pending bitmap, reads marked quads and fills the dispatch
+       queue
      - none
    * - ``walker``
      - follows a chain, pushes it, relabels it by popping (``WALKERS``
        copies)
      - 1 x RM_IHPSG13_1P_256x16 each
    * - ``readout``
-     - reads one quad a beat, AXI4-Stream master with a register slice
+     - reads one quad a beat, resolves the remaining pointers, AXI4-Stream
+       master with a register slice
      - none
    * - ``sequencer``
      - region phases, pass count, clock-gate enables, idle detection
@@ -294,9 +297,9 @@ descending pixels with an equal neighbour can raise AGAIN.
 After pass 0 the sequencer starts another pass only when the last pass raised
 AGAIN, up to ``MAX_PASSES`` = 8 passes in all. When the eighth pass still
 raises AGAIN, the pass-limit counter in ``ERRORS`` increments, the
-``PASS_LIMIT`` interrupt bit is set and the region goes on to its walk phase
-with the records as they stand. The plateau that was still being resolved is
-then labeled in parts, since each PENDING remainder is read out as a minimum.
+``PASS_LIMIT`` interrupt bit is set and the passes end with the records as
+they stand. The plateau that was still being resolved is then labeled in
+parts, since each PENDING remainder is read out as a minimum.
 A plateau needs many passes only when it winds back and forth in raster order
 with its exit at the far end.
 
@@ -327,8 +330,8 @@ testbench check them on every region.
 
 In pass 0 a descending pixel whose target precedes it and is already LABELED
 takes the target's label at once (rule 3), and so does a plateau pixel that
-drains to a LABELED neighbour. This leaves only a few hundred pixels of a
-typical region for the walkers (section 15.5).
+drains to a LABELED neighbour. The POINTER pixels that remain are labeled by
+the walkers (section 7) or by the readout (section 8).
 
 The states of preceding neighbours come from three places. Pixels of the same
 quad are taken from the quad's own pipeline stage. The column beside the quad
@@ -338,40 +341,94 @@ entries, each holding a 2-bit state and an 11-bit label or candidate.
 
 A quad writes the states of its bottom row, or of its top row in a backward
 pass, into the line buffer for the next quad row, but the next quad of the
-same quad row still reads one of those two entries. The write of that column (the right column in a forward pass, the
-left column in a backward pass) is therefore delayed by one quad. Without the
-delay, quad (q, k + 1) of a forward pass would read entry 2k + 1 after quad
-(q, k) had replaced it with row 2q + 1, and an up-left pointer across the quad
-boundary would get a label from the wrong row.
+same quad row still reads one of those two entries. The write of that column
+(the right column in a forward pass, the left column in a backward pass) is
+therefore delayed by one quad. Without the delay, quad (q, k + 1) of a
+forward pass would read entry 2k + 1 after quad (q, k) had replaced it with
+row 2q + 1, and an up-left pointer across the quad boundary would get a label
+from the wrong row.
 
-5.6 Bank traffic and pending quads
+5.6 Row skipping in later passes
+--------------------------------
+
+A later pass processes only the quad rows that can change. When pixel p
+raises AGAIN in pass P because of a preceding equal neighbour m, the quad row
+that holds m is marked for pass P + 1. Pass P + 1 processes a quad row when
+the row is marked, or when the row processed just before it in the pass order
+is its neighbour and changed the state of a record in pass P + 1. Every other
+quad row is skipped. Pass 0 processes every row, and a pass with no marked
+row does not run, which is the case of a pass that raised no AGAIN.
+
+A skipped row would not have changed in a full pass, so the records after each
+pass are those of full passes and section 5.4 holds unchanged.
+
+A processed quad row whose neighbour before it in the pass order was skipped
+finds that neighbour's states missing from the line buffer. The descent
+therefore reloads the line buffer from the neighbour row's records in the
+banks, with 32 quad reads, before it processes the row. A later pass needs of
+a neighbour only whether it is PENDING and its candidate, and that is what the
+reload keeps.
+
+A later pass costs 32 cycles for each processed row, 32 cycles for each
+reload and the pipeline fill. Each quad that it writes adds one stall cycle,
+because the banks are single-port.
+
+5.7 Bank traffic and walker starts
 ----------------------------------
 
-Pass 0 writes every quad. A later pass reads a quad's records only when the
-quad holds a plateau pixel, which the gradients show, and writes the quad only
-when one of its records changed. The other pixels are known to be not PENDING
-from their class alone, and that is all a later pass needs of them. The banks
-are single-port, so each write in a later pass costs one stall cycle.
+Pass 0 writes every quad to all four banks. A later pass reads a quad's
+records only when the quad holds a plateau pixel, which the gradients show,
+besides the reloads of section 5.6. The pixels of other quads are known to
+be not PENDING from their class alone, which is all a later pass needs of
+them. A later pass writes only the records that it changed, with one write
+enable per bank, and leaves the other banks of the quad unwritten.
 
-After the last pass, a quad whose records hold a POINTER is marked pending for
-the scan. The marks are one bit per quad.
+A POINTER pixel whose target lies in a later quad, in forward quad order, is a
+walker start. Every other POINTER pixel has its target in an earlier quad or
+in its own quad, and the readout resolves it (section 8). The directions that
+lead into a later quad depend on the pixel's place in its quad, as the
+following table gives.
+
+.. list-table:: Directions into a later quad
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Place
+     - Directions
+   * - TL
+     - none
+   * - TR
+     - R, DR
+   * - BL
+     - DL, D, DR
+   * - BR
+     - UR, R, DL, D, DR
+
+When the descent writes a quad that holds a new walker start, it marks the
+quad in the scan's pending bitmap, which has one bit a quad. In pass 0 every
+walker start is new. In a later pass a start is new when the write changed its
+record, which happens when a PENDING pixel drains.
 
 ================
 6. Region phases
 ================
 
-The label banks hold one region, so the phases of a region follow each other
-on the banks. Loading of the next region overlaps all of them in the other
-store buffer. The loader writes beat n of a region to word n of a store
-buffer, so each word holds eight pixels of one row of one tile, and the
-descent reads the words it needs for its window with a latency of two cycles.
+The label banks hold one region, so the regions follow each other on the
+banks. Loading of the next region overlaps all phases in the other store
+buffer. The loader holds each accepted beat in one input register and writes
+beat n of a region to word n of a store buffer, so each word holds eight
+pixels of one row of one tile. The interface specification, section 2.2,
+gives when a beat is accepted. The descent reads the words it needs for its
+window with a latency of two cycles.
 
 A region starts when a store buffer holds a complete region. The sequencer
-samples delta at the start of pass 0, runs the passes, then the walk phase
-until the scan has no pending quad left, the dispatch queue is empty and every
-walker is idle, then the readout until its last beat has been accepted. It then
-frees the store buffer for the loader. The phases are listed below with their
-bank traffic and their length.
+samples delta and runs pass 0. The walk phase begins when pass 0 ends and runs
+alongside the later passes, which follow one another as long as the last pass
+raised AGAIN. The walk phase ends when the passes have ended, the pending
+bitmap and the dispatch queue are empty and every walker is idle. The readout
+then runs until its last beat has been accepted, and the sequencer frees the
+store buffer for the loader. The phases are listed below with their bank
+traffic and their length.
 
 .. list-table:: Region phases
    :header-rows: 1
@@ -384,18 +441,26 @@ bank traffic and their length.
      - 2,048 record writes, one quad a cycle
      - 512 plus the pipeline fill
    * - Later passes
-     - reads and changed writes of quads with plateau pixels
-     - 512 each plus the stall cycles
+     - reads of quads with plateau pixels, line-buffer reloads, writes of
+       changed records
+     - as section 5.6 gives
    * - Walk
-     - pending quad reads, chain reads, relabel writes
-     - as the walkers need
+     - quad reads of the scan, chain reads, label writes
+     - from the end of pass 0, alongside the later passes, as long as the
+       walkers need
    * - Readout
      - 2,048 record reads, one quad a beat
      - 512 plus the fill and any backpressure
 
+Later passes change PENDING records only, and walkers change POINTER records
+only, so the two never write the same record. Since a later pass writes only
+the banks whose record changed, it never overwrites a label that a walker has
+written after the pass read the quad.
+
 The reference model counts the phase cycles on the testbench images, and the
-bench measures the region cycles of the workload. Both figures are given in
-the run records.
+bench measures the region cycles of the workload. Section 17.2 gives the
+figures with which this schedule was chosen, and the run records give the
+present ones.
 
 ======================
 7. Scan and walkers
@@ -404,31 +469,51 @@ the run records.
 7.1 Scan and dispatch queue
 ---------------------------
 
-In the walk phase the scan visits the pending quads in quad-address order. It
-reads each quad from all four banks in one cycle and puts every POINTER pixel,
-with its address and direction, into the dispatch queue, which is eight
-entries deep. An idle walker takes the oldest entry.
+The scan sweeps the pending bitmap one quad row at a time in quad-address
+order and wraps round from the last row to the first. It keeps sweeping while
+the passes run or the bitmap holds a quad, because later passes and abandoned
+walks mark quads again. Each marked quad is taken out of the bitmap and read
+from all four banks in one cycle, and every walker start in it goes into the
+dispatch queue with its address and direction. The queue is eight entries
+deep, and an idle walker takes the oldest entry. A quad whose starts do not
+all fit into the queue when its records arrive is marked again and read on a
+later sweep.
 
-The queue compares every label write of the walkers with the addresses that it
-holds and drops a matching entry, because that pixel would only be walked
-again. A write that falls between the scan's read and its entry into the queue
-is not seen, and the pixel is then walked a second time. The walk finds the
-same label, so this costs cycles only.
+The queue compares every label write of the walkers with the addresses that
+it holds and with the starts on their way into it, and drops a pixel that has
+been labeled meanwhile, because it would only be walked again. A pixel
+labeled in the cycle in which it is dispatched is walked once more and gets
+the same label, which costs cycles only.
 
 7.2 Walker
 ----------
 
-Each walker has its own stack of 256 entries in one RM_IHPSG13_1P_256x16 and
-walks one start pixel s at a time.
+Each walker walks one start pixel s at a time with its own stack of 256
+entries. The top of the stack is held in a register and the entries below it
+in one RM_IHPSG13_1P_256x16, and the stack counts as full when it holds 256
+addresses.
 
-1. The walker pushes s and reads the record of its target.
-2. When the target is LABELED or PENDING, the label L of the walk is its label
-   field. A PENDING target is a member of a plateau without exit, whose
-   candidate is final once the passes have ended. When the target is POINTER,
-   the walker pushes it, follows its direction, reads the next record and
-   counts one step.
+1. The walker puts s on its stack and reads the record of its target.
+2. When the target is LABELED, the label L of the walk is its label field.
+   When the target is PENDING and its read was granted after the passes
+   ended, L is its candidate, because the target then belongs to a plateau
+   without exit whose candidate is final. When the target is POINTER, the
+   walker pushes it, follows its direction, reads the next record and counts
+   one step.
 3. The walker pops every pushed address and writes {flags 10, label L} to it
    through the bit mask, leaving the direction untouched.
+
+A walk whose first target gives the label writes the label of s at once and
+does not use the stack macro.
+
+A PENDING record read while the passes run may still drain into a pointer.
+When the read of a PENDING record was granted before the passes ended, the
+walker therefore abandons the walk. The pixels that it has pushed stay as
+they are, the walker marks the quad of its start in the pending bitmap again
+and goes idle, and the scan dispatches the start again on a later sweep. The
+bitmap has one mark port for the walkers, which serves the lowest abandoning
+walker first while the others wait. A LABELED record ends a walk whether or
+not the passes run, because later passes change PENDING records only.
 
 When the stack is full, the walker goes on following the chain without
 pushing and remembers the first address that it could not push. After it has
@@ -450,12 +535,19 @@ such writes is free.
 7.3 Crossbar and walker step
 ----------------------------
 
-Each bank has one round-robin arbiter over the requesters of the current
-phase: the descent, the scan, the readout and the walkers. The descent, the
-scan and the readout request a whole quad and are granted all four banks or
-none. A walker requests one bank. A requester presents a request, a write
-enable, an address, write data and a bit mask, and its read data come from the
-bank's output register two cycles after the granted request.
+The descent, the scan and the readout request a whole quad, and each walker
+requests one bank. The descent is served before the scan, the scan before the
+readout and all three before any walker, so that dispatch is not starved
+while the walkers keep the banks busy. A quad read takes all four banks. A
+descent write takes only the banks that its write enables select, and the
+walkers may use the other banks in the same cycle. Among the walkers, each
+bank has its own round-robin arbiter. A requester presents a request, a write
+enable, an address, write data and a bit mask, and its read data come from
+the bank's output register two cycles after the granted request.
+
+The requests of the descent, the scan and the readout come straight from
+flip-flops. The banks left to the walkers are therefore known early in the
+cycle, and a walker grant is one gate level from them.
 
 A walker step is the loop of the design. The record read from a bank is
 registered at the macro's pin edge. In the following cycle the record is
@@ -469,12 +561,41 @@ section 15.4.
 ==========
 
 After the walk phase the readout reads quads 0 to 511 from all four banks and
-sends one beat per quad. A PENDING record is sent as {dir 0, flags 11, label =
-candidate}, because a plateau without exit is one regional minimum. Every
-other record is sent as stored. The output register slice is loaded when the
-DMA's tready is high or the slice holds no valid beat, so that tready drives
-the load enable directly and no beat is lost or repeated. The beat format is
-given in the interface specification.
+sends one beat per quad. By then the walks have labeled every chain that
+starts with a pointer into a later quad, so the target of each remaining
+POINTER pixel lies in an earlier quad or in the pixel's own quad. The readout
+labels these pixels on their way out and writes nothing back.
+
+The labels of earlier quads come from a line buffer of the labels in the
+bottom row of the quad row above and from the labels of the quad before.
+Pointers inside a quad form no cycle, so the readout follows them in
+dependency order, at most three steps, to the pixel where the chain leaves
+the quad, and takes that pixel's label. This costs one extra pipeline stage.
+A PENDING pixel's candidate counts as its label. The records are sent as the
+following table gives.
+
+.. list-table:: Records sent by the readout
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Stored record
+     - Sent record
+   * - LABELED
+     - as stored
+   * - PENDING with candidate c
+     - {dir 0, flags 11, label c}, because a plateau without exit is one
+       regional minimum
+   * - POINTER whose target's label is known
+     - {dir, flags 10, label of the target}
+   * - POINTER left by a walk that ended with a walk error, or leading to
+       such a pixel
+     - as stored
+
+The labels sent are those that a walk of every chain would have written. The
+output register slice is loaded when the DMA's tready is high or the slice
+holds no valid beat, so that tready drives the load enable directly and no
+beat is lost or repeated. The beat format is given in the interface
+specification.
 
 ====================================
 9. Resets and clock-domain crossings
@@ -549,11 +670,12 @@ after the synchronized request has arrived.
 
 The core's copy of ``CONTROL`` takes the value of the last write within 24
 cycles of ``hclk`` after the end of that write's data phase. The ``hclk`` copy
-of the status words lags the core's values by no more than the same bound. After its crossing reset
-ends, the ``hclk`` half sends the current ``CONTROL`` word and the core half
-sends its status words, so both copies are valid again without a write.
-``CORE_READY`` is formed on ``hclk`` and is 1 once the ``hclk`` half has left
-its crossing reset and the first status word set has arrived.
+of the status words lags the core's values by no more than the same bound.
+After its crossing reset ends, the ``hclk`` half sends the current ``CONTROL``
+word and the core half sends its status words, so both copies are valid again
+without a write. ``CORE_READY`` is formed on ``hclk`` and is 1 once the
+``hclk`` half has left its crossing reset and the first status word set has
+arrived.
 
 An event and the counter that counts it travel through different crossings,
 so the order in which ``IRQ_STATUS`` and the counters change is free. Both
@@ -619,7 +741,7 @@ formed on ``hclk``. A gate on the register file's root would lose a write or
 an interrupt that arrives after the core has gone idle.
 
 The block is idle when no region is in flight and the input is empty. Only the
-tree above the root gates, the sequencer, the input skid buffer, the crossings,
+tree above the root gates, the sequencer, the input register, the crossings,
 the AHB-Lite front end and leakage then draw power. The SRAMs are deselected
 (``A_MEN`` low) while idle. Idle standard-cell power must stay at or below 15%
 of the standard-cell power of the sustained workload, both measured on the
@@ -729,10 +851,11 @@ listed below.
      - 4.5 ns
 
 Every input is captured in a register before any logic, and every output
-comes from a register, with two exceptions that the protocols need. Each
-stream's tready input drives the load enable of that stream's register slice,
-and the AHB-Lite slave drives ``s_ahb_hrdata`` from the register read
-multiplexer in the data phase.
+comes from a register, with two exceptions that the protocols need. The label
+stream's tready drives the load enable of its output register slice, and the
+AHB-Lite slave drives ``s_ahb_hrdata`` from the register read multiplexer in
+the data phase. The gradient stream's tready comes from a flip-flop, so its
+tvalid reaches only the load enable of the loader's input register.
 
 12.3 Clock tree
 ---------------
@@ -778,11 +901,11 @@ at the SoC. The measured drop is given in the run records.
 14.1 Outline and pins
 ---------------------
 
-The outline is a 3:2 rectangle. The first runs use a die of 1,620 µm by
-1,080 µm, with the core 30 µm inside it on every side. At RTL freeze the die
-is resized so that revision B's utilization is 53%, the macro placement is
-derived again for that core with the rules of section 14.2, and the resized floorplan
-is placed and globally routed before the outline is fixed for both
+The outline is a 3:2 rectangle. The first runs use a die of 1,620 µm by 1,080
+µm, with the core 30 µm inside it on every side. At RTL freeze the die is
+resized so that revision B's utilization is 53%, the macro placement is
+derived again for that core with the rules of section 14.2, and the resized
+floorplan is placed and globally routed before the outline is fixed for both
 revisions. The pins stand on the edges given in the following table.
 
 .. list-table:: Pin edges
@@ -1016,20 +1139,20 @@ testbench images with four walkers, which gives 50,000 regions/s, or
 93 Mpixel/s net, 24% above the camera's rate.
 
 Pass 0 and the readout take 512 cycles each plus their fills, which leaves
-about 1,300 cycles a region for the later passes and the walk phase. Following
-every chain from the banks alone would need about 9,900 bank accesses a
-region, or 2,475 cycles with all four banks busy every cycle. Labeling at
-descent time (section 5.5) removes most of them. A count on synthetic Sobel
-images left 450 to 640 pixels a region for the walkers, with chains of at most
-4 to 7 steps.
+about 1,300 cycles a region between the end of pass 0 and the start of the
+readout, for the later passes and the walks that run alongside them.
+Following every chain from the banks alone would need about 9,900 bank
+accesses a region, or 2,475 cycles with all four banks busy every cycle.
+Labeling at descent time (section 5.5) removes most of them. A count on
+synthetic Sobel images left 450 to 640 pixels a region for the walkers, with
+chains of at most 4 to 7 steps. The testbench images, with their sensor
+noise, leave far more, for the reasons given in section 17.2.
 
 The region cycles are measured by the workload run of the testbench as the
 mean number of ``clk_core`` cycles between the last beats of consecutive
 regions on the label stream, over at least 16 regions, with the DMA always
 ready. The figure is printed as ``FIGURE region_cycles N`` and is given in the
-run records. Should the mean exceed the target, the readout could start
-behind the walk front on quads below the lowest start pixel still in flight.
-That is not part of the present design.
+run records.
 
 15.6 Cell count and outline
 ---------------------------
@@ -1072,9 +1195,12 @@ revision A's outline, pins and layers, with no target relaxed. Revision A
 ships until the customer approves the threshold, and both revisions are
 delivered.
 
-=================================================
-17. Descent passes in place of the walker flood
-=================================================
+=========================
+17. Architecture changes
+=========================
+
+17.1 Descent passes in place of the walker flood
+------------------------------------------------
 
 The first version of the architecture resolved plateaus by a breadth-first
 flood in a walker, one plateau at a time, before the ordinary walks. The
@@ -1088,7 +1214,69 @@ descent passes of section 5 replace it for the reasons below.
   equality from the gradients in the store, so neither can happen.
 * A serial flood of one pixel at a time, at two reads and one write a pixel,
   took about 6,144 cycles on a flat region, which is a single plateau of
-  2,048 pixels, against the budget of section 15.5. A flat region now ends after pass 0 with every candidate 0.
+  2,048 pixels, against the budget of section 15.5. A flat region now ends
+  after pass 0 with every candidate 0.
 * The cases that the flood was introduced for still hold. A plateau drains to
   an exit, and a plateau without exit is one regional minimum that carries its
   lowest address.
+
+17.2 Region schedule
+--------------------
+
+In the first schedule every later pass ran over all quad rows, and the walk
+phase followed the passes. The first count of the reference model gave
+4,051 cycles a region with four walkers on the testbench images, of which
+the passes took 1,893, the walk phase 1,642 and the readout 516, against the
+target of section 15.5. Two properties of the testbench images caused it.
+About 41% of their pixels are plateau pixels, because sensor noise leaves
+gradients of 0 to 6 over the flat parts of an image, so that several later
+passes ran over every quad row. And a pixel whose target follows it in quad
+order cannot be labeled by pass 0, so each such pixel was left to a walker.
+
+The schedule was changed in four steps. None of them changes the records that
+the readout sends, for any input.
+
+1. Later passes process only the quad rows that can change, with the
+   line-buffer reload of section 5.6.
+2. Only pixels whose target follows them in forward quad order start walks,
+   and the readout labels the pixels whose target precedes them. The scan is
+   served before the walkers, and a walk whose first target gives the label
+   does not use the stack macro.
+3. The walks start when pass 0 ends and run alongside the later passes, which
+   write only the records that changed, through per-bank write enables. A
+   walker that reads a PENDING record while the passes run abandons its walk
+   and marks its start again. Waiting for the passes to end instead kept the
+   walker from other starts for the rest of the passes.
+4. Walker starts are only the pointers into a later quad (section 5.7), the
+   readout also resolves the pointers inside a quad (section 8), and a
+   descent write takes only the banks that it writes (section 7.3).
+
+The region cycles after the steps are listed below, as counted by the
+reference model and as measured by the workload run of the testbench on the
+RTL, both with four walkers on the testbench images.
+
+.. list-table:: Region cycles during the schedule changes
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Schedule
+     - Reference model
+     - Workload run
+   * - first schedule
+     - 4,051
+     - not recorded
+   * - step 2 alone
+     - not recorded
+     - 3,429
+   * - steps 1 and 2
+     - 2,792
+     - not recorded
+   * - steps 1 to 3, walkers waiting on PENDING records
+     - 2,731
+     - not recorded
+   * - steps 1 to 3
+     - 2,460
+     - 2,483
+
+Both figures of steps 1 to 3 are above the target. Step 4 came after them,
+and its region cycles are given in the run records.
