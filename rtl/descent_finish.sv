@@ -35,7 +35,9 @@ module descent_finish (
   localparam logic [1:0] FLAGS_MINIMUM = 2'b11;
 
   localparam logic [2:0] CODE_UR = 3'd2;
+  localparam logic [2:0] CODE_R  = 3'd4;
   localparam logic [2:0] CODE_DL = 3'd5;
+  localparam logic [2:0] CODE_DR = 3'd7;
 
   // ==========================================================================
   // Preceding neighbours by code
@@ -87,6 +89,7 @@ module descent_finish (
       logic [2:0]  drain;
       logic [2:0]  direction;
       logic [1:0]  flags;
+      logic        later;
 
       pending = state[p][STATE_PENDING];
       labeled = state[p][STATE_LABELED];
@@ -134,9 +137,14 @@ module descent_finish (
       fresh[p]    = {direction, flags, (pending | labeled) ? value : 11'd0};
       modified[p] = active[p] & (~pending | (value != candidate[p]));
 
-      // Pointer to a pixel later in forward quad order, a walker start
-      walk_start[p] = (first | modified[p]) & (flags == FLAGS_POINTER)
-                    & ((direction[2] & ~((lane == 0) & (direction == CODE_DL))) | ((lane == 3) & (direction == CODE_UR)));
+      // Pointer into a later quad, a walker start
+      case (lane)
+        1       : later = (direction == CODE_R) | (direction == CODE_DR);
+        2       : later = direction >= CODE_DL;
+        3       : later = (direction >= CODE_R) | (direction == CODE_UR);
+        default : later = 1'b0;
+      endcase
+      walk_start[p] = (first | modified[p]) & (flags == FLAGS_POINTER) & later;
 
       // Disagreement with a pending neighbour that precedes, in this quad
       // row or in the row above it

@@ -323,9 +323,6 @@ module dormer
   logic [WALKERS-1:0]             walker_start;
   logic [PIXEL_ADDRESS_WIDTH-1:0] start_address;
   logic [2:0]                     start_dir;
-  logic                           start_hint;
-  logic                           start_hint_stale;
-  logic [RECORD_WIDTH-1:0]        start_target;
   logic [WALKERS-1:0]             walker_abandon;
   logic [WALKERS-1:0][QUAD_ADDRESS_WIDTH-1:0] walker_abandon_quad;
   logic [WALKERS-1:0]             abandon_accept;
@@ -353,9 +350,6 @@ module dormer
     .walker_start        (walker_start),
     .start_address       (start_address),
     .start_dir           (start_dir),
-    .start_hint          (start_hint),
-    .start_hint_stale    (start_hint_stale),
-    .start_target        (start_target),
     .walker_abandon      (walker_abandon),
     .walker_abandon_quad (walker_abandon_quad),
     .abandon_accept      (abandon_accept),
@@ -375,9 +369,6 @@ module dormer
     .start            (walker_start),
     .start_address    (start_address),
     .start_dir        (start_dir),
-    .start_hint       (start_hint),
-    .start_hint_stale (start_hint_stale),
-    .start_target     (start_target),
     .abandon          (walker_abandon),
     .abandon_quad     (walker_abandon_quad),
     .abandon_accept   (abandon_accept),

@@ -93,18 +93,15 @@ package dormer_pkg;
   // Pointer direction against forward quad order
   // ==========================================================================
 
-  // Whether the target of a pixel at quad position TL, TR, BL or BR comes
-  // after it in forward quad order
-  function automatic logic target_follows(input logic [1:0] position, input logic [2:0] code);
-    logic follows;
-    follows = (code == NEIGHBOUR_R) | (code == NEIGHBOUR_D) | (code == NEIGHBOUR_DR);
-    if (position != 2'd0) begin
-      follows = follows | (code == NEIGHBOUR_DL);
-    end
-    if (position == 2'd3) begin
-      follows = follows | (code == NEIGHBOUR_UR);
-    end
-    return follows;
+  // Whether the target of a pixel at quad position TL, TR, BL or BR lies in
+  // a later quad in forward quad order. A pixel at TL never points there.
+  function automatic logic target_in_later_quad(input logic [1:0] position, input logic [2:0] code);
+    case (position)
+      2'd1    : return (code == NEIGHBOUR_R) | (code == NEIGHBOUR_DR);
+      2'd2    : return code >= NEIGHBOUR_DL;
+      2'd3    : return (code >= NEIGHBOUR_R) | (code == NEIGHBOUR_UR);
+      default : return 1'b0;
+    endcase
   endfunction
 
   // ==========================================================================

@@ -30,9 +30,6 @@ module scan
   output logic [WALKERS-1:0]                         walker_start,
   output logic [PIXEL_ADDRESS_WIDTH-1:0]             start_address,
   output logic [2:0]                                 start_dir,
-  output logic                                       start_hint,
-  output logic                                       start_hint_stale,
-  output logic [RECORD_WIDTH-1:0]                    start_target,
 
   input  logic [WALKERS-1:0]                         walker_abandon,
   input  logic [WALKERS-1:0][QUAD_ADDRESS_WIDTH-1:0] walker_abandon_quad,
@@ -69,6 +66,7 @@ module scan
   logic                          mark;
   logic [QUAD_ADDRESS_WIDTH-1:0] mark_quad;
   logic                          retry;
+  logic                          retry_mark;
   logic [QUAD_ADDRESS_WIDTH-1:0] retry_quad;
 
   assign next_row = row + 1'b1;
@@ -84,12 +82,14 @@ module scan
   end
 
   // One mark port serves the read retry and, when that is free, the lowest
-  // abandoning walker. The other walkers wait.
+  // abandoning walker. The other walkers wait. The retry is marked a cycle
+  // after its read returns, so that the accept to a walker comes from
+  // flip-flops.
   always_comb begin
     abandon_accept = '0;
-    mark           = retry;
+    mark           = retry_mark;
     mark_quad      = retry_quad;
-    if (!retry) begin
+    if (!retry_mark) begin
       for (int w = WALKERS - 1; w >= 0; w--) begin
         if (walker_abandon[w]) begin
           abandon_accept    = '0;
@@ -156,8 +156,6 @@ module scan
   logic                          queue_room;
   logic                          read_stage_1;
   logic                          read_stage_2;
-  logic                          read_final_1;
-  logic                          read_final_2;
   logic [QUAD_ADDRESS_WIDTH-1:0] read_address_1;
   logic [QUAD_ADDRESS_WIDTH-1:0] read_address_2;
 
@@ -184,21 +182,16 @@ module scan
     end
   end
 
-  // A read taken after the passes have ended returns final records
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage_1    <= 1'b0;
       read_stage_2    <= 1'b0;
-      read_final_1    <= 1'b0;
-      read_final_2    <= 1'b0;
       reads_in_flight <= '0;
       read_address_1  <= '0;
       read_address_2  <= '0;
     end else begin
       read_stage_1    <= read_granted & ~clear;
       read_stage_2    <= read_stage_1 & ~clear;
-      read_final_1    <= ~passes_running;
-      read_final_2    <= read_final_1;
       reads_in_flight <= reads_in_flight + 2'(read_granted) - 2'(read_stage_2);
       read_address_1  <= bank_address;
       read_address_2  <= read_address_1;
@@ -245,60 +238,27 @@ module scan
   // Quad records to queue entries
   // ==========================================================================
 
-  // Only pointers to a later pixel start walks, since the readout resolves
+  // Only pointers into a later quad start walks, since the readout resolves
   // the others. A walker write granted in the cycle after the quad read is
   // not in the returned records, so it is compared here on its way into the
   // queue.
-  //
-  // A start whose target lies in the same quad takes the target's record
-  // along, with a note whether the read came before the passes had ended.
-  function automatic logic [2:0] hint_position(input logic [1:0] position, input logic [2:0] code);
-    logic [2:0] target;
-    target = 3'b100;
-    case (position)
-      2'd0 : begin
-        if (code == NEIGHBOUR_R)  target = 3'd1;
-        if (code == NEIGHBOUR_D)  target = 3'd2;
-        if (code == NEIGHBOUR_DR) target = 3'd3;
-      end
-      2'd1 : begin
-        if (code == NEIGHBOUR_DL) target = 3'd2;
-        if (code == NEIGHBOUR_D)  target = 3'd3;
-      end
-      2'd2 : begin
-        if (code == NEIGHBOUR_R)  target = 3'd3;
-      end
-      default : begin
-        target = 3'b100;
-      end
-    endcase
-    return target;
-  endfunction
-
   logic [BANKS-1:0]                          record_start;
   logic [BANKS-1:0]                          record_take;
   logic [2:0]                                start_count;
   logic                                      records_fit;
   logic [BANKS-1:0][PIXEL_ADDRESS_WIDTH-1:0] record_address;
   logic [BANKS-1:0][2:0]                     record_dir;
-  logic [BANKS-1:0]                          record_hint;
-  logic [BANKS-1:0][RECORD_WIDTH-1:0]        record_target;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_record
     logic [RECORD_WIDTH-1:0] record;
-    logic [2:0]              target;
 
     assign record            = bank_read_data[RECORD_WIDTH*b +: RECORD_WIDTH];
     assign record_address[b] = {read_address_2[8:5], 1'(b >> 1), read_address_2[4:0], 1'(b & 1)};
     assign record_dir[b]     = record[DIR_MSB:DIR_LSB];
     assign record_start[b]   = read_stage_2
                              & (record[FLAGS_MSB:FLAGS_LSB] == FLAGS_POINTER)
-                             & target_follows(2'(b), record[DIR_MSB:DIR_LSB])
+                             & target_in_later_quad(2'(b), record[DIR_MSB:DIR_LSB])
                              & ~labeled_now(labeled, labeled_address, record_address[b]);
-
-    assign target           = hint_position(2'(b), record[DIR_MSB:DIR_LSB]);
-    assign record_target[b] = bank_read_data[RECORD_WIDTH*target[1:0] +: RECORD_WIDTH];
-    assign record_hint[b]   = ~target[2];
   end
 
   always_comb begin
@@ -311,21 +271,27 @@ module scan
   assign records_fit = (COUNT_WIDTH'(start_count) + queue_count) <= COUNT_WIDTH'(DISPATCH_DEPTH);
   assign record_take = records_fit ? record_start : '0;
   assign retry       = (start_count != 0) & ~records_fit;
-  assign retry_quad  = read_address_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retry_mark <= 1'b0;
+      retry_quad <= '0;
+    end else begin
+      retry_mark <= retry & ~clear;
+      retry_quad <= read_address_2;
+    end
+  end
 
   // ==========================================================================
   // Dispatch queue
   // ==========================================================================
 
-  // Entries that a walker labels while queued die in place. Dispatch takes
-  // the first live entry from the head and the head moves past the dead ones
-  // in the same cycle.
+  // Entries that a walker labels while queued die in place. The first live
+  // entry from the head moves to the offer register whenever that is free or
+  // being taken, and the head moves past the dead ones in the same cycle.
   logic [DISPATCH_DEPTH-1:0]                          entry_valid;
   logic [DISPATCH_DEPTH-1:0][PIXEL_ADDRESS_WIDTH-1:0] entry_address;
   logic [DISPATCH_DEPTH-1:0][2:0]                     entry_dir;
-  logic [DISPATCH_DEPTH-1:0]                          entry_hint;
-  logic [DISPATCH_DEPTH-1:0]                          entry_stale;
-  logic [DISPATCH_DEPTH-1:0][RECORD_WIDTH-1:0]        entry_target;
   logic [DISPATCH_DEPTH-1:0]                          entry_hit;
   logic [DISPATCH_DEPTH-1:0]                          entry_live;
   logic [2*DISPATCH_DEPTH-1:0]                        live_twice;
@@ -335,8 +301,7 @@ module scan
   logic [POINTER_WIDTH-1:0]                           live_offset;
   logic                                               live_found;
   logic [POINTER_WIDTH-1:0]                           chosen;
-  logic [WALKERS-1:0]                                 chosen_walker;
-  logic                                               dispatch;
+  logic                                               offer_load;
   logic [POINTER_WIDTH-1:0]                           head_next;
   logic [COUNT_WIDTH-1:0]                             consumed;
   logic [2:0]                                         take_count;
@@ -361,38 +326,21 @@ module scan
     end
   end
 
-  always_comb begin
-    chosen_walker = '0;
-    for (int w = WALKERS - 1; w >= 0; w--) begin
-      if (walker_ready[w]) begin
-        chosen_walker    = '0;
-        chosen_walker[w] = 1'b1;
-      end
-    end
-  end
-
-  assign chosen           = head + live_offset;
-  assign dispatch         = live_found & (|walker_ready);
-  assign walker_start     = dispatch ? chosen_walker : '0;
-  assign start_address    = entry_address[chosen];
-  assign start_dir        = entry_dir[chosen];
-  assign start_hint       = entry_hint[chosen];
-  assign start_hint_stale = entry_stale[chosen];
-  assign start_target     = entry_target[chosen];
+  assign chosen = head + live_offset;
 
   // Entries that the head leaves behind, dead ones included
   always_comb begin
     if (!live_found) begin
       consumed = queue_count;
     end else begin
-      consumed = COUNT_WIDTH'(live_offset) + COUNT_WIDTH'(dispatch);
+      consumed = COUNT_WIDTH'(live_offset) + COUNT_WIDTH'(offer_load);
     end
   end
 
   always_comb begin
     if (!live_found) begin
       head_next = tail;
-    end else if (dispatch) begin
+    end else if (offer_load) begin
       head_next = chosen + 1'b1;
     end else begin
       head_next = chosen;
@@ -421,7 +369,7 @@ module scan
       queue_count <= '0;
     end else begin
       entry_valid <= entry_live;
-      if (dispatch) begin
+      if (offer_load) begin
         entry_valid[chosen] <= 1'b0;
       end
       head        <= head_next;
@@ -440,23 +388,75 @@ module scan
       if (record_take[b]) begin
         entry_address[record_slot[b]] <= record_address[b];
         entry_dir[record_slot[b]]     <= record_dir[b];
-        entry_hint[record_slot[b]]    <= record_hint[b];
-        entry_stale[record_slot[b]]   <= ~read_final_2;
-        entry_target[record_slot[b]]  <= record_target[b];
       end
     end
   end
 
   // ==========================================================================
+  // Offer register
+  // ==========================================================================
+
+  // A walker takes its start from flip-flops, so the label compare and the
+  // queue selection stay off its capture path. The compare therefore only
+  // drops a waiting offer, one cycle after the label write was registered,
+  // and a walker started on that pixel before then writes the same label
+  // again.
+  logic                           offer_valid;
+  logic [PIXEL_ADDRESS_WIDTH-1:0] offer_address;
+  logic [2:0]                     offer_dir;
+  logic                           offer_hit;
+  logic                           offer_taken;
+  logic [WALKERS-1:0]             chosen_walker;
+
+  always_comb begin
+    chosen_walker = '0;
+    for (int w = WALKERS - 1; w >= 0; w--) begin
+      if (walker_ready[w]) begin
+        chosen_walker    = '0;
+        chosen_walker[w] = 1'b1;
+      end
+    end
+  end
+
+  assign offer_hit   = labeled_now(labeled, labeled_address, offer_address);
+  assign offer_taken = offer_valid & (|walker_ready);
+  assign offer_load  = live_found & (~offer_valid | offer_taken | offer_hit);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_valid <= 1'b0;
+    end else if (clear) begin
+      offer_valid <= 1'b0;
+    end else if (offer_load) begin
+      offer_valid <= 1'b1;
+    end else if (offer_taken | offer_hit) begin
+      offer_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (offer_load) begin
+      offer_address <= entry_address[chosen];
+      offer_dir     <= entry_dir[chosen];
+    end
+  end
+
+  assign walker_start  = offer_valid ? chosen_walker : '0;
+  assign start_address = offer_address;
+  assign start_dir     = offer_dir;
+
+  // ==========================================================================
   // Status
   // ==========================================================================
 
-  assign dispatch_available = live_found;
+  assign dispatch_available = offer_valid;
   assign idle               = gate_enable
                             & (pending == 0)
                             & (row_bits == 0)
                             & ~bank_request
                             & (reads_in_flight == 0)
-                            & (queue_count == 0);
+                            & (queue_count == 0)
+                            & ~offer_valid
+                            & ~retry_mark;
 
 endmodule

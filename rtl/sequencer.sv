@@ -77,9 +77,9 @@ module sequencer
   // is in the buffer after the one last freed.
   //
   // The walk phase begins when pass 0 ends and runs beside the later passes.
-  // WALK is what remains of it once the passes have ended. The last pending
-  // quad of a pass reaches the scan one cycle after the pass ends, which is
-  // before the first cycle of WALK.
+  // WALK is what remains of it once the passes have ended. The descent's last
+  // pending mark comes with its done pulse, so it is in the scan's bitmap by
+  // the first cycle of WALK, when the walk's end is first judged.
   assign pass_finished = (phase == PASS) & descent_done;
   assign walk_finished = (phase == WALK) & scan_idle & ~(|walker_busy);
 

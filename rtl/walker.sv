@@ -17,9 +17,6 @@ module walker
   input  logic                            start,
   input  logic [PIXEL_ADDRESS_WIDTH-1:0]  start_address,
   input  logic [2:0]                      start_dir,
-  input  logic                            start_hint,
-  input  logic                            start_hint_stale,
-  input  logic [RECORD_WIDTH-1:0]         start_target,
 
   output logic                            abandon,
   output logic [QUAD_ADDRESS_WIDTH-1:0]   abandon_quad,
@@ -112,26 +109,6 @@ module walker
   assign label_found   = decode & ~record_pointer & ~stale_pending;
 
   // ==========================================================================
-  // Start
-  // ==========================================================================
-
-  // The scan may hand over the target's record from its own quad read. A
-  // pointer there is stepped over at once, and a label ends the walk before
-  // any read. A PENDING record from a read during the passes is treated as
-  // such a read would be.
-  logic [PIXEL_ADDRESS_WIDTH-1:0] start_step;
-  logic [1:0]                     hint_flags;
-  logic                           hint_pointer;
-  logic                           hint_abandon;
-  logic                           hint_label;
-
-  assign start_step   = step(start_address, start_dir);
-  assign hint_flags   = start_target[FLAGS_MSB:FLAGS_LSB];
-  assign hint_pointer = start & start_hint & (hint_flags == FLAGS_POINTER);
-  assign hint_abandon = start & start_hint & (hint_flags == FLAGS_PENDING) & start_hint_stale;
-  assign hint_label   = start & start_hint & ~hint_pointer & ~hint_abandon;
-
-  // ==========================================================================
   // Stack
   // ==========================================================================
 
@@ -162,12 +139,10 @@ module walker
   assign pop_issue  = (state == RELABEL) & (stack_count != 0) & (pop_outstanding != 2'd3);
 
   always_comb begin
-    stack_select     = hint_pointer | read_ahead | push | pop_second | pop_issue;
-    stack_write      = hint_pointer | push;
-    stack_write_data = RECORD_WIDTH'(hint_pointer ? start_address : top_address);
-    if (hint_pointer) begin
-      stack_address = '0;
-    end else if (push) begin
+    stack_select     = read_ahead | push | pop_second | pop_issue;
+    stack_write      = push;
+    stack_write_data = RECORD_WIDTH'(top_address);
+    if (push) begin
       stack_address = stack_count;
     end else if (pop_second) begin
       stack_address = stack_count - 8'd2;
@@ -311,29 +286,14 @@ module walker
       case (state)
         IDLE : begin
           if (start) begin
-            forward      <= 1'b0;
-            overflow     <= 1'b0;
-            top_address  <= start_address;
-            abandon_quad <= pixel_quad(start_address);
-            if (hint_abandon) begin
-              state <= ABANDON;
-            end else if (hint_pointer) begin
-              state           <= READ;
-              stack_count     <= 8'd1;
-              read_count      <= 11'd1;
-              top_address     <= start_step;
-              current_address <= step(start_step, start_target[DIR_MSB:DIR_LSB]);
-            end else if (hint_label) begin
-              state       <= RELABEL;
-              stack_count <= '0;
-              label       <= start_target[LABEL_MSB:LABEL_LSB];
-              top_pending <= 1'b1;
-            end else begin
-              state           <= READ;
-              stack_count     <= '0;
-              read_count      <= '0;
-              current_address <= start_step;
-            end
+            state           <= READ;
+            forward         <= 1'b0;
+            overflow        <= 1'b0;
+            stack_count     <= '0;
+            read_count      <= '0;
+            top_address     <= start_address;
+            abandon_quad    <= pixel_quad(start_address);
+            current_address <= step(start_address, start_dir);
           end
         end
 

@@ -51,11 +51,13 @@ module xbar
   // Quad requesters
   // ==========================================================================
 
-  // The descent, the scan and the readout take all four banks together, in
-  // that order of priority, and each of them holds every walker off. Their
-  // requests come straight from flip-flops, so the walker grants stay one
-  // gate level away from them.
-  logic quad_active;
+  // The descent, the scan and the readout are served in that order of
+  // priority. A descent write takes only the banks it writes, every other
+  // quad access all four, and the walkers share the banks left over. All of
+  // these requests come straight from flip-flops, so the bank use is settled
+  // early and each walker grant stays one gate level away from it.
+  logic             quad_active;
+  logic [BANKS-1:0] quad_banks;
 
   assign quad_active   = descent_request | scan_request | readout_request;
   assign descent_grant = descent_request;
@@ -99,7 +101,7 @@ module xbar
       end
     end
 
-    assign bank_grant[b] = quad_active ? '0 : winner;
+    assign bank_grant[b] = quad_banks[b] ? '0 : winner;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -137,8 +139,9 @@ module xbar
 
   assign quad_write = descent_request & descent_write;
 
-  // A descent write leaves the banks whose record did not change deselected
+  // A descent write leaves the banks whose record did not change to the walkers
   assign quad_select = quad_write ? descent_write_enable : '1;
+  assign quad_banks  = quad_active ? quad_select : '0;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_pins
     logic [WALKERS-1:0] grant;
@@ -163,11 +166,11 @@ module xbar
       end
     end
 
-    assign bank_select[b]     = quad_active ? quad_select[b] : (|grant);
-    assign bank_write[b]      = quad_active ? quad_write : write;
-    assign bank_address[b]    = quad_active ? quad_address : address;
-    assign bank_write_data[b] = quad_active ? descent_write_data[16*b +: 16] : write_data;
-    assign bank_write_mask[b] = quad_active ? 16'hFFFF : write_mask;
+    assign bank_select[b]     = quad_banks[b] | (|grant);
+    assign bank_write[b]      = quad_banks[b] ? quad_write : write;
+    assign bank_address[b]    = quad_banks[b] ? quad_address : address;
+    assign bank_write_data[b] = quad_banks[b] ? descent_write_data[16*b +: 16] : write_data;
+    assign bank_write_mask[b] = quad_banks[b] ? 16'hFFFF : write_mask;
   end
 
   // ==========================================================================

@@ -98,9 +98,6 @@ module label_side_tb;
   logic [WALKERS-1:0]            walker_start;
   logic [10:0]                   start_address;
   logic [2:0]                    start_dir;
-  logic                          start_hint;
-  logic                          start_hint_stale;
-  logic [15:0]                   start_target;
   logic [WALKERS-1:0]            walker_abandon;
   logic [WALKERS-1:0][8:0]       walker_abandon_quad;
   logic [WALKERS-1:0]            abandon_accept;
@@ -195,9 +192,6 @@ module label_side_tb;
     .walker_start       (walker_start),
     .start_address      (start_address),
     .start_dir          (start_dir),
-    .start_hint         (start_hint),
-    .start_hint_stale   (start_hint_stale),
-    .start_target       (start_target),
     .walker_abandon     (walker_abandon),
     .walker_abandon_quad(walker_abandon_quad),
     .abandon_accept     (abandon_accept),
@@ -218,9 +212,6 @@ module label_side_tb;
       .start           (walker_start[w]),
       .start_address   (start_address),
       .start_dir       (start_dir),
-      .start_hint      (start_hint),
-      .start_hint_stale(start_hint_stale),
-      .start_target    (start_target),
       .abandon         (walker_abandon[w]),
       .abandon_quad    (walker_abandon_quad[w]),
       .abandon_accept  (abandon_accept[w]),
@@ -399,12 +390,12 @@ module label_side_tb;
             records[c][top_left + 1], records[c][top_left]};
   endfunction
 
-  // Pending: the quad holds a pointer whose target follows it in quad order
-  function automatic logic quad_has_pointer(logic [63:0] quad);
+  // Pending: the quad holds a pointer into a later quad
+  function automatic logic quad_has_start(logic [63:0] quad);
     logic found;
     found = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      found = found | ((quad[16*b+12 -: 2] == FLAGS_POINTER) & target_follows(2'(b), quad[16*b+15 -: 3]));
+      found = found | ((quad[16*b+12 -: 2] == FLAGS_POINTER) & target_in_later_quad(2'(b), quad[16*b+15 -: 3]));
     end
     return found;
   endfunction
@@ -454,7 +445,7 @@ module label_side_tb;
           end
           for (int quad = 0; quad < QUADS; quad++) begin
             bank_access(1'b1, 4'b1111, 9'(quad), quad_records(pass_case, quad),
-                        quad_has_pointer(quad_records(pass_case, quad)));
+                        quad_has_start(quad_records(pass_case, quad)));
           end
         end else begin
           pass_number = pass_number + 1;
@@ -497,7 +488,7 @@ module label_side_tb;
   longint      cycle;
   longint      last_region_end;
   longint      walk_cycles;
-  longint      hinted_starts;
+  longint      walks_started;
   longint      abandoned;
   longint      walk_total;
   longint      region_start;
@@ -529,7 +520,7 @@ module label_side_tb;
       if (u_sequencer.walking) begin
         walk_cycles <= walk_cycles + 1;
       end
-      hinted_starts <= hinted_starts + ((start_hint && walker_start != 0) ? 1 : 0);
+      walks_started <= walks_started + $countones(walker_start & walker_ready);
       abandoned     <= abandoned + $countones(abandon_accept);
 
       if (tvalid && tready) begin
@@ -560,14 +551,14 @@ module label_side_tb;
           $display("PASSES region %0d: got %0d expected %0d", region, passes_seen,
                    int'(summary[2 * region + 2]));
         end
-        $display("region %0d done at cycle %0d: %0d cycles, %0d passes, walk phase %0d cycles, hinted starts %0d, abandoned walks %0d, walk errors %0d",
-                 region, cycle, cycle - last_region_end, passes_seen, walk_cycles, hinted_starts,
+        $display("region %0d done at cycle %0d: %0d cycles, %0d passes, walk phase %0d cycles, walks %0d, abandoned walks %0d, walk errors %0d",
+                 region, cycle, cycle - last_region_end, passes_seen, walk_cycles, walks_started,
                  abandoned, walk_errors_seen - region_walk_errors);
         region_walk_errors <= walk_errors_seen;
         last_region_end    <= cycle;
         walk_total         <= walk_total + walk_cycles;
         walk_cycles        <= 0;
-        hinted_starts      <= 0;
+        walks_started      <= 0;
         abandoned          <= 0;
         passes_seen        <= descent_start_seen ? 1 : 0;
         region             <= region + 1;

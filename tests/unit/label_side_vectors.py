@@ -18,7 +18,7 @@ import twe_model as model  # noqa: E402
 # =============================================================================
 
 # One 88-bit word a bank slot of a later pass:
-# [87:84] kind, [83:80] bank write enable, [76] pending, [72:64] quad, [63:0] data
+# [87:84] kind, [83:80] banks read or written, [76] pending, [72:64] quad, [63:0] data
 SLOT_IDLE  = 0
 SLOT_READ  = 1
 SLOT_WRITE = 2
@@ -129,8 +129,7 @@ def loop():
 # =============================================================================
 
 def has_start(directions, flags, quad):
-    return any(flags[a] == model.POINTER and model.follows_forward(a, directions)
-               for a in model.quad_pixels(quad))
+    return any(model.is_walk_start(a, directions, flags) for a in model.quad_pixels(quad))
 
 
 def slot_word(kind, enable=0, pending=0, quad=0, data=0):
@@ -147,7 +146,8 @@ def later_slots(first, later):
             if slot is None:
                 words.append(slot_word(SLOT_IDLE))
             elif slot[0] == "read":
-                words.append(slot_word(SLOT_READ, quad=slot[1] or 0))
+                enable = sum(1 << bank for bank in slot[2])
+                words.append(slot_word(SLOT_READ, enable, quad=slot[1]))
             else:
                 quad, changes = slot[1], slot[2]
                 enable = 0
