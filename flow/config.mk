@@ -51,8 +51,23 @@ export LEAF_GATE_MIN_FLOPS = 4
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA            = 0 0 1620 1080
-export CORE_AREA           = 30 30 1590 1050
+# The die is a 3:2 rectangle with the core about 30 um inside it. Revision
+# A is sized for 49% utilization of the core less the SRAMs, so that
+# revision B, with about 8% more logic, reaches 53% in the same outline.
+# The trial die measured 782,000 um2 of standard cells after the tree and
+# its repair, and a leaner tree saves about 12,000 um2. With 770,000 um2 of
+# cells and 480,107 um2 of SRAMs the core needs 2,051,000 um2, and at 3:2
+# the die is about 1,829 x 1,219 um. The margin and the core are rounded to
+# whole 0.48 um sites and 3.78 um rows from the die's origin, a margin of
+# 63 sites and 8 rows and a core of 3,689 sites by 307 rows.
+DIE_WIDTH                  = 1831.20
+DIE_HEIGHT                 = 1220.94
+CORE_MARGIN                = 30.24
+
+export DIE_AREA            = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA           = $(CORE_MARGIN) $(CORE_MARGIN) \
+                             $(shell awk "BEGIN { print $(DIE_WIDTH) - $(CORE_MARGIN) }") \
+                             $(shell awk "BEGIN { print $(DIE_HEIGHT) - $(CORE_MARGIN) }")
 export REMOVE_ABC_BUFFERS  = 1
 export UTILIZATION_MAX     = 53
 
@@ -72,11 +87,8 @@ export MAX_ROUTING_LAYER   = Metal5
 # Placement
 # ----------------------------------------------------------------------------
 
-# Timing-driven global placement stops in the resizer with RSZ-2008 (wire
-# step options empty) on this design, so the placer runs on wire length and
-# routability, and timing is repaired after placement and after the tree.
 export PLACE_DENSITY                 = 0.60
-export GPL_TIMING_DRIVEN             = 0
+export GPL_TIMING_DRIVEN             = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/place_checks.tcl
@@ -86,10 +98,13 @@ export SCAN_CHAINS                   = 8
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The kit's fanout limit of 8 holds on clock nets too
+# The kit's fanout limit of 8 holds on clock nets too. With repeaters every
+# 300 um in place of 100 and clusters of up to 100 um, the tree arrived
+# 0.45 ns earlier with 380 fewer buffers. Other distances and smaller
+# clusters were slower.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_CLUSTER_DIAMETER   = 60
-export CTS_BUF_DISTANCE       = 100
+export CTS_CLUSTER_DIAMETER   = 100
+export CTS_BUF_DISTANCE       = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN      = 0.05

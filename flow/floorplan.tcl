@@ -11,77 +11,23 @@ set halo         20.0
 set channel_min  80.0
 
 # ----------------------------------------------------------------------------
-# Macro table
-# ----------------------------------------------------------------------------
-
-# Lower-left corners in die coordinates. Every macro has its pins on its
-# south edge, so R0 faces them south and MX faces them north.
-set macro_table {
-  RM_IHPSG13_1P_256x64_c2_bm_bist {
-    {  40.0  921.0 R0 }
-    {  40.0   40.0 MX }
-  }
-  RM_IHPSG13_1P_512x16_c2_bm_bist {
-    { 905.0  640.0 R0 }
-    {1141.8  640.0 R0 }
-    { 905.0  240.0 MX }
-    {1141.8  240.0 MX }
-  }
-  RM_IHPSG13_1P_256x16_c2_bm_bist {
-    { 905.0  921.0 R0 }
-    {1141.8  921.0 R0 }
-    { 905.0   40.0 MX }
-    {1141.8   40.0 MX }
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-# Instances of one master are taken in name order, so store, bank and
-# walker index 0 comes first (u_buffer_0, u_bank_0, u_walker[0]).
-set macros   {}
-set intended {}
-dict for {master_name places} $macro_table {
-  set names {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend names [$inst getName]
-    }
-  }
-  set names [lsort -dictionary $names]
-  if {[llength $names] != [llength $places]} {
-    utl::error FLW 901 "Floorplan expects [llength $places] $master_name, found [llength $names]"
-  }
+source [file join [file dirname [info script]] macro_places.tcl]
 
-  foreach name $names place $places {
-    lassign $place x y orientation
+set macros {}
+dict for {name place} [macro_places $block $channel_min] {
+  lassign $place x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 
-    # The placer moves a macro onto its pin grid. The second macro of an
-    # abutted pair is placed exactly at its partner's edge instead.
-    set partner ""
-    foreach {other other_x other_y other_width} $intended {
-      if {abs($other_y - $y) < 0.01 && abs($other_x + $other_width - $x) < 0.01} {
-        set partner $other
-      }
-    }
-    if {$partner eq ""} {
-      place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-    } else {
-      set edge [expr {[[$partner getBBox] xMax] / double($dbu)}]
-      place_macro -macro_name $name -location [list $edge $y] -orientation $orientation -exact
-    }
+  set inst [$block findInst $name]
+  $inst setPlacementStatus LOCKED
+  lappend macros $inst
 
-    set inst [$block findInst $name]
-    $inst setPlacementStatus LOCKED
-    lappend macros $inst
-    lappend intended $inst $x $y [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-
-    set box [$inst getBBox]
-    puts [format "Macro %-36s %-32s x %8.2f  y %8.2f  %s" $name $master_name \
-      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getOrient]]
-  }
+  set box [$inst getBBox]
+  puts [format "Macro %-36s %-32s x %8.2f  y %8.2f  %s" $name [[$inst getMaster] getName] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getOrient]]
 }
 
 # ----------------------------------------------------------------------------

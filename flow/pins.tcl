@@ -23,18 +23,62 @@ proc pins_with_prefix {block prefixes} {
   return [lsort -dictionary $names]
 }
 
-# Ranges in um along each edge, clear of the macros and their halos.
-# The gradient stream enters west between the two stores, the label stream
-# leaves east beside the readout, and the bus, clocks and resets come in
-# north above the register block in the north-east corner.
-set_io_pin_constraint -region left:200-880 \
+# Boxes in um of the macros of one master, each as {x0 y0 x1 y1}
+proc macro_boxes {block master_name} {
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      set box [$inst getBBox]
+      lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        expr {$value / double($dbu)}
+      }]
+    }
+  }
+  if {![llength $boxes]} {
+    utl::error FLW 912 "No macro of $master_name placed"
+  }
+  return $boxes
+}
+
+# Ranges in um along each edge, taken from the placed macros and clear of
+# their halos. The gradient stream enters west between the two stores, the
+# label stream leaves east beside the bank pairs and the readout, and the
+# bus, hclk and resets come in north above the register block in the
+# north-east corner. Test pins use the same span on the south edge.
+set dbu         [$block getDbUnitsPerMicron]
+set halo        $::env(MACRO_HALO)
+set die_x1      [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set core_margin [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+
+set stores [macro_boxes $block RM_IHPSG13_1P_256x64_c2_bm_bist]
+set banks  [macro_boxes $block RM_IHPSG13_1P_512x16_c2_bm_bist]
+set between_stores [list \
+  [tcl::mathfunc::min {*}[lmap box $stores {lindex $box 3}]] \
+  [tcl::mathfunc::max {*}[lmap box $stores {lindex $box 1}]]]
+set bank_y0 [tcl::mathfunc::min {*}[lmap box $banks {lindex $box 1}]]
+set bank_y1 [tcl::mathfunc::max {*}[lmap box $banks {lindex $box 3}]]
+set bank_x0 [tcl::mathfunc::min {*}[lmap box $banks {lindex $box 0}]]
+set bank_x1 [tcl::mathfunc::max {*}[lmap box $banks {lindex $box 2}]]
+
+set west_range  [format "%.0f-%.0f" [expr {[lindex $between_stores 0] + $halo}] [expr {[lindex $between_stores 1] - $halo}]]
+set east_range  [format "%.0f-%.0f" $bank_y0 $bank_y1]
+set north_range [format "%.0f-%.0f" [expr {$bank_x1 + $halo}] [expr {$die_x1 - $core_margin}]]
+set clock_range [format "%.0f-%.0f" [expr {($bank_x0 + $bank_x1) / 2 - 10}] [expr {($bank_x0 + $bank_x1) / 2 + 10}]]
+
+set_io_pin_constraint -region left:$west_range \
   -pin_names [pins_with_prefix $block {s_axis_grad_}]
 
-set_io_pin_constraint -region right:240-840 \
+set_io_pin_constraint -region right:$east_range \
   -pin_names [pins_with_prefix $block {m_axis_label_}]
 
-set_io_pin_constraint -region top:1400-1580 \
-  -pin_names [pins_with_prefix $block {s_ahb_ irq hresetn clk_core hclk core_rst_n}]
+set_io_pin_constraint -region top:$north_range \
+  -pin_names [pins_with_prefix $block {s_ahb_ irq hresetn hclk core_rst_n}]
 
-set_io_pin_constraint -region bottom:1400-1580 \
+# clk_core enters above the root of its tree, the centre of the bank cluster
+set_io_pin_constraint -region top:$clock_range -pin_names clk_core
+
+set_io_pin_constraint -region bottom:$north_range \
   -pin_names [pins_with_prefix $block {scan_ test_mode}]
+
+puts "Pin ranges: west $west_range, east $east_range, north and south $north_range, clk_core $clock_range"

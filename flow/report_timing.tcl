@@ -3,9 +3,10 @@
 # Slow-corner setup by clock and by unit
 # ============================================================================
 
-# Reads TIMING_DB at the slow corner in functional mode, with placement
-# parasitics, and prints each clock's WNS and TNS and the worst paths with
-# the units that they start and end in.
+# Reads TIMING_DB at the slow corner in functional mode, with placement or
+# global-routing parasitics, and prints each clock's WNS and TNS, the worst
+# paths with the units that they start and end in, and the clock tree's
+# insertion delay and skew.
 
 set kit  $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -22,7 +23,14 @@ set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
 set ::env(SIGNOFF_MODE) func
 read_sdc $project/constraints/dormer.sdc
 source $kit/setRC.tcl
-estimate_parasitics -placement
+
+# A database from global routing on carries its guides, which give the
+# wires' layers and lengths
+if {[regexp {^[56]_} [file tail $::env(TIMING_DB)]]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -89,4 +97,50 @@ puts ""
 puts "Worst paths by unit"
 dict for {pair count} $by_unit {
   puts [format "  %3d  %s" $count $pair]
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Insertion delay and skew over every clk_core sink, SRAM clock pins and
+# clock gates' sinks included. Registers that hclk reaches through the
+# test clock mux are left out in functional mode.
+if {$::clock_tree_built} {
+  set hclk_pins [all_registers -clock hclk -clock_pins]
+  set arrivals {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {[lsearch -exact $hclk_pins $pin] < 0} {
+      lappend arrivals [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+  }
+  set arrivals [lsort -real -index 1 $arrivals]
+  set earliest [lindex $arrivals 0]
+  set latest   [lindex $arrivals end]
+  set mean     [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / [llength $arrivals]}]
+
+  puts ""
+  puts [format "clk_core  sinks %d  insertion %.3f to %.3f ns, mean %.3f ns  skew %.3f ns" \
+    [llength $arrivals] [lindex $earliest 1] [lindex $latest 1] $mean \
+    [expr {[lindex $latest 1] - [lindex $earliest 1]}]]
+  puts "  earliest [lindex $earliest 0]"
+  puts "  latest   [lindex $latest 0]"
+
+  set span {}
+  foreach item $arrivals {
+    lassign $item name arrival
+    set unit [unit_of [get_pins $name]]
+    if {[string match *u_macro* $name]} {
+      set unit sram
+    }
+    if {![dict exists $span $unit]} {
+      dict set span $unit [list 0 $arrival $arrival]
+    }
+    lassign [dict get $span $unit] count low high
+    dict set span $unit [list [incr count] [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+  }
+  dict for {unit figures} $span {
+    lassign $figures count low high
+    puts [format "  %-20s %5d sinks  %.3f to %.3f ns" $unit $count $low $high]
+  }
 }

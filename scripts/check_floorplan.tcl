@@ -79,41 +79,54 @@ verdict utilization [expr {$utilization <= $utilization_max}] [format \
 # Macros
 # ----------------------------------------------------------------------------
 
-# The intended places come from the floorplan script's own table
+# The intended places are derived again from the core outline by the
+# floorplan's own procedure
 set floorplan_text [read_text $floorplan_script]
-set start [string first "set macro_table" $floorplan_text]
-set end   [string first "\n\}" $floorplan_text $start]
-eval [string range $floorplan_text $start [expr {$end + 2}]]
+regexp {set channel_min\s+([0-9.]+)} $floorplan_text -> channel_min
+source [file join [file dirname $floorplan_script] macro_places.tcl]
+set intended [macro_places $block $channel_min]
 
 set misplaced {}
 set placed 0
-dict for {master_name places} $macro_table {
-  set names {}
-  foreach inst $macros {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend names [$inst getName]
-    }
-  }
-  set names [lsort -dictionary $names]
-  if {[llength $names] != [llength $places]} {
-    lappend misplaced "[llength $names] of [llength $places] $master_name"
+foreach inst $macros {
+  set name [$inst getName]
+  if {![dict exists $intended $name]} {
+    lappend misplaced "$name has no place"
     continue
   }
-  foreach name $names place $places {
-    lassign $place x y orientation
-    set inst [$block findInst $name]
-    set box  [$inst getBBox]
-    set dx [expr {abs([$box xMin] / double($dbu) - $x)}]
-    set dy [expr {abs([$box yMin] / double($dbu) - $y)}]
-    if {[$inst getOrient] ne $orientation || $dx > 0.5 || $dy > 0.5} {
-      lappend misplaced "$name [$inst getOrient] at [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]"
-    } else {
-      incr placed
+  lassign [dict get $intended $name] x y orientation
+  set box [$inst getBBox]
+  set dx [expr {abs([$box xMin] / double($dbu) - $x)}]
+  set dy [expr {abs([$box yMin] / double($dbu) - $y)}]
+  if {[$inst getOrient] ne $orientation || $dx > 0.5 || $dy > 0.5} {
+    lappend misplaced "$name [$inst getOrient] at [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]"
+  } else {
+    incr placed
+  }
+}
+if {[dict size $intended] != [llength $macros]} {
+  lappend misplaced "[llength $macros] macros for [dict size $intended] places"
+}
+
+# Macros side by side either abut or leave a channel of channel_min
+set narrow {}
+foreach first $macros {
+  set a [$first getBBox]
+  foreach second $macros {
+    if {$first eq $second} continue
+    set b [$second getBBox]
+    set gap_x [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax]) / double($dbu)}]
+    set gap_y [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax]) / double($dbu)}]
+    set gap [expr {max($gap_x, $gap_y)}]
+    if {$gap > 0.01 && $gap < $channel_min && min($gap_x, $gap_y) < 0} {
+      lappend narrow "[$first getName] and [$second getName] [format %.1f $gap] um apart"
     }
   }
 }
 verdict macros [expr {![llength $misplaced]}] \
   "$placed of [llength $macros] at their place and orientation [join $misplaced {; }]"
+verdict channels [expr {![llength $narrow]}] \
+  "every channel between macros at least $channel_min um [join [lrange $narrow 0 4] {; }]"
 
 # ----------------------------------------------------------------------------
 # Halos
