@@ -78,7 +78,8 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=idle_wake",
-      "+test=revision"
+      "+test=revision",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -502,8 +502,9 @@ specification.
        sequence ends. Core-side registers restart at 0, and no event is
        raised.
    * - ``hresetn`` alone
-     - tready falls within two ``clk_core`` cycles, because the core's copy
-       of ``CONTROL`` is cleared. A partly loaded region keeps its beats and
+     - tready is low from the first ``clk_core`` edge after the assertion,
+       because the core's copy of ``CONTROL`` is cleared by the crossing
+       reset. A partly loaded region keeps its beats and
        its count and resumes when ``ENABLE`` is set again.
      - Loaded regions are processed and read out as usual.
      - All ``hclk`` registers return to their reset values and ``irq`` falls.

@@ -28,8 +28,13 @@ module dormer_tb;
     forever #(core_period_ns / 2.0) clk_core = ~clk_core;
   end
 
+  // The test mode run leaves hclk stopped, since the hclk domain then runs
+  // from clk_core. Every bus task and monitor follows bus_clock.
   initial begin : ahb_clock
     int unsigned phase_seed;
+    string       run;
+    if ($value$plusargs("test=%s", run) && run == "test_mode")
+      disable ahb_clock;
     if ($value$plusargs("seed=%d", phase_seed))
       hclk_phase_ns = 0.3 + (phase_seed % 17) * 0.55;
     #(hclk_phase_ns);
@@ -65,6 +70,8 @@ module dormer_tb;
   logic        scan_en      = 1'b0;
   logic [7:0]  scan_in      = '0;
   wire  [7:0]  scan_out;
+
+  wire         bus_clock    = test_mode ? clk_core : hclk;
 
   dormer dut (
     .clk_core           (clk_core),
@@ -437,7 +444,7 @@ module dormer_tb;
         fail("m_axis_label_tvalid high during core reset");
     end
 
-  always @(negedge hclk)
+  always @(negedge bus_clock)
     if (monitors_on) begin
       if (!hresetn) begin
         hreset_cycles++;
@@ -453,6 +460,43 @@ module dormer_tb;
       if (irq_quiet && irq !== 1'b0)
         fail($sformatf("false interrupt after reset, %0d regions out", regions_out));
     end
+
+  // Every flip-flop that a reset clears has an asynchronous clear, so both
+  // stream handshakes must be low before any clk_core edge of a core reset.
+  initial begin : core_reset_edge_monitor
+    forever begin
+      @(negedge core_rst_n);
+      #0.05;
+      if (monitors_on && !core_rst_n) begin
+        if (grad_tready !== 1'b0)
+          fail("s_axis_grad_tready still high just after core_rst_n fell");
+        if (label_tvalid !== 1'b0)
+          fail("m_axis_label_tvalid still high just after core_rst_n fell");
+      end
+    end
+  end
+
+  // hresetn alone clears the core's copy of CONTROL at once, so the
+  // registered tready is low from the first clk_core edge of the reset on.
+  // An edge in the same time step as the assertion is not counted.
+  initial begin : ahb_reset_edge_monitor
+    realtime asserted;
+    forever begin
+      @(negedge hresetn);
+      asserted = $realtime;
+      if (monitors_on && core_rst_n === 1'b1) begin
+        @(posedge clk_core);
+        if ($realtime == asserted)
+          @(posedge clk_core);
+        @(negedge clk_core);
+        while (hresetn === 1'b0 && core_rst_n === 1'b1) begin
+          if (grad_tready !== 1'b0)
+            fail("s_axis_grad_tready high after the first clk_core edge of hresetn");
+          @(negedge clk_core);
+        end
+      end
+    end
+  end
 
   // ==========================================================================
   // AHB-Lite master
@@ -597,7 +641,7 @@ module dormer_tb;
     wait_cycles = 0;
     ready_prev  = 1'b1;
     if (!aligned)
-      @(negedge hclk);
+      @(negedge bus_clock);
 
     forever begin
       if (ready_prev) begin
@@ -631,7 +675,7 @@ module dormer_tb;
       end
 
       ready_prev = (hreadyout === 1'b1);
-      @(negedge hclk);
+      @(negedge bus_clock);
     end
 
     hwdata   = '0;
@@ -660,7 +704,7 @@ module dormer_tb;
   endtask
 
   task automatic hclk_cycles(input int count);
-    repeat (count) @(negedge hclk);
+    repeat (count) @(negedge bus_clock);
   endtask
 
   task automatic core_cycles(input int count);
@@ -675,7 +719,7 @@ module dormer_tb;
 
   task automatic wait_irq(input string when);
     for (int count = 0; count < 40 && irq !== 1'b1; count++)
-      @(negedge hclk);
+      @(negedge bus_clock);
     if (irq !== 1'b1)
       fail($sformatf("irq did not rise within 40 hclk cycles %s", when));
   endtask
@@ -736,6 +780,30 @@ module dormer_tb;
     end
   endtask
 
+  // The core's copy of CONTROL reaches tready one clk_core edge later
+  task automatic expect_tready(input logic level, input int hclk_limit, input string when);
+    realtime start;
+    realtime limit;
+    start = $realtime;
+    limit = start + hclk_limit * HCLK_PERIOD_NS + 2.0 * core_period_ns;
+    while (grad_tready !== level && $realtime < limit)
+      @(negedge clk_core);
+    if (grad_tready !== level)
+      fail($sformatf("s_axis_grad_tready not %b within %0d hclk cycles after %s", level, hclk_limit, when));
+    else
+      $display("s_axis_grad_tready %b %0.1f ns after %s", level, $realtime - start, when);
+  endtask
+
+  task automatic hold_tready(input logic level, input int cycles, input string when);
+    repeat (cycles) begin
+      @(negedge clk_core);
+      if (grad_tready !== level) begin
+        fail($sformatf("s_axis_grad_tready %b, %b expected %s", grad_tready, level, when));
+        break;
+      end
+    end
+  endtask
+
   task automatic run_region(input int region);
     int target;
     target = regions_out + 1;
@@ -748,7 +816,7 @@ module dormer_tb;
   // ==========================================================================
 
   task automatic reset_both(input real length_ns);
-    @(negedge hclk);
+    @(negedge bus_clock);
     core_rst_n = 1'b0;
     hresetn    = 1'b0;
     flush_streams();
@@ -765,7 +833,7 @@ module dormer_tb;
   endtask
 
   task automatic ahb_reset_pulse();
-    @(negedge hclk);
+    @(negedge bus_clock);
     hresetn = 1'b0;
     hclk_cycles(4);
     hresetn = 1'b1;
@@ -1009,10 +1077,24 @@ module dormer_tb;
     queue_error(AHB_READ, ADDR_STATUS, SIZE_DOUBLE);
     queue_error(AHB_WRITE, ADDR_CONTROL, SIZE_BYTE);
     queue_error(AHB_WRITE, ADDR_IRQ_ENABLE, SIZE_HALF);
-    ahb_queue(AHB_WRITE, 12'h020, 32'hFFFF_FFFF, SIZE_WORD, 1'b0, 1'b1, 1'b0);
-    ahb_queue(AHB_WRITE, 12'hFFC, 32'hFFFF_FFFF, SIZE_WORD, 1'b0, 1'b1, 1'b0);
+    ahb_queue(AHB_WRITE, 12'h020, 32'hFFFF_FFFF, SIZE_WORD, 1'b1, 1'b0, 1'b0);
+    ahb_queue(AHB_WRITE, 12'hFFC, 32'hFFFF_FFFF, SIZE_WORD, 1'b1, 1'b0, 1'b0);
     queue_read(ADDR_CONTROL, 32'h0);
     queue_read(ADDR_IRQ_ENABLE, 32'h0);
+    ahb_execute();
+
+    // each address bit above the map, alone, over a writable register
+    for (int bit_index = 5; bit_index < 12; bit_index++) begin
+      logic [11:0] above;
+      above = 12'(1 << bit_index);
+      queue_error(AHB_READ, above | ADDR_ID, SIZE_WORD);
+      queue_error(AHB_READ, above | ADDR_CONTROL, SIZE_WORD);
+      queue_error(AHB_READ, above | ADDR_REGIONS, SIZE_WORD);
+      ahb_queue(AHB_WRITE, above | ADDR_CONTROL, 32'hFFFF_FFFF, SIZE_WORD, 1'b1, 1'b0, 1'b0);
+      ahb_queue(AHB_WRITE, above | ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, SIZE_WORD, 1'b1, 1'b0, 1'b0);
+      queue_read(ADDR_CONTROL, 32'h0);
+      queue_read(ADDR_IRQ_ENABLE, 32'h0);
+    end
     ahb_execute();
 
     // back to back, IDLE with hsel high, another slave, read after write
@@ -1163,7 +1245,7 @@ module dormer_tb;
   task automatic core_reset_with_access(input logic [11:0] during, input bit first_is_status);
     realtime release_time;
 
-    @(negedge hclk);
+    @(negedge bus_clock);
     #0.1;
     core_rst_n   = 1'b0;
     release_time = $realtime + RESET_NS;
@@ -1255,7 +1337,7 @@ module dormer_tb;
     if (regions_out != 0)
       fail("region 0 finished before the reset could be placed");
     irq_quiet = 1'b1;
-    @(negedge hclk);
+    @(negedge bus_clock);
     hresetn = 1'b0;
     hclk_cycles(4);
     hresetn = 1'b1;
@@ -1290,7 +1372,7 @@ module dormer_tb;
     if (regions_out > 2)
       fail("region 2 finished before the reset could be placed");
     irq_quiet = 1'b1;
-    @(negedge hclk);
+    @(negedge bus_clock);
     hresetn = 1'b0;
     hclk_cycles(4);
     hresetn = 1'b1;
@@ -1345,7 +1427,7 @@ module dormer_tb;
         endcase
         hclk_cycles(random_below(400));
       end
-      @(negedge hclk);
+      @(negedge bus_clock);
       core_rst_n = 1'b0;
       hresetn    = 1'b0;
       flush_streams();
@@ -1366,7 +1448,7 @@ module dormer_tb;
     for (int offset = 0; offset < 12; offset++) begin
       reg_write(ADDR_CONTROL, 32'h0);
       hclk_cycles(20);
-      @(negedge hclk);
+      @(negedge bus_clock);
       fork
         begin
           #(15.0 + 0.5 + offset * core_period_ns);
@@ -1386,7 +1468,7 @@ module dormer_tb;
     for (int offset = 0; offset < 8; offset++) begin
       reg_write(ADDR_CONTROL, 32'h0);
       hclk_cycles(20);
-      @(negedge hclk);
+      @(negedge bus_clock);
       fork
         begin
           #(20.0 + offset * HCLK_PERIOD_NS);
@@ -1403,6 +1485,55 @@ module dormer_tb;
       reg_write(ADDR_CONTROL, CONTROL_ENABLE);
       run_region(SHORT_REGION);
     end
+
+    // CONTROL written in the first cycle after hresetn alone
+    reg_write(ADDR_CONTROL, CONTROL_ENABLE);
+    expect_tready(1'b1, CROSSING_HCLK, "ENABLE was written");
+    @(negedge bus_clock);
+    hresetn = 1'b0;
+    hclk_cycles(4);
+    hresetn = 1'b1;
+    queue_write(ADDR_CONTROL, CONTROL_ENABLE);
+    ahb_execute(1'b1);
+    expect_tready(1'b1, RELEASE_HCLK + CROSSING_HCLK, "ENABLE was written in the first cycle after hresetn");
+    hold_tready(1'b1, 40, "with ENABLE set and both buffers free");
+    queue_write(ADDR_CONTROL, 32'h0);
+    queue_read(ADDR_CONTROL, 32'h0);
+    ahb_execute();
+    expect_tready(1'b0, CROSSING_HCLK, "ENABLE was cleared");
+
+    // CONTROL written in the second cycle after hresetn alone
+    @(negedge bus_clock);
+    hresetn = 1'b0;
+    hclk_cycles(4);
+    hresetn = 1'b1;
+    queue_write(ADDR_IRQ_ENABLE, IRQ_ALL);
+    queue_write(ADDR_CONTROL, CONTROL_ENABLE);
+    queue_read(ADDR_IRQ_ENABLE, IRQ_ALL);
+    ahb_execute(1'b1);
+    expect_tready(1'b1, RELEASE_HCLK + CROSSING_HCLK, "ENABLE was written in the second cycle after hresetn");
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+
+    // ENABLE kept through a core reset alone, then cleared and set at once
+    @(negedge bus_clock);
+    #0.1;
+    core_reset_pulse();
+    expect_tready(1'b1, RELEASE_HCLK + CROSSING_HCLK, "a core reset with ENABLE kept");
+
+    @(negedge bus_clock);
+    #0.1;
+    core_reset_pulse();
+    queue_write(ADDR_CONTROL, 32'h0);
+    queue_read(ADDR_CONTROL, 32'h0);
+    ahb_execute(1'b1);
+    hclk_cycles(RELEASE_HCLK + CROSSING_HCLK);
+    core_cycles(2);
+    hold_tready(1'b0, 60, "after ENABLE was cleared in the first cycle after a core reset");
+    reg_write(ADDR_CONTROL, CONTROL_ENABLE);
+    expect_tready(1'b1, CROSSING_HCLK, "ENABLE was set after a core reset");
+    wait_core_ready();
+    run_region(SHORT_REGION);
+    wait_regions_register(1);
   endtask
 
   // ==========================================================================
@@ -1467,6 +1598,128 @@ module dormer_tb;
   endtask
 
   // ==========================================================================
+  // Run: test_mode
+  // ==========================================================================
+
+  // test_mode = 1 with scan_en = 0 runs the hclk domain from clk_core with
+  // the reset synchronizers bypassed and every clock gate open. hclk stays
+  // stopped and the bus is driven on clk_core edges.
+  task automatic run_test_mode();
+    int          out;
+    int          pass_limits;
+    int          walk_errors;
+    logic [31:0] expected_irq;
+
+    test_mode = 1'b1;
+    hclk_cycles(2);
+    monitors_on = 1'b1;
+    hclk_cycles(8);
+    core_rst_n = 1'b1;
+    hresetn    = 1'b1;
+    queue_read(ADDR_ID, ID_VALUE);
+    queue_read(ADDR_CONTROL, 32'h0);
+    queue_read(ADDR_IRQ_STATUS, 32'h0);
+    queue_read(ADDR_IRQ_ENABLE, 32'h0);
+    ahb_execute(1'b1);
+    wait_core_ready();
+
+    // registers
+    queue_read(ADDR_STATUS, STATUS_CORE_READY);
+    queue_read(ADDR_REGIONS, 32'h0);
+    queue_read(ADDR_LAST_CYCLES, 32'h0);
+    queue_read(ADDR_ERRORS, 32'h0);
+    queue_write(ADDR_CONTROL, 32'hFFFF_FFFF);
+    queue_read(ADDR_CONTROL, CONTROL_MASK);
+    queue_write(ADDR_CONTROL, 32'h0);
+    queue_read(ADDR_CONTROL, 32'h0);
+    queue_write(ADDR_IRQ_ENABLE, 32'h5);
+    queue_read(ADDR_IRQ_ENABLE, 32'h5);
+    queue_write(ADDR_IRQ_ENABLE, 32'hA);
+    queue_read(ADDR_IRQ_ENABLE, 32'hA);
+    queue_error(AHB_READ, 12'h020, SIZE_WORD);
+    queue_error(AHB_READ, ADDR_CONTROL, SIZE_BYTE);
+    ahb_execute();
+
+    // two regions streamed
+    load_or_stop(workload_case(0));
+    queue_write(ADDR_IRQ_ENABLE, IRQ_REGION_DONE);
+    queue_write(ADDR_CONTROL, CONTROL_ENABLE);
+    ahb_execute();
+    start_stream(0, 2);
+    wait_regions_out(2);
+    wait (!source_busy);
+    wait_irq("after two regions in test mode");
+    wait_regions_register(2);
+    pass_limits  = info_pass_limit(0) + info_pass_limit(1);
+    walk_errors  = info_walk_errors(0) + info_walk_errors(1);
+    expected_irq = IRQ_REGION_DONE
+                 | ((walk_errors > 0) ? IRQ_WALK_ERROR : 32'h0)
+                 | ((pass_limits > 0) ? IRQ_PASS_LIMIT : 32'h0);
+    queue_read(ADDR_ERRORS, errors_word(0, pass_limits, walk_errors));
+    queue_read(ADDR_IRQ_STATUS, expected_irq);
+    queue_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    queue_read(ADDR_IRQ_STATUS, 32'h0);
+    ahb_execute();
+    check_irq(1'b0, "after IRQ_STATUS was cleared in test mode");
+
+    // core reset in the readout, pin straight to the core
+    out = regions_out;
+    start_stream(2, 2);
+    wait (sink_beat >= 100 || regions_out > out);
+    if (regions_out > out)
+      fail("region finished before the test mode core reset could be placed");
+    // Resets change just after a falling edge, since clk_core now also
+    // clocks the bus and every monitor samples on its falling edge.
+    @(negedge bus_clock);
+    #0.1;
+    core_rst_n = 1'b0;
+    flush_streams();
+    queue_read(ADDR_STATUS, 32'h0);
+    queue_error(AHB_READ, ADDR_REGIONS, SIZE_WORD);
+    queue_read(ADDR_CONTROL, CONTROL_ENABLE);
+    ahb_execute(1'b1);
+    hclk_cycles(2);
+    #0.1;
+    core_rst_n = 1'b1;
+    queue_read(ADDR_STATUS, 32'h0);
+    queue_read(ADDR_IRQ_ENABLE, IRQ_REGION_DONE);
+    ahb_execute(1'b1);
+
+    out = regions_out;
+    start_stream(2, 1);
+    wait_core_ready();
+    queue_read(ADDR_REGIONS, 32'h0);
+    queue_read(ADDR_IRQ_STATUS, 32'h0);
+    ahb_execute();
+    wait_regions_out(out + 1);
+    wait (!source_busy);
+    wait_irq("after a region that followed a test mode core reset");
+    wait_regions_register(1);
+
+    // hresetn alone, pin straight to the bus and the crossings
+    @(negedge bus_clock);
+    #0.1;
+    hresetn = 1'b0;
+    hclk_cycles(5);
+    #0.1;
+    hresetn = 1'b1;
+    queue_read(ADDR_CONTROL, 32'h0);
+    queue_read(ADDR_IRQ_ENABLE, 32'h0);
+    queue_read(ADDR_IRQ_STATUS, 32'h0);
+    queue_read(ADDR_ID, ID_VALUE);
+    ahb_execute(1'b1);
+    check_irq(1'b0, "after hresetn in test mode");
+    wait_core_ready();
+    queue_read(ADDR_REGIONS, 32'h1);
+    queue_write(ADDR_CONTROL, CONTROL_ENABLE);
+    ahb_execute();
+    run_region(3);
+
+    if (hclk !== 1'b0)
+      fail("hclk moved during the test mode run");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1489,6 +1742,7 @@ module dormer_tb;
       "resets":       begin arm_watchdog(2000.0); run_resets();       end
       "idle_wake":    begin arm_watchdog(2000.0); run_idle_wake();    end
       "revision":     begin arm_watchdog(500.0);  run_revision();     end
+      "test_mode":    begin arm_watchdog(1000.0); run_test_mode();    end
       default:        fail_stop($sformatf("unknown run '%s'", test_name));
     endcase
 

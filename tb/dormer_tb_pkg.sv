@@ -64,6 +64,10 @@ package dormer_tb_pkg;
   localparam real    RESET_NS       = 40.0;
   localparam longint STALL_CYCLES   = 40000;
 
+  // Crossing bound and crossing release, in hclk cycles
+  localparam int     CROSSING_HCLK  = 24;
+  localparam int     RELEASE_HCLK   = 2;
+
   // --------------------------------------------------------------------------
   // Case files
   // --------------------------------------------------------------------------

@@ -1,0 +1,75 @@
+# Dormer-TWE
+
+Dormer-TWE is the toboggan watershed segmentation engine of a machine-vision inspection SoC.
+It takes 64x32-pixel regions of 8-bit gradients over an AXI4-Stream, points every pixel at its
+lowest neighbour, resolves plateaus, follows pointer chains to their minima and streams each
+pixel's direction, flags and 11-bit label to the blob DMA. Firmware programs it over AHB-Lite.
+The block is implemented flat in IHP SG13G2 at 120 MHz with ten single-port SRAMs: two gradient
+store buffers, four label banks and four walker stacks (`WALKERS` = 4).
+
+<img src="runs/r06-derived-outline-grt.png" width="480" alt="Placed and globally routed revision A, run R06">
+
+**Status: not signed off.** Revision A is placed and globally routed at full size; detailed
+routing, the final sign-off run and revision B are still open. The figures below come from
+commit daa62d9 (RTL) and commit e158b4b (flow), in the runs named.
+
+## Targets and measured results
+
+| Target (specification) | Measured | Run | State |
+|---|---|---|---|
+| clk_core 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | WNS -0.124 ns at global route, +0.064 ns after the clock tree | R06 | open (flow estimate, not signed off) |
+| hclk 100 MHz | no failing endpoint | R06 | open (flow estimate) |
+| Hold at the fast and slow corners, 50 ps uncertainty | -0.00 ns (clk_core, slow) | R06 | open |
+| clk_core insertion delay at most 3.0 ns | 2.66 to 3.81 ns | R06 | missed |
+| clk_core skew at most 0.6 ns | 1.15 ns | R06 | missed |
+| Region cycles at most 2,400 on the testbench images | 2,231 (bench), 2,158 (model) | R05 | met on RTL |
+| About 31,000 placed cells | 35,487 placed, 38,376 at global route | R06 | recorded |
+| Utilization 53% at revision B (revision A near 49%) | 48.2% revision A at global route | R06 | revision B not built |
+| Eight balanced scan chains | 6,638 flip-flops in chains of 829 and 830 | R06 | met |
+| Pin edges and routing layers | held by the floorplan check in CI | R06 | met |
+| Idle standard-cell power at most 15% of the workload's | not measured | | open |
+| Static IR drop at most 3% per rail | not measured | | open |
+| DRC and LVS clean, SIGNOFF PASS | not run | | open |
+
+## Repository
+
+| Folder | Content |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; SRAMs, clock gates, the test clock mux and synchronizers behind wrappers |
+| tb/ | the self-checking top-level testbench and its pending list |
+| model/ | the Python reference model with the cycle estimate |
+| tests/ | the generator of the test images and expected data (tests/cases/), the model check and unit benches |
+| constraints/ | the SDC for the modes func, scan_shift and scan_capture |
+| flow/ | synthesis, scan, floorplan, power grid, placement, clock tree and routing settings and scripts on OpenROAD-flow-scripts |
+| signoff/ | the sign-off configuration, its locked limits and the pending list |
+| doc/ | specification, interface and design review (reStructuredText) |
+| runs/ | the run table and a record of each run that decided something |
+
+## Tools
+
+The project needs the `signoff` command (the sign-off of record; only SIGNOFF PASS is signed
+off), OpenROAD with OpenROAD-flow-scripts and its ihp-sg13g2 platform, Yosys with its built-in
+slang front end, Verilator 5, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
+
+## Use
+
+The test command is `make ci`. It runs the model check, `signoff run signoff/dormer.toml
+--only lock,design,bench,coverage,mutants`, the flow through global placement with the
+floorplan check, and `signoff run --early` on the placed database, and ends with a line
+`ci: N passed, N failed`.
+
+Other targets: `make synth floorplan place cts route final` for the flow in build/flow,
+`make timing-report STAGE=...` and `make layout-image STAGE=...` for a stage's report and
+picture, `make model-check`, `make signoff-function` and `make signoff-early`.
+
+## Open items
+
+- Detailed routing, antenna repair, fill, GDS and every layout and deck check (R06 stops at
+  global route).
+- Clock insertion and skew: the tree builder's delay chains behind the root clock gates give
+  1.15 ns of skew.
+- Idle power, IR drop, scan shift simulation, the four-state reset simulation and the scan
+  capture timing at the fast corner are not yet run.
+- Revision B (the noise threshold) is not yet written as a patch.
+- The descent's RTL does not compile in Icarus, so the four-state simulation will run on the
+  synthesized netlist.
