@@ -77,3 +77,9 @@ ci:
 	    "function=$(MAKE) --no-print-directory signoff-function" \
 	    "flow=$(MAKE) --no-print-directory ci-flow FLOW_WORK=build/flow-ci" \
 	    "early=$(MAKE) --no-print-directory signoff-early FLOW_WORK=build/flow-ci"
+
+MODE   ?= func
+CORNER ?= slow
+
+mode-timing:
+	TIMING_DB=$(results)/$(STAGE).odb MODE=$(MODE) CORNER=$(CORNER) openroad -exit -no_splash -threads 4 flow/report_mode_timing.tcl

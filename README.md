@@ -19,7 +19,8 @@ commit daa62d9 (RTL) and commit e158b4b (flow), in the runs named.
 |---|---|---|---|
 | clk_core 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | WNS -0.124 ns at global route, +0.064 ns after the clock tree | R06 | open (flow estimate, not signed off) |
 | hclk 100 MHz | no failing endpoint | R06 | open (flow estimate) |
-| Hold at the fast and slow corners, 50 ps uncertainty | -0.00 ns (clk_core, slow) | R06 | open |
+| Hold at the fast and slow corners, 50 ps uncertainty | -0.285 ns slow and -0.102 ns fast, at the label outputs; registers 0.00 ns | R07 | open |
+| Scan capture mode (setup and hold, both domains on clk_core) | setup +4.015 ns, crossing receivers hold +0.13 ns or more | R07 | open (flow estimate) |
 | clk_core insertion delay at most 3.0 ns | 2.66 to 3.81 ns | R06 | missed |
 | clk_core skew at most 0.6 ns | 1.15 ns | R06 | missed |
 | Region cycles at most 2,400 on the testbench images | 2,231 (bench), 2,158 (model) | R05 | met on RTL |
@@ -68,8 +69,12 @@ picture, `make model-check`, `make signoff-function` and `make signoff-early`.
   global route).
 - Clock insertion and skew: the tree builder's delay chains behind the root clock gates give
   1.15 ns of skew.
-- Idle power, IR drop, scan shift simulation, the four-state reset simulation and the scan
-  capture timing at the fast corner are not yet run.
+- Hold at the label stream's outputs misses by 0.285 ns, because the readout's clock branch
+  arrives early (R07).
+- Idle power, IR drop, the scan shift simulation and the four-state reset simulation are not
+  yet run.
+- Mutants: 25 of 30 are caught, against 26 needed (listed in tb/pending with the survivors'
+  reasons).
 - Revision B (the noise threshold) is not yet written as a patch.
 - The descent's RTL does not compile in Icarus, so the four-state simulation will run on the
   synthesized netlist.
