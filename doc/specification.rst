@@ -881,10 +881,48 @@ timing exception in the constraints carries its reason beside it.
 13. Power grid and static IR drop
 ======================================
 
-The grid uses Metal1 rails, horizontal Metal5 stripes and vertical TopMetal1
-stripes, with the block's supply pins on TopMetal1. The SRAM supply pins,
-vertical on Metal4, are crossed by the Metal5 stripes. TopMetal2 is left to
-the SoC, and signals use Metal1 to Metal5.
+The grid is built from the stripes in the following table. On every layer
+VDD and VSS alternate at half the pitch given for each net. The block's supply
+pins are its TopMetal1 stripes. TopMetal2 is left to the SoC, and signals use
+Metal1 to Metal5.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 20 14 10 22 34
+
+   * - Stripes
+     - Direction
+     - Width
+     - Pitch of each net
+     - Connected to
+   * - Metal1 rails
+     - horizontal
+     - 0.44 µm
+     - two rows
+     - the standard-cell rows, and TopMetal1 through via stacks
+   * - Metal5 core stripes
+     - horizontal
+     - 2.00 µm
+     - 52.92 µm (14 rows)
+     - TopMetal1
+   * - Metal5 SRAM stripes
+     - horizontal
+     - 2.00 µm
+     - 24.0 µm
+     - the vertical Metal4 supply pins of the macro below, and TopMetal1
+   * - TopMetal1 stripes
+     - vertical
+     - 4.00 µm
+     - 60.0 µm
+     - the SoC's TopMetal2 straps
+
+Each Metal5 core stripe runs midway between two rails, so VDD and VSS stand
+7 rows apart. A stripe laid right over a rail left the rails beside it
+without a via stack to TopMetal1, and the grid could not be built (run R06).
+The SRAM stripes cross every macro and join its ``VDD!`` and ``VDDARRAY!``
+pins to VDD and its ``VSS!`` pins to VSS. At the east edges of the east bank
+and stack column, 28 crossings of Metal5 and TopMetal1 get no via
+(run R06).
 
 The block is fed only where the SoC's horizontal TopMetal2 straps cross its
 TopMetal1 stripes. The integration notes assume one VDD and one VSS strap
@@ -901,85 +939,166 @@ at the SoC. The measured drop is given in the run records.
 14.1 Outline and pins
 ---------------------
 
-The outline is a 3:2 rectangle. The first runs use a die of 1,620 µm by 1,080
-µm, with the core 30 µm inside it on every side. At RTL freeze the die is
-resized so that revision B's utilization is 53%, the macro placement is
-derived again for that core with the rules of section 14.2, and the resized
-floorplan is placed and globally routed before the outline is fixed for both
-revisions. The pins stand on the edges given in the following table.
+The outline is a 3:2 rectangle of 1,831.20 µm by 1,220.94 µm, with the core
+30.24 µm inside it on every side. The margin is 63 sites of 0.48 µm and 8 rows
+of 3.78 µm, so the core is 3,689 sites by 307 rows, or 1,770.72 µm by
+1,160.46 µm. The outline is sized for a utilization near 49% in revision A,
+so that revision B, with the threshold logic of section 16, reaches 53% in
+the same outline. Section 15.6 derives it from the measured cell area.
+
+The outline is provisional until RTL freeze. It is then derived again from
+the frozen RTL's measured area, the macro placement follows the new core by
+the rules of section 14.2, and the floorplan is placed and globally routed
+before the outline is fixed for both revisions.
+
+The first runs used a trial die of 1,620 µm by 1,080 µm with the core 30 µm
+inside it. Its placed utilization was 60.1% (run R03), far above the figure
+that revision A needs, which is why the outline is now derived from the
+measured area instead of an estimate.
+
+The pins stand on the edges given in the following table. Each span is taken
+from the placed macros, so the pins move with them.
 
 .. list-table:: Pin edges
    :header-rows: 1
-   :widths: 70 30
+   :widths: 36 12 52
 
    * - Ports
      - Edge
+     - Span
    * - ``s_axis_grad_*``
      - west
+     - between the two stores, clear of their halos
    * - ``m_axis_label_*``
      - east
-   * - ``s_ahb_*``, ``irq``, ``hresetn``, ``clk_core``, ``hclk``,
-       ``core_rst_n``
+     - level with the bank pairs, from the south edge of the lower pair to
+       the north edge of the upper pair
+   * - ``clk_core``
      - north
+     - within 10 µm of the centre of the bank cluster, above the root of its
+       tree
+   * - ``s_ahb_*``, ``irq``, ``hresetn``, ``hclk``, ``core_rst_n``
+     - north
+     - from the halo of the bank cluster to the east edge of the core, above
+       the register block
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
+     - the same span as the bus pins on the north edge
 
 14.2 Macros
 -----------
 
-The data flow from west to east. All ten macros have their signal pins on
-one edge only, so the macros of a pair abut, and each pin edge faces the
-logic that the macro serves. Coordinates are the lower-left corners in the
-first outline, in die coordinates, and are moved as the placement pictures
-show.
+The data flow from west to east, from the stores through the descent to the
+label banks and out through the readout. In the orientation R0 each of the three
+SRAM types has its signal pins on its south edge only. A macro whose pins face
+north is therefore placed MX, and the two macros of a pair abut side by side.
+The floorplan places the macros from the core outline by the following rules,
+and the floorplan check derives the places again by the same rules.
 
-.. list-table:: Macro placement in the first outline
+1. The two stores stand in the west corners of the core, flush with its west
+   edge and with its north and south edges.
+2. The four stacks and the four banks form a cluster of two columns. The
+   stacks form a north row and a south row, flush with the north and south
+   edges of the core and level with the stores. The two bank pairs stand
+   between the stack rows.
+3. The width that the stores and the cluster leave in the core goes half to
+   the west channel, between the stores and the cluster, and half to the
+   readout area, between the cluster and the east edge of the core.
+4. The height that the two stack rows and the two bank pairs leave goes a
+   quarter to each stack channel, between a stack row and its bank pair, and
+   the rest to the crossbar channel between the bank pairs. A stack channel
+   never falls below the minimum width of rule 5.
+5. Every two macros that face each other either abut or stand at least
+   80 µm apart. The floorplan stops with an error when the west channel, the
+   readout area or the crossbar channel is narrower than that, or when two
+   macros overlap.
+
+The following table gives each macro's place, orientation and pin edge. The
+instance names are those of the macro inside each wrapper.
+
+.. list-table:: Macro placement
    :header-rows: 1
-   :widths: 26 12 32 30
+   :widths: 16 30 18 10 26
 
    * - Macros
+     - Instances
+     - Place
      - Orientation
-     - Place (x, y in µm)
      - Pins face
    * - store 0
+     - ``u_store.u_buffer_0.u_macro``
+     - north-west corner
      - R0
-     - north-west corner, 40, 921
      - south, into the descent area
    * - store 1
+     - ``u_store.u_buffer_1.u_macro``
+     - south-west corner
      - MX
-     - south-west corner, 40, 40
      - north, into the descent area
-   * - stacks 0 and 1, abutted
+   * - stacks 0 and 1
+     - ``u_walker[0].u_stack.u_macro``, ``u_walker[1].u_stack.u_macro``
+     - north row
      - R0
-     - north row, 905 and 1,141.8, 921
      - south, to their walkers
-   * - banks 0 and 1, abutted
+   * - banks 0 and 1
+     - ``u_banks.u_bank_0.u_macro``, ``u_banks.u_bank_1.u_macro``
+     - upper pair
      - R0
-     - upper pair, 905 and 1,141.8, 640
      - south, into the crossbar channel
-   * - banks 2 and 3, abutted
+   * - banks 2 and 3
+     - ``u_banks.u_bank_2.u_macro``, ``u_banks.u_bank_3.u_macro``
+     - lower pair
      - MX
-     - lower pair, 905 and 1,141.8, 240
      - north, into the crossbar channel
-   * - stacks 2 and 3, abutted
+   * - stacks 2 and 3
+     - ``u_walker[2].u_stack.u_macro``, ``u_walker[3].u_stack.u_macro``
+     - south row
      - MX
-     - south row, 905 and 1,141.8, 40
      - north, to their walkers
 
-Every macro keeps a halo of 20 µm on each edge that faces logic, and a channel
-between macros is at least 80 µm wide.
+In the present outline the rules give the channels listed below, as run R06
+placed them.
+
+.. list-table:: Channels in the present outline
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Channel
+     - Between
+     - Width
+   * - west channel
+     - the stores and the cluster
+     - 256.3 µm
+   * - readout area
+     - the cluster and the east edge of the core
+     - 256.3 µm
+   * - stack channels, north and south
+     - each stack row and its bank pair
+     - 135.1 µm
+   * - crossbar channel
+     - the two bank pairs
+     - 270.1 µm
+   * - descent area
+     - the two stores
+     - 922.9 µm
+
+Every macro edge that faces logic keeps a halo of 20 µm, which the floorplan
+covers with a placement blockage. Where the core edge lies closer to a macro
+than the halo, the blockage fills the strip between them, so that no cell is
+stranded there. The edges between the two macros of a pair and the edges on
+the core boundary have no halo.
 
 14.3 Placement of the units
 ---------------------------
 
-The loader sits at the west edge between the stores, and the descent fills the
-rest of that area. The crossbar, the scan and the walker loop sit in the
-channel between the two bank pairs and at its two ends. Each walker's stack
-logic sits in the channel between its stack and its bank pair and reaches the
-crossbar channel around the ends of the bank pair, because only horizontal
-Metal5 crosses a macro. The readout sits east of the bank cluster by the east
-edge. The register block and the crossings sit in the north-east corner under
-the AHB-Lite pins.
+The loader sits at the west edge between the stores, and the descent fills
+the rest of the descent area. The crossbar, the scan and
+the walker loop sit in the crossbar channel and at its two ends. Each
+walker's stack logic sits in the stack channel between its stack and its bank
+pair and reaches the crossbar channel around the ends of the bank pair,
+because only horizontal Metal5 crosses a macro. The readout sits in the
+readout area by the east edge. The register block and the crossings sit in
+the north-east corner under the AHB-Lite pins.
 
 14.4 Utilization
 ----------------
@@ -1028,38 +1147,32 @@ The table below gives the macro sizes from the kit's abstracts.
      -
      - 480,107
 
-In the first outline the core is 1,560 µm by 1,020 µm, or 1,591,200 µm², of
-which the macros take 30%. The remaining 1,111,093 µm² would hold far more
-standard cells than the design needs at 53%, which is why the outline shrinks
-at RTL freeze.
+The macros take 23% of the core of section 14.1.
 
 15.2 Channels
 -------------
 
-The macro column of the first outline leaves three horizontal channels. The
-channel between the bank pairs is 208.7 µm wide, the one between the north
-stack row and the upper bank pair 89.7 µm, and the one between the lower bank
-pair and the south stack row 81.2 µm. The stores and the stack column stand
-80.5 µm apart.
-
-A channel of 80 µm leaves 40 µm, about ten rows of 3.78 µm, between its two
+A channel of the minimum width leaves 40 µm, about ten rows, between its two
 halos. That holds a pair of stack wrappers (output registers at the pin edge,
 hold delay cells and tie cells) and the stack logic of two walkers, whose few
 dozen nets each run along the channel to the ends of the bank pair. Metal3
-alone gives 190 horizontal tracks across 80 µm. A narrower channel does not
-route, since 40 µm channels between SRAM pairs leave almost no placeable
-width once the halos are taken.
+alone gives 190 horizontal tracks across such a channel. A narrower channel
+does not route, since 40 µm channels between SRAM pairs leave almost no
+placeable width once the halos are taken.
 
 The crossbar channel carries the request buses of all requesters (the
 descent's quad write of 64 data bits, the scan's and the readout's quad
 addresses, and each walker's address, data and mask), the 64 read-data bits of
 the bank output registers, and the 4 × 62 pin connections of the banks. That
-is about 350 nets along the channel against about 500 Metal3 tracks, with
-Metal5 on top, which leaves room for the crossbar's own wiring.
+is about 350 nets along the channel against about 640 Metal3 tracks across
+its width, with Metal5 on top, which leaves room for the crossbar's own
+wiring.
 
-At RTL freeze the resized core is lower and narrower than the first one, so
-the widths above cannot all be kept. The placement is derived again under the
-halo and channel rules of section 14.2, and the run records give the result.
+On the trial die the west channel was 80.5 µm and the crossbar channel
+208.7 µm wide, and global route overflowed at the mouth of the west channel
+beside the north stack row and in the middle of the crossbar channel
+(run R03). The present outline widens both, and run R06 routed globally
+without overflow and without soft blockages or cell padding.
 
 15.3 SRAM read budget
 ---------------------
@@ -1151,21 +1264,90 @@ noise, leave far more, for the reasons given in section 17.2.
 The region cycles are measured by the workload run of the testbench as the
 mean number of ``clk_core`` cycles between the last beats of consecutive
 regions on the label stream, over at least 16 regions, with the DMA always
-ready. The figure is printed as ``FIGURE region_cycles N`` and is given in the
-run records.
+ready. The figure is printed as ``FIGURE region_cycles N``.
+
+The region cycles of the present schedule for each accepted walker count are
+given in the following table, from the reference model and from the workload
+run of run R05.
+
+.. list-table:: Region cycles by walker count
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``WALKERS``
+     - Reference model
+     - Workload run
+   * - 2
+     - 2,296
+     - not run
+   * - 3
+     - 2,192
+     - not run
+   * - 4
+     - 2,158
+     - 2,231
+
+Every count meets the target. Two walkers take only 6% more cycles than four,
+because the walks run alongside the later passes. The model also limits the
+descent's reads to the banks that they need, which the RTL does not do yet,
+so its figure for four walkers is lower than the bench's.
 
 15.6 Cell count and outline
 ---------------------------
 
-Synthesis at full size is expected to give about 20,000 logic cells. Scan,
-the clock trees, the hold delay cells and timing repair add 15 to 25%. The
-specification plans about 31,000 placed cells, and where four walkers stay
-below that, the planned size is corrected in the documents rather than
-padded. The measured counts are given in the run records.
+The cell counts of the present RTL are given in the following table. The
+synthesis counts come from a generic synthesis at the slow corner (run R05),
+and the placed counts from the flow on the outline of section 14.1 (run R06).
 
-At RTL freeze the core height H follows from the measured standard-cell area
-A at 53% and the 3:2 die. The die is 1.5 (H + 60 µm) wide and H + 60 µm high,
-and H solves (1.5 (H + 60 µm) − 60 µm) · H = A / 0.53 + 480,107 µm².
+.. list-table:: Cell counts
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Stage
+     - Two walkers
+     - Three walkers
+     - Four walkers
+   * - Synthesis
+     - 25,540
+     - 27,110
+     - 28,358
+   * - Placement
+     - not run
+     - not run
+     - 35,487
+   * - Global route
+     - not run
+     - not run
+     - 38,376
+
+``WALKERS`` stays at 4, although fewer walkers would be smaller and still
+meet the throughput target, because the specification's ten SRAMs include the
+four walker stacks. The specification's plan of about 31,000 placed cells is
+therefore exceeded, by 14% after placement and by 24% at global route. The
+figure is corrected here to the measured counts, and no logic is removed to
+reach the plan's.
+
+Two groups of cells make up a third of the placed count. The design holds
+about 6,600 flip-flops, every one a scan flip-flop, and most of them sit in
+the descent's line and window buffers and the readout's label line buffer.
+Every flip-flop of the kit has an asynchronous reset, so each flip-flop
+that the RTL leaves without a reset gets a tie cell on its reset pin, which
+adds about 5,250 tie cells.
+
+The outline of section 14.1 follows from the standard-cell area. Run R03
+measured 782,000 µm² of standard cells after the clock tree and its repair,
+and the leaner clock tree of run R06 was expected to save about 12,000 µm² of
+it, which leaves a revision A area A of about 770,000 µm². At the utilization
+u of revision A the core needs A / u + M, with M the SRAM area of
+section 15.1, or about 2,051,000 µm². With the 3:2 die and the trial die's
+margin m on each side, the core height H solves
+(1.5 (H + 2m) − 2m) · H = A / u + M, which gives a die of about 1,829 µm by
+1,219 µm. Rounding the margin and the core to whole sites and rows from the
+die's origin gives the outline of section 14.1 and a core of 2,054,850 µm².
+
+Run R06 measured 48.2% for revision A at global route, below the aim, because
+its RTL is smaller than the RTL from which the outline was derived, and the
+outline stays provisional for that reason.
 
 ===============
 16. Revision B
@@ -1186,7 +1368,7 @@ needed, because an 8-bit threshold g − delta wraps (with delta 15, gradients
 The threshold adds about 8% logic to the descent's compare paths. The compare
 is pipelined in two stages after the window registers, and the subtraction
 sits in the first stage. Its area and delay are allowed for in revision A's
-floorplan and timing, where revision A's utilization is near 49%.
+floorplan (section 14.1) and timing.
 
 Revision A has no delta logic. Its ``DELTA`` field reads 0 and ignores writes,
 and its ``ID`` register shows revision A. Revision B is built from revision
@@ -1279,4 +1461,4 @@ RTL, both with four walkers on the testbench images.
      - 2,483
 
 Both figures of steps 1 to 3 are above the target. Step 4 came after them,
-and its region cycles are given in the run records.
+and section 15.5 gives the region cycles that it reached.

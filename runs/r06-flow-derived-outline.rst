@@ -33,7 +33,7 @@ The macro rows follow from the core. The stores hold the west corners flush
 with the core edge. Width left over beside the stores and the bank cluster
 goes half to the channel west of the cluster and half to the readout at the
 east edge (256 µm each). Height left over beside the stacks and banks goes
-half to the crossbar channel (271 µm) and a quarter to each channel between
+half to the crossbar channel (270.1 µm) and a quarter to each channel between
 a stack row and its bank pair (135 µm). The floorplan stops with FLW 904 when
 any of these falls below 80 µm.
 
@@ -109,7 +109,7 @@ It has no overflow markers.
 **Congestion.** R03's overflow sat at the mouth of the 80 µm channel west of
 the north stack row and in the middle of the 209 µm crossbar channel. The
 derived outline widens the west channel to 256 µm and the crossbar channel
-to 271 µm, which removed both. No soft blockage or cell padding was needed,
+to 270.1 µm, which removed both. No soft blockage or cell padding was needed,
 so none was added.
 
 **Power grid.** The Metal5 stripes over the rows had stopped pdngen with

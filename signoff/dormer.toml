@@ -7,14 +7,17 @@ include = "signoff/dormer.limits.toml"
 design  = "design.json"
 patience = 4
 
+[vars]
+flow_work = "build/flow"
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/dormer/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/dormer/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/dormer/base/6_final.gds"
+synth = "$flow_work/results/ihp-sg13g2/dormer/base/1_2_yosys.v"
+odb   = "$flow_work/results/ihp-sg13g2/dormer/base/6_final.odb"
+gds   = "$flow_work/results/ihp-sg13g2/dormer/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -122,3 +125,47 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "the flow replaces flip-flops by scan flip-flops and stitches eight chains by placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc_config.request", "u_cdc_config.acknowledge", "u_cdc_status.request", "u_cdc_status.acknowledge", "u_cdc_events.toggle", "u_cdc_events.toggle_seen"]
+reason = "handshake requests, acknowledges and event toggles, each one bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc_config.held_data", "u_cdc_status.held_data"]
+to     = ["u_cdc_config.destination_data", "u_cdc_status.destination_data"]
+reason = "held words, captured only when the synchronized request toggles and stable until the acknowledge returns"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_core_crossing_reset.first_stage", "u_core_crossing_reset.second_stage", "u_hclk_crossing_reset.first_stage", "u_hclk_crossing_reset.second_stage"]
+reason = "the core reset reaches its own and both crossing reset synchronizers only"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["hresetn"]
+to     = ["u_core_crossing_reset.first_stage", "u_core_crossing_reset.second_stage"]
+reason = "the AHB reset asserts the core-side crossing reset, which is released on clk_core"
+
+[[crossing]]
+scheme = "other"
+modes  = ["scan_capture"]
+from   = ["core_rst_n"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds core_rst_n static through a capture"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_ahb_htrans[0]", "s_ahb_hwdata[31:4]"]
+reason = "the slave treats SEQ as NONSEQ, and no register of revision A has a field above bit 3"
