@@ -167,5 +167,6 @@ reason = "test mode bypasses the reset synchronizers, and the tester holds core_
 
 [[allow]]
 what   = "unread_input"
-names  = ["s_ahb_htrans[0]", "s_ahb_hwdata[31:4]"]
+names  = ["s_ahb_htrans[0]",
+          "s_ahb_hwdata[4]", "s_ahb_hwdata[5]", "s_ahb_hwdata[6]", "s_ahb_hwdata[7]", "s_ahb_hwdata[8]", "s_ahb_hwdata[9]", "s_ahb_hwdata[10]", "s_ahb_hwdata[11]", "s_ahb_hwdata[12]", "s_ahb_hwdata[13]", "s_ahb_hwdata[14]", "s_ahb_hwdata[15]", "s_ahb_hwdata[16]", "s_ahb_hwdata[17]", "s_ahb_hwdata[18]", "s_ahb_hwdata[19]", "s_ahb_hwdata[20]", "s_ahb_hwdata[21]", "s_ahb_hwdata[22]", "s_ahb_hwdata[23]", "s_ahb_hwdata[24]", "s_ahb_hwdata[25]", "s_ahb_hwdata[26]", "s_ahb_hwdata[27]", "s_ahb_hwdata[28]", "s_ahb_hwdata[29]", "s_ahb_hwdata[30]", "s_ahb_hwdata[31]"]
 reason = "the slave treats SEQ as NONSEQ, and no register of revision A has a field above bit 3"
