@@ -7,19 +7,20 @@ pixel's direction, flags and 11-bit label to the blob DMA. Firmware programs it 
 The block is implemented flat in IHP SG13G2 at 120 MHz with ten single-port SRAMs: two gradient
 store buffers, four label banks and four walker stacks (`WALKERS` = 4).
 
-<img src="runs/r06-derived-outline-grt.png" width="480" alt="Placed and globally routed revision A, run R06">
+<img src="runs/r09-routed.png" width="480" alt="Routed revision A, run R09">
 
-**Status: not signed off.** Revision A is placed and globally routed at full size; detailed
-routing, the final sign-off run and revision B are still open. The figures below come from
-commit daa62d9 (RTL) and commit e158b4b (flow), in the runs named.
+**Status: not signed off.** Revision A is routed at full size with no router or antenna
+violation, and its first sign-off run (R09) passes 21 checks and fails slack, electrical,
+gatesim and DRC; revision B is not yet built. The figures below come from commit daa62d9 (RTL)
+and commit e158b4b (flow), in the runs named.
 
 ## Targets and measured results
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| clk_core 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | WNS -0.124 ns at global route, +0.064 ns after the clock tree | R06 | open (flow estimate, not signed off) |
+| clk_core 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | sign-off setup -0.659 ns (14 endpoints); -0.124 ns at global route | R09, R06 | missed |
 | hclk 100 MHz | no failing endpoint | R06 | open (flow estimate) |
-| Hold at the fast and slow corners, 50 ps uncertainty | -0.285 ns slow and -0.102 ns fast, at the label outputs; registers 0.00 ns | R07 | open |
+| Hold at the fast and slow corners, 50 ps uncertainty | sign-off hold -0.273 ns slow, -0.227 ns fast, at the store buffers' data inputs | R09 | missed |
 | Scan capture mode (setup and hold, both domains on clk_core) | setup +4.015 ns, crossing receivers hold +0.13 ns or more | R07 | open (flow estimate) |
 | clk_core insertion delay at most 3.0 ns | 2.66 to 3.81 ns | R06 | missed |
 | clk_core skew at most 0.6 ns | 1.15 ns | R06 | missed |
@@ -29,8 +30,10 @@ commit daa62d9 (RTL) and commit e158b4b (flow), in the runs named.
 | Eight balanced scan chains | 6,638 flip-flops in chains of 829 and 830 | R06 | met |
 | Pin edges and routing layers | held by the floorplan check in CI | R06 | met |
 | Idle standard-cell power at most 15% of the workload's | not measured | | open |
-| Static IR drop at most 3% per rail | not measured | | open |
-| DRC and LVS clean, SIGNOFF PASS | not run | | open |
+| Static IR drop, fed over the TopMetal1 pins | signoff ir passes | R09 | open (not yet fed at the SoC's strap crossings) |
+| LVS | pass, the kit's SRAMs as black boxes | R09 | met |
+| DRC | 604 M1.b and 8 NW.b1 markers where the macros of each pair abut; extra rules not finished | R09 | missed |
+| SIGNOFF PASS | not reached | R09 | open |
 
 ## Repository
 
@@ -65,12 +68,13 @@ picture, `make model-check`, `make signoff-function` and `make signoff-early`.
 
 ## Open items
 
-- Detailed routing, antenna repair, fill, GDS and every layout and deck check (R06 stops at
-  global route).
+- Sign-off misses of R09: setup and hold (the SRAM inputs need hold buffers), clock-tree
+  fanout over 8, slew on 17 pins, the test_mode bench run on both netlists, and DRC at the
+  abutted macro pairs, which need a gap.
 - Clock insertion and skew: the tree builder's delay chains behind the root clock gates give
   1.15 ns of skew.
-- Hold at the label stream's outputs misses by 0.285 ns, because the readout's clock branch
-  arrives early (R07).
+- Hold at the label stream's outputs misses by 0.285 ns in the flow's estimate, because the
+  readout's clock branch arrives early (R07).
 - Idle power, IR drop, the scan shift simulation and the four-state reset simulation are not
   yet run.
 - Mutants: 25 of 30 are caught, against 26 needed (listed in tb/pending with the survivors'
