@@ -761,8 +761,11 @@ the flow.
 ``test_mode`` = 1 changes three things. The test clock multiplexer drives the
 ``hclk`` domain from ``clk_core``, so the chains may mix domains without
 lockup latches. The reset synchronizers are bypassed, so the reset pins drive
-the resets directly. All clock gates are open, since their test enable is
-``test_mode`` or ``scan_en``.
+the resets directly. The root clock gates are open, since their test enable
+is ``test_mode`` or ``scan_en``. The leaf clock gates that synthesis inserts
+take the place of their registers' enables, so their test enable is
+``scan_en`` alone: they are open in scan shift and follow their enables in
+scan capture and in every other test-mode cycle.
 
 ==========
 12. Timing

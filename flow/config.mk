@@ -101,13 +101,26 @@ export SCAN_CHAINS                   = 8
 # The kit's fanout limit of 8 holds on clock nets too. With repeaters every
 # 300 um in place of 100 and clusters of up to 100 um, the tree arrived
 # 0.45 ns earlier with 380 fewer buffers. Other distances and smaller
-# clusters were slower.
-export CTS_CLUSTER_SIZE       = 8
-export CTS_CLUSTER_DIAMETER   = 100
-export CTS_BUF_DISTANCE       = 300
+# clusters were slower. Without buffers at the branch points, the root of
+# each leaf gate's tree drove 16 to 32 branches, so branches longer than
+# 100 um get a buffer at their fork. CTS_ARGS replaces the stock settings.
+export CTS_ARGS               = -sink_clustering_enable \
+                                -repair_clock_nets \
+                                -sink_clustering_size 8 \
+                                -sink_clustering_max_diameter 100 \
+                                -distance_between_buffers 300 \
+                                -branching_point_buffers_distance 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN      = 0.05
+
+# Hold is repaired with margin, and long nets are buffered below the slew
+# and capacitance limits, because extraction read long nets heavier than
+# global routing did (0.66 ns of setup and 0.27 ns of SRAM hold).
+export SETUP_SLACK_MARGIN     = 0.10
+export HOLD_SLACK_MARGIN      = 0.15
+export SRAM_HOLD_UNCERTAINTY  = 0.30
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 export TNS_END_PERCENT        = 100
 
 # ----------------------------------------------------------------------------

@@ -8,9 +8,19 @@
 # repair that the clock tree step was told to skip.
 set ::clock_tree_built 1
 source $::env(DORMER_SDC)
-estimate_parasitics -placement
 
+# SRAM input hold
+# Hold slack at the SRAMs' address and data pins read about 0.3 ns better
+# at global route than after extraction, so the flow repairs them against a
+# larger hold uncertainty than the specification's. Sign-off never reads it.
+set sram_clock_pins [get_pins *.u_macro/A_CLK]
+set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
+puts "SRAM hold uncertainty $::env(SRAM_HOLD_UNCERTAINTY) ns on [llength $sram_clock_pins] clock pins"
+
+estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -25,8 +25,9 @@ opt -purge
 # ----------------------------------------------------------------------------
 
 # Registers that share an enable get one sg13g2_slgcp_1. Its test enable is
-# joined to test_mode, because a gate tied closed in test mode would stop
-# the scan shift behind it.
+# joined to scan_en, so that the shift reaches every register behind it. It
+# must not be test_mode: such a gate replaces the register's enable, and held
+# open through a capture or a test-mode run it would load on every edge.
 set root_gates [tee -q -s result.string select -list t:sg13g2_slgcp_1]
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size $::env(LEAF_GATE_MIN_FLOPS)
 
@@ -39,7 +40,7 @@ foreach gate [split [string trim [tee -q -s result.string select -list t:sg13g2_
 
 yosys cd $::env(DESIGN_NAME)
 foreach gate $leaf_gates {
-  connect -port $gate SCE test_mode
+  connect -port $gate SCE scan_en
 }
 yosys cd ..
 puts "Leaf clock gates: [llength $leaf_gates]"

@@ -6,19 +6,20 @@ Each run that decided something has a record in this folder, named after its num
 below gives the figures of each run at the last stage it reached. Timing is clk_core at the slow
 corner in functional mode, from the flow's own report; no run has been signed off yet.
 
-===  ========  =============  ========  ========  =========  ========  ========  ====================================
-Run  Commit    Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC       Area
-===  ========  =============  ========  ========  =========  ========  ========  ====================================
-R01  model     cycle model    n/a       n/a       n/a        n/a       n/a       4,051 cycles a region
-R02  5d1c4ff   RTL bench      n/a       n/a       n/a        n/a       n/a       3,429 cycles a region
-R03  snapshot  global route   -1.238    -398.6    +0.04      4 gcells  not run   36,331 cells, 60.1% placed
-R04  aefa98b   RTL bench      n/a       n/a       n/a        n/a       n/a       2,483 cycles a region
-R05  daa62d9   RTL bench      n/a       n/a       n/a        n/a       n/a       2,231 cycles a region
-R06  daa62d9   global route   -0.124    -0.124    -0.285     0         not run   38,376 cells, 48.2%
-R07  daa62d9   global route   +4.015    0.000     -0.285     0         not run   scan_capture on R06's database
-R08  f0e4b54   own checks     n/a       n/a       n/a        n/a       n/a       each check fails on a spoiled input
-R09  daa62d9   sign-off       -0.659    -2.701    -0.273     0         612 main  routed R06, 25,320 synthesized cells
-===  ========  =============  ========  ========  =========  ========  ========  ====================================
+===  ========  ==============  ========  ========  =========  ========  ========  ====================================
+Run  Commit    Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC       Area
+===  ========  ==============  ========  ========  =========  ========  ========  ====================================
+R01  model     cycle model     n/a       n/a       n/a        n/a       n/a       4,051 cycles a region
+R02  5d1c4ff   RTL bench       n/a       n/a       n/a        n/a       n/a       3,429 cycles a region
+R03  snapshot  global route    -1.238    -398.6    +0.04      4 gcells  not run   36,331 cells, 60.1% placed
+R04  aefa98b   RTL bench       n/a       n/a       n/a        n/a       n/a       2,483 cycles a region
+R05  daa62d9   RTL bench       n/a       n/a       n/a        n/a       n/a       2,231 cycles a region
+R06  daa62d9   global route    -0.124    -0.124    -0.285     0         not run   38,376 cells, 48.2%
+R07  daa62d9   global route    +4.015    0.000     -0.285     0         not run   scan_capture on R06's database
+R08  f0e4b54   own checks      n/a       n/a       n/a        n/a       n/a       each check fails on a spoiled input
+R09  daa62d9   sign-off        -0.659    -2.701    -0.273     0         612 main  routed R06, 25,320 synthesized cells
+R10  daa62d9   detailed route  -0.370    n/a       -0.143     0         0 router  R06's placement, 51.9% cells
+===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
-are after the clock tree, where the flow repairs timing. R06 is Run B of its record. R06's hold is the func mode's worst at the slow corner as R07 measured it on the same database, at the label outputs (the flow's own report, which leaves the outputs out, read -0.00 ns). R07 gives the scan capture mode. R09 is the first sign-off run, whose timing comes from extracted parasitics, and whose DRC count is the deck's main rules (the extra rules had not finished).
+are after the clock tree, where the flow repairs timing. R06 is Run B of its record. R06's hold is the func mode's worst at the slow corner as R07 measured it on the same database, at the label outputs (the flow's own report, which leaves the outputs out, read -0.00 ns). R07 gives the scan capture mode. R09 is the first sign-off run, whose timing comes from extracted parasitics, and whose DRC count is the deck's main rules (the extra rules had not finished). R10's figures are the flow's own, not sign-off's.

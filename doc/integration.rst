@@ -1,0 +1,444 @@
+############################
+Dormer-TWE integration notes
+############################
+
+Dormer-TWE is the toboggan watershed segmentation engine of the machine-vision
+inspection SoC, which holds one engine. It is delivered as one hard block,
+named ``dormer`` in revision A and ``dormer_revb`` in revision B, and
+revision B is built in revision A's outline, pins and layers. The
+block takes gradients from the gradient filter, sends labels to the blob DMA
+and is programmed by firmware over AHB-Lite. Its function is given in the
+specification and its ports and registers in the interface specification.
+The block is not signed off yet, and section 8 lists what is open.
+
+=====================
+1. Outline and pins
+=====================
+
+The outline is a 3:2 rectangle, and every signal pin stands on its edge. The
+size of the outline, the core margin and the span of each pin group along its
+edge are given in the specification, section 14.1, and the SRAM placement
+inside the outline in section 14.2. The pins are grouped by edge and layer as
+the following table gives.
+
+.. list-table:: Pin edges and layers
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Ports
+     - Edge
+     - Layer
+   * - ``s_axis_grad_*``
+     - west
+     - Metal3
+   * - ``m_axis_label_*``
+     - east
+     - Metal3
+   * - ``clk_core``, ``hclk``, ``core_rst_n``, ``hresetn``, ``s_ahb_*``,
+       ``irq``
+     - north
+     - Metal2
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - Metal2
+   * - ``VDD``, ``VSS``
+     - over the core
+     - TopMetal1 (section 2)
+
+The ``clk_core`` pin stands above the centre of the SRAM bank cluster, where
+the root of the block's clock tree is placed.
+
+The spans are derived from the placed SRAMs, and the flow places each pin
+within its span. The exact pin positions are therefore those of the LEF
+abstract (section 7). The outline itself is provisional until RTL freeze,
+when it is derived again from the frozen RTL and then fixed for both
+revisions, so a floorplan of the SoC should keep room for a change of the
+block's size until the abstract of the frozen outline is delivered.
+
+Inside the outline the block uses Metal1 to Metal5 for its signals and its
+grid, and TopMetal1 for its supply stripes. TopMetal2 is left free over the
+whole block and belongs to the SoC.
+
+=====================
+2. Supply connection
+=====================
+
+The block has one supply, ``VDD`` and ``VSS``, for its standard cells and its
+SRAMs. Inside the block the SRAM pins ``VDD!`` and ``VDDARRAY!`` are joined to
+``VDD`` and ``VSS!`` to ``VSS``, so the SoC brings no separate array supply.
+The supply pins are the block's vertical TopMetal1 stripes, which run over the
+height of the core with ``VDD`` and ``VSS`` alternating. Their width and pitch
+are given in the specification, section 13.
+
+The SoC feeds the block only where its horizontal TopMetal2 straps cross the
+TopMetal1 stripes, and it places a via at every crossing of a strap with a
+stripe of the same net. The block's static drop is analysed with one ``VDD``
+and one ``VSS`` strap every 150 µm over the whole width of the block. A
+sparser feed raises the drop inside the block, and the block must then be
+analysed again with the SoC's strap positions. The drop with this feed has
+not been analysed yet (section 8).
+
+The static drop may reach at most 3% of the supply on each rail, at the power
+of the sustained workload. The drops of the SoC's grid and of the block's grid
+add, and this block takes the whole limit as its own share, from the strap
+crossings to its cells and SRAM pins. The drop of the SoC's grid, from the
+supply pads to the straps over the block, is not part of that share and must
+be budgeted at the SoC level on top of it.
+
+==========
+3. Clocks
+==========
+
+The block has two functional clocks, listed below with what its constraints
+assume at the clock pins. The two clocks are asynchronous, and the block
+needs no phase or frequency relation between them. Every transfer between
+them passes through the block's own crossings.
+
+.. list-table:: Clocks at the boundary
+   :header-rows: 1
+   :widths: 14 16 22 18 30
+
+   * - Clock
+     - Frequency
+     - Uncertainty, setup and hold
+     - Driver assumed
+     - Domain
+   * - ``clk_core``
+     - 120 MHz
+     - 0.25 ns, 0.05 ns
+     - ``sg13g2_buf_8``
+     - the engine, the streams, the core half of the crossings, and every
+       flip-flop in test mode
+   * - ``hclk``
+     - 100 MHz
+     - 0.30 ns, 0.05 ns
+     - ``sg13g2_buf_8``
+     - the AHB-Lite slave, the registers, the interrupt and the ``hclk``
+       half of the crossings
+
+The jitter of each clock at its pin must stay within the uncertainty given.
+The crossings are bounded by the maximum delay of the specification,
+section 12.4, which is shorter than both periods, so neither clock may run
+faster than the table gives.
+
+The block buffers ``clk_core`` from its pin to every sink, the SRAM clock pins
+included. The port budgets of section 5 count from the clock's arrival at the
+block's port registers, so the SoC's clock tree must balance the gradient
+filter's and the DMA's registers against that arrival and not against the
+``clk_core`` pin. The specification limits the block's insertion delay and
+skew in section 12.3, and the present tree misses both limits (section 8).
+The Liberty model of section 7 will carry the latencies of both clocks.
+
+While ``test_mode`` is 1 the test clock multiplexer drives the ``hclk`` domain
+from ``clk_core``, and ``hclk`` is not used (section 6).
+
+==========
+4. Resets
+==========
+
+Each clock domain has its own reset, as the following table gives. Both are
+active low and are asserted asynchronously.
+
+.. list-table:: Resets at the boundary
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Reset
+     - Release
+     - Inside the block
+   * - ``core_rst_n``
+     - at any time, asynchronously to both clocks
+     - released through a two-stage reset synchronizer on ``clk_core``
+   * - ``hresetn``
+     - synchronously to ``hclk``, by the fabric, within the AHB-Lite input
+       budget of section 5
+     - used directly by the AHB-Lite slave and the configuration registers
+
+Each reset must be held low for at least 40 ns, which is four cycles of
+``hclk``, as the specification gives in section 9.1. That length counts edges
+of both clocks, so it assumes that both clocks run while the reset is low.
+
+``core_rst_n`` needs no timing relation to ``clk_core`` at the SoC. Its path
+to the reset synchronizers is bounded in the constraints (section 5), and the
+core logic leaves reset at the second rising edge of ``clk_core`` after the
+release.
+
+``hresetn`` has no synchronizer inside the block, so that a transfer in the
+first ``hclk`` cycle after its release is taken. Its recovery and removal are
+timed against ``hclk`` at the AHB-Lite input budget. A reset controller that
+releases ``hresetn`` asynchronously must therefore synchronize it to ``hclk``
+on the SoC side.
+
+Either reset may be applied alone, at any time and in any order, also in the
+middle of a transfer. The effect of each reset is given in the interface
+specification, section 6, and the release sequence in the specification,
+section 9.3. After a core reset, an access to a core-side register gets an
+ERROR response until ``STATUS.CORE_READY`` is 1, so firmware waits for that
+bit before it reads the counters.
+
+In test mode the reset synchronizers are bypassed and the reset pins drive
+the resets directly (section 6).
+
+=======================
+5. Port timing budgets
+=======================
+
+The block's constraints assume the external delays below at its ports, the
+same in both directions of each interface. Each delay counts from the mean
+arrival of the clock at the block's registers on that interface, at every
+corner, and not from the clock pin. An input delay is the time after that
+arrival at which the input reaches the pin, and an output delay is the time
+that the outside needs before the next arrival. The minimum delays are 0 in
+both directions, so an input may change as soon as the clock reaches the port
+registers, and an output keeps its value at least until then.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 26 14 22 20 18
+
+   * - Ports
+     - Clock
+     - Input and output delay
+     - Driver assumed
+     - Load on outputs
+   * - ``s_axis_grad_*``
+     - ``clk_core``
+     - 3.3 ns
+     - ``sg13g2_buf_2``
+     - 10 fF
+   * - ``m_axis_label_*``
+     - ``clk_core``
+     - 4.2 ns
+     - ``sg13g2_buf_2``
+     - 20 fF
+   * - ``s_ahb_*``
+     - ``hclk``
+     - 4.5 ns
+     - ``sg13g2_buf_2``
+     - 20 fF
+   * - ``irq``
+     - ``hclk``
+     - 4.5 ns, output
+     -
+     - 20 fF
+   * - ``hresetn``
+     - ``hclk``
+     - 4.5 ns, input
+     - ``sg13g2_buf_2``
+     -
+   * - ``core_rst_n``
+     - none
+     - at most 8.0 ns from the pin, hold not timed
+     - ``sg13g2_buf_2``
+     -
+   * - ``scan_in``, ``scan_out``
+     - ``clk_core`` in test mode
+     - 5.0 ns
+     - ``sg13g2_buf_2``
+     - 10 fF
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held constant by case analysis
+     - ``sg13g2_buf_2``
+     -
+
+The gradient filter is expected to abut the west edge, which is why its
+budget is the shortest, and the DMA stands farther away. Every input is captured in a register before
+any logic and every output comes from a register, with the two exceptions
+that the specification gives in section 12.2. No path runs from an input port
+to an output port without a register.
+
+In the scan modes the functional ports keep the budgets above, counted from
+``clk_core`` at the test clock, because the test clock multiplexer puts the
+``hclk`` domain on ``clk_core``.
+
+The constraints bound every path between the two clocks, and every path from
+``core_rst_n``, by a maximum delay with no hold check, each with its reason
+beside it. A timing run of the SoC that includes the block's netlist must
+keep these bounds and must not time the crossings as synchronous paths.
+
+================
+6. Scan test
+================
+
+Every flip-flop of the block is a scan flip-flop in one of eight chains,
+which the flow stitches by placement and balances to within one flip-flop.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In run R06 the chains
+held 6,638 flip-flops, in chains of 829 and 830. The test inputs are used as
+the following table gives.
+
+.. list-table:: Test inputs
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Input
+     - Value
+     - Effect
+   * - ``test_mode``
+     - 1 for the whole test, 0 in functional operation
+     - the test clock multiplexer drives the ``hclk`` domain from
+       ``clk_core``, the reset synchronizers are bypassed and every clock
+       gate is open
+   * - ``scan_en``
+     - 1 in shift, 0 in capture and in functional operation
+     - the chains shift, and every clock gate is open
+   * - ``clk_core``
+     - the tester's clock at 50 MHz, in shift and in capture
+     - clocks every flip-flop
+   * - ``hclk``
+     - any
+     - not used while ``test_mode`` is 1
+   * - ``core_rst_n``
+     - 1 in shift, constant through a capture
+     - drives the core reset directly
+   * - ``hresetn``
+     - 1 in shift, timed on ``clk_core`` in capture
+     - drives the AHB-Lite reset
+
+The block has no test clock pin of its own. The SoC must select the tester's
+clock onto ``clk_core`` with a multiplexer of its own while ``test_mode`` is
+1. The chains mix the two clock domains without lockup latches, which is safe
+only because both domains then run from ``clk_core``.
+
+The constraints time shift and capture at the tester's clock in the modes
+``scan_shift`` and ``scan_capture``, with ``scan_en`` and ``test_mode`` held by case
+analysis. No budget is signed off for a change of ``scan_en``, which reaches
+every scan flip-flop and clock gate. The test protocol should therefore
+change it only while ``clk_core`` is stopped between shift and capture.
+
+=================
+7. Hand-off views
+=================
+
+The Makefile builds the hand-off views from the finished layout database, as
+the following table gives.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - View
+     - Target
+     - Content
+   * - GDS
+     - ``make final``
+     - the block's layout with the SRAM layouts merged in
+   * - Netlist
+     - ``make final``
+     - the Verilog netlist of the final database, without physical-only
+       cells
+   * - SPEF
+     - ``make final``
+     - one extraction of the routed block with the flow's extraction rules
+   * - SDC
+     - in the repository
+     - the block's constraint file, ``constraints/dormer.sdc``, read with
+       the environment variable ``SIGNOFF_MODE`` set to ``func``,
+       ``scan_shift`` or ``scan_capture``
+   * - LEF abstract
+     - none yet
+     - not built, because the Makefile has no target for it
+   * - Liberty model
+     - none yet
+     - not built, because the Makefile has no target for it
+
+Run R09 built the views of ``make final`` once, for revision A from the RTL of
+run R06. That database fails sign-off (section 8), and its views are not a
+release.
+
+``make final`` also writes a copy of the constraints as the flow read them.
+That copy is the flow's own mode, which leaves ``test_mode`` and ``scan_en``
+free, and it is not a view for the SoC. The constraint file sets its port
+delays through the procedure ``at_mean_arrival`` of the sign-off command, so a
+timing session that reads the file needs that command installed.
+
+Revision B is not yet built, so none of its views exists, and the identity of
+its pin placement with revision A has not been shown.
+
+===========================
+8. Items not signed off
+===========================
+
+The block has not been signed off. The first full sign-off run, run R09, took
+revision A from global route through detailed routing to the final views.
+Detailed routing ended with no routing or antenna violation, and the checks
+and items listed below are still open. Figures of runs R06 and R07 come from
+the flow's own reports with global-route parasitics and are estimates, and
+figures of run R09 come from the sign-off run with extracted parasitics.
+
+.. list-table:: Open items
+   :header-rows: 1
+   :widths: 30 54 16
+
+   * - Item
+     - State
+     - Run
+   * - Setup at the slow corner
+     - WNS −0.659 ns, at the enable of a leaf clock gate fed from a walker
+     - R09
+   * - Hold
+     - −0.273 ns at the slow corner, worst at the data inputs of a store
+       buffer, with 12 to 92 failing endpoints in each mode and corner
+     - R09
+   * - Hold at the label stream's outputs
+     - −0.285 ns at the slow corner and −0.102 ns at the fast one, in
+       ``func`` and ``scan_capture``, because the readout's clock branch
+       arrives early
+     - R07
+   * - ``clk_core`` insertion delay and skew
+     - 2.66 to 3.81 ns and 1.15 ns, both above the specification's limits,
+       from the delay chains that the tree builder puts behind the root
+       clock gates
+     - R06
+   * - Slew, capacitance and fanout
+     - clock buffers with fanouts of 32 and 16, 17 slew misses and one SRAM
+       output above its load limit
+     - R09
+   * - DRC
+     - 604 markers of M1.b and 8 of NW.b1 where the two SRAMs of each
+       abutted pair meet, so the pairs are to be placed a few micrometres
+       apart inside the same outline. The deck's extra rules had not
+       finished.
+     - R09
+   * - LVS
+     - passed with the SRAMs as black boxes
+     - R09
+   * - Static IR drop
+     - passed with the block fed over its TopMetal1 pins, and not yet
+       analysed with the strap feed of section 2
+     - R09
+   * - Gate-level simulation
+     - the test-mode run fails on both netlists
+     - R09
+   * - Reset declaration of ``hresetn``
+     - failed because the reset was declared synchronous. It is now
+       declared asynchronous, and the check has not been run again.
+     - R09
+   * - Idle standard-cell power
+     - not measured
+     - none
+   * - Scan shift simulation through every chain
+     - not run
+     - none
+   * - Four-state simulation after reset
+     - not run, and it will run on the synthesized netlist, because the
+       descent's RTL does not compile in Icarus
+     - none
+   * - Mutants of the testbench
+     - 25 of 30 caught, against 26 needed
+     - R09
+   * - Outline
+     - provisional, 48.2% utilization in revision A against the aim of
+       section 14.1 of the specification
+     - R06
+   * - Revision B
+     - the noise threshold is not yet written as a patch, and the revision
+       is not built
+     - none
+   * - LEF abstract and Liberty model
+     - no Makefile target
+     - none
+
+Until the hold at the label outputs is shown to be fixed, those outputs can
+change before the clock reaches the block's port registers, which is earlier
+than the zero minimum delay of section 5 allows.
