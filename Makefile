@@ -11,17 +11,38 @@ flow_work   = $(abspath $(FLOW_WORK))
 results     = $(flow_work)/results/ihp-sg13g2/dormer/base
 orfs        = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(flow_config) WORK_HOME=$(flow_work)
 
-.PHONY: synth floorplan place cts route final ci-flow check-floorplan timing-report layout-image clean-flow
+.PHONY: synth floorplan place cts grt route eco final ci-flow check-floorplan timing-report layout-image clean-flow
 
 # ----------------------------------------------------------------------------
 # Implementation
 # ----------------------------------------------------------------------------
 
-synth floorplan place cts route:
+synth floorplan place cts grt:
 	$(orfs) $@
 
-final:
-	$(orfs) finish
+route:
+	$(orfs) $(results)/5_2_route.odb
+
+# The ECO variant starts as a copy of the routed base variant, and the
+# repair on the routed database replaces its detailed route
+eco_results = $(flow_work)/results/ihp-sg13g2/dormer/eco
+
+eco: route
+	$(MAKE) --no-print-directory $(eco_results)/5_2_route.odb
+
+$(eco_results)/5_2_route.odb: $(results)/5_2_route.odb flow/eco_repair.tcl
+	for folder in results logs reports objects; do \
+	    rm -rf $(flow_work)/$$folder/ihp-sg13g2/dormer/eco; \
+	    cp -a $(flow_work)/$$folder/ihp-sg13g2/dormer/base $(flow_work)/$$folder/ihp-sg13g2/dormer/eco; \
+	done
+	rm -f $(eco_results)/5_2_route.* $(eco_results)/5_3_* $(eco_results)/5_route.* $(eco_results)/6_*
+	$(orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	    ECO_IN=$(results)/5_2_route.odb ECO_OUT=$@.tmp.odb
+	mv $@.tmp.odb $@
+	mv $@.tmp.sdc $(eco_results)/5_2_route.sdc
+
+final: eco
+	$(orfs) FLOW_VARIANT=eco finish
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -83,3 +104,9 @@ CORNER ?= slow
 
 mode-timing:
 	TIMING_DB=$(results)/$(STAGE).odb MODE=$(MODE) CORNER=$(CORNER) openroad -exit -no_splash -threads 4 flow/report_mode_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Further targets
+# ----------------------------------------------------------------------------
+
+-include mk/*.mk

@@ -203,3 +203,25 @@ if {$mode in {flow func}} {
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
   set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 }
+
+# With test_mode free, the flow also sees paths that only test mode has:
+# hresetn through the test-mode reset bypass into every register, and
+# scan_en and test_mode into the hclk registers, which the test clock mux
+# then clocks from clk_core. In test mode the tester holds hresetn and
+# switches scan_en within a 20 ns cycle, so the flow bounds these paths by
+# the tester's cycle. The core-side crossing reset synchronizer keeps the
+# functional bound, since hresetn asserts it in functional mode too.
+if {$mode eq "flow"} {
+  set bypass_registers {}
+  foreach register [all_registers] {
+    if {![string match "u_core_crossing_reset.*" [get_full_name $register]]} {
+      lappend bypass_registers $register
+    }
+  }
+  set hclk_registers [all_registers -clock [get_clocks hclk]]
+  if {[llength $hclk_registers] == 0} {
+    error "dormer.sdc: no register on hclk"
+  }
+  set_max_delay 16.0 -ignore_clock_latency -from $hreset_input -to $bypass_registers
+  set_max_delay 16.0 -ignore_clock_latency -from [concat $scan_enable $test_mode_input] -to $hclk_registers
+}

@@ -994,7 +994,10 @@ from the placed macros, so the pins move with them.
 The data flow from west to east, from the stores through the descent to the
 label banks and out through the readout. In the orientation R0 each of the three
 SRAM types has its signal pins on its south edge only. A macro whose pins face
-north is therefore placed MX, and the two macros of a pair abut side by side.
+north is therefore placed MX, and the two macros of a pair stand side by side
+4.80 µm apart. Abutted pairs broke the kit's Metal1 spacing rule (M1.b) and
+its NWell spacing rule (NW.b1) along their shared edge (run R09), and the gap
+clears the wider of the two, 1.80 µm of NWell spacing.
 The floorplan places the macros from the core outline by the following rules,
 and the floorplan check derives the places again by the same rules.
 
@@ -1011,8 +1014,8 @@ and the floorplan check derives the places again by the same rules.
    quarter to each stack channel, between a stack row and its bank pair, and
    the rest to the crossbar channel between the bank pairs. A stack channel
    never falls below the minimum width of rule 5.
-5. Every two macros that face each other either abut or stand at least
-   80 µm apart. The floorplan stops with an error when the west channel, the
+5. The two macros of a pair stand 4.80 µm apart, and every other two macros
+   that face each other stand at least 80 µm apart. The floorplan stops with an error when the west channel, the
    readout area or the crossbar channel is narrower than that, or when two
    macros overlap.
 
@@ -1088,8 +1091,8 @@ placed them.
 Every macro edge that faces logic keeps a halo of 20 µm, which the floorplan
 covers with a placement blockage. Where the core edge lies closer to a macro
 than the halo, the blockage fills the strip between them, so that no cell is
-stranded there. The edges between the two macros of a pair and the edges on
-the core boundary have no halo.
+stranded there. The halo between the two macros of a pair covers the gap
+between them, and the edges on the core boundary have no halo.
 
 14.3 Placement of the units
 ---------------------------

@@ -34,8 +34,10 @@ export CORNERS = slow fast
 # Synthesis
 # ----------------------------------------------------------------------------
 
-export VERILOG_FILES       = $(PROJECT_DIR)/rtl/dormer_pkg.sv \
-                             $(filter-out %/dormer_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+# RTL_DIR selects the sources, so that revision B builds from its patched copy
+export RTL_DIR            ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES       = $(RTL_DIR)/dormer_pkg.sv \
+                             $(filter-out %/dormer_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 # The flow unsets SDC_FILE after synthesis, and the clock tree step reads the
 # constraints again, so they go under a name of their own as well
 export SDC_FILE            = $(PROJECT_DIR)/constraints/dormer.sdc
@@ -51,17 +53,15 @@ export LEAF_GATE_MIN_FLOPS = 4
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The die is a 3:2 rectangle with the core about 30 um inside it. Revision
-# A is sized for 49% utilization of the core less the SRAMs, so that
-# revision B, with about 8% more logic, reaches 53% in the same outline.
-# The trial die measured 782,000 um2 of standard cells after the tree and
-# its repair, and a leaner tree saves about 12,000 um2. With 770,000 um2 of
-# cells and 480,107 um2 of SRAMs the core needs 2,051,000 um2, and at 3:2
-# the die is about 1,829 x 1,219 um. The margin and the core are rounded to
-# whole 0.48 um sites and 3.78 um rows from the die's origin, a margin of
-# 63 sites and 8 rows and a core of 3,689 sites by 307 rows.
-DIE_WIDTH                  = 1831.20
-DIE_HEIGHT                 = 1220.94
+# The die is a 3:2 rectangle with the core 30.24 um inside it, a margin of
+# 63 sites and 8 rows. It is sized at RTL freeze for 53% utilization of the
+# core less the SRAMs in revision B. An outline of 306 rows by 3,678 sites,
+# derived from revision A's area on the previous outline, gave revision B
+# 819,475 um2 of standard cells at global route and 52.5% (R12). Of the
+# outlines on whole rows that keep 3:2, 305 rows by 3,666 sites bring that
+# area to 52.9%, so the core is 305 rows of 3.78 um by 3,666 sites of 0.48 um.
+DIE_WIDTH                  = 1820.16
+DIE_HEIGHT                 = 1213.38
 CORE_MARGIN                = 30.24
 
 export DIE_AREA            = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
@@ -111,14 +111,24 @@ export CTS_ARGS               = -sink_clustering_enable \
                                 -distance_between_buffers 300 \
                                 -branching_point_buffers_distance 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/clone_gates.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+
+# A leaf gate drives at most six leaf buffers of eight registers, one
+# level of tree. Larger leaf gates are cloned by placement. With 48 the
+# insertion delay fell from 3.94 to 3.20 ns in trials of the tree builder
+# on R11's placement, where 64 and 96 gave 3.39 and 3.45 ns.
+export LEAF_GATE_MAX_FLOPS    = 48
 
 # Hold is repaired with margin, and long nets are buffered below the slew
 # and capacitance limits, because extraction read long nets heavier than
-# global routing did (0.66 ns of setup and 0.27 ns of SRAM hold).
+# global routing did (0.66 ns of setup and 0.27 ns of SRAM hold). The extra
+# SRAM hold margin is kept small, because hold buffers at a bank's data pins
+# also delay the walker loop into them (three delay cells, 2.2 ns, at
+# A_DIN[4] of bank 0 in R11). The routed database's own repair takes the rest.
 export SETUP_SLACK_MARGIN     = 0.10
 export HOLD_SLACK_MARGIN      = 0.15
-export SRAM_HOLD_UNCERTAINTY  = 0.30
+export SRAM_HOLD_UNCERTAINTY  = 0.10
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
 export TNS_END_PERCENT        = 100
@@ -128,4 +138,11 @@ export TNS_END_PERCENT        = 100
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_pre.tcl
+
+# ----------------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------------
+
+export ECO_SETUP_MARGIN       = 0.05
+export ECO_HOLD_MARGIN        = 0.05
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

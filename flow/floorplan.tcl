@@ -9,6 +9,7 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set halo         20.0
 set channel_min  80.0
+set pair_gap     4.80
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -17,7 +18,7 @@ set channel_min  80.0
 source [file join [file dirname [info script]] macro_places.tcl]
 
 set macros {}
-dict for {name place} [macro_places $block $channel_min] {
+dict for {name place} [macro_places $block $channel_min $pair_gap] {
   lassign $place x y orientation
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 
@@ -34,8 +35,8 @@ dict for {name place} [macro_places $block $channel_min] {
 # Channels
 # ----------------------------------------------------------------------------
 
-# Abutted pairs touch, every other pair of macros facing each other keeps
-# a routing channel of at least channel_min
+# The macros of a pair stand pair_gap apart, every other pair of macros
+# facing each other keeps a routing channel of at least channel_min
 foreach first $macros {
   set a [$first getBBox]
   foreach second $macros {
@@ -47,7 +48,7 @@ foreach first $macros {
       utl::error FLW 902 "Macros [$first getName] and [$second getName] overlap"
     }
     set gap [expr {max($gap_x, $gap_y)}]
-    if {$gap > 0.01 && $gap < $channel_min && min($gap_x, $gap_y) < 0} {
+    if {abs($gap - $pair_gap) > 0.01 && $gap < $channel_min && min($gap_x, $gap_y) < 0} {
       utl::error FLW 903 "Channel of $gap um between [$first getName] and [$second getName]"
     }
   }

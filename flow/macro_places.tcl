@@ -31,11 +31,12 @@ proc facing {master side} {
 # Lower-left corner in um and orientation of every SRAM, keyed by instance
 # name. The stores hold the west corners, the stacks the north and south
 # rows, and the bank pairs sit between the stack rows with the crossbar
-# channel between them. Space left over in width goes half to the channel
+# channel between them. The two macros of a pair stand pair_gap apart,
+# because abutted edges break the kit's Metal1 and NWell spacing rules. Space left over in width goes half to the channel
 # west of the cluster and half to the readout at the east edge. Space left
 # over in height goes half to the crossbar channel and a quarter to each
 # channel between a stack row and its bank pair.
-proc macro_places {block channel_min} {
+proc macro_places {block channel_min pair_gap} {
   set dbu  [$block getDbUnitsPerMicron]
   set step [expr {[[ord::get_db_tech] getManufacturingGrid] / double($dbu)}]
   set core [$block getCoreArea]
@@ -68,7 +69,7 @@ proc macro_places {block channel_min} {
   }
 
   # Columns
-  set cluster_width [expr {2 * max($width(bank), $width(stack))}]
+  set cluster_width [expr {2 * max($width(bank), $width(stack)) + $pair_gap}]
   set spare_x       [expr {$core_x1 - $core_x0 - $width(store) - $cluster_width}]
   set west_channel  [expr {$spare_x / 2.0}]
   set cluster_x     [on_grid [expr {$core_x0 + $width(store) + $west_channel}] $step]
@@ -94,7 +95,7 @@ proc macro_places {block channel_min} {
   dict set places $south_store [list $core_x0 $core_y0 [facing $master(store) north]]
 
   foreach name $instances(bank) index {0 1 2 3} {
-    set x [expr {$cluster_x + ($index % 2) * $width(bank)}]
+    set x [on_grid [expr {$cluster_x + ($index % 2) * ($width(bank) + $pair_gap)}] $step]
     if {$index < 2} {
       dict set places $name [list $x $north_bank_y [facing $master(bank) south]]
     } else {
@@ -103,7 +104,7 @@ proc macro_places {block channel_min} {
   }
 
   foreach name $instances(stack) index {0 1 2 3} {
-    set x [expr {$cluster_x + ($index % 2) * $width(stack)}]
+    set x [on_grid [expr {$cluster_x + ($index % 2) * ($width(stack) + $pair_gap)}] $step]
     if {$index < 2} {
       dict set places $name [list $x [expr {$core_y1 - $height(stack)}] [facing $master(stack) south]]
     } else {

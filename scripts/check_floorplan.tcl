@@ -83,8 +83,9 @@ verdict utilization [expr {$utilization <= $utilization_max}] [format \
 # floorplan's own procedure
 set floorplan_text [read_text $floorplan_script]
 regexp {set channel_min\s+([0-9.]+)} $floorplan_text -> channel_min
+regexp {set pair_gap\s+([0-9.]+)} $floorplan_text -> pair_gap
 source [file join [file dirname $floorplan_script] macro_places.tcl]
-set intended [macro_places $block $channel_min]
+set intended [macro_places $block $channel_min $pair_gap]
 
 set misplaced {}
 set placed 0
@@ -108,7 +109,7 @@ if {[dict size $intended] != [llength $macros]} {
   lappend misplaced "[llength $macros] macros for [dict size $intended] places"
 }
 
-# Macros side by side either abut or leave a channel of channel_min
+# Macros side by side stand pair_gap apart or leave a channel of channel_min
 set narrow {}
 foreach first $macros {
   set a [$first getBBox]
@@ -118,7 +119,7 @@ foreach first $macros {
     set gap_x [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax]) / double($dbu)}]
     set gap_y [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax]) / double($dbu)}]
     set gap [expr {max($gap_x, $gap_y)}]
-    if {$gap > 0.01 && $gap < $channel_min && min($gap_x, $gap_y) < 0} {
+    if {abs($gap - $pair_gap) > 0.01 && $gap < $channel_min && min($gap_x, $gap_y) < 0} {
       lappend narrow "[$first getName] and [$second getName] [format %.1f $gap] um apart"
     }
   }
@@ -126,7 +127,7 @@ foreach first $macros {
 verdict macros [expr {![llength $misplaced]}] \
   "$placed of [llength $macros] at their place and orientation [join $misplaced {; }]"
 verdict channels [expr {![llength $narrow]}] \
-  "every channel between macros at least $channel_min um [join [lrange $narrow 0 4] {; }]"
+  "every channel between macros $pair_gap um or at least $channel_min um [join [lrange $narrow 0 4] {; }]"
 
 # ----------------------------------------------------------------------------
 # Halos

@@ -1,12 +1,14 @@
 #!/bin/bash
 # ============================================================================
 # ci_steps.sh
-# Runs the landing checks and counts the results
+# Runs named check steps and counts the results
 # ============================================================================
 
 set -uo pipefail
 
-mkdir -p build/ci
+label="${STEPS_LABEL:-ci}"
+log_dir="${STEPS_LOG_DIR:-build/ci}"
+mkdir -p "$log_dir"
 passed=0
 failed=0
 failures=""
@@ -15,14 +17,14 @@ run_step() {
     local name="$1"
     shift
     echo "=== $name: $*"
-    if "$@" >"build/ci/$name.log" 2>&1; then
+    if "$@" >"$log_dir/$name.log" 2>&1; then
         passed=$((passed + 1))
-        tail -n 3 "build/ci/$name.log"
+        tail -n 3 "$log_dir/$name.log"
         echo "=== $name: pass"
     else
         failed=$((failed + 1))
         failures="$failures $name"
-        tail -n 40 "build/ci/$name.log"
+        tail -n 40 "$log_dir/$name.log"
         echo "=== $name: FAIL"
     fi
 }
@@ -32,5 +34,5 @@ for step in "$@"; do
 done
 
 [ -n "$failures" ] && echo "failed steps:$failures"
-echo "ci: $passed passed, $failed failed"
+echo "$label: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

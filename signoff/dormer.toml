@@ -9,6 +9,7 @@ patience = 4
 
 [vars]
 flow_work = "build/flow"
+variant   = "eco"
 
 # ----------------------------------------------------------------------------
 # Views
@@ -16,8 +17,8 @@ flow_work = "build/flow"
 
 [files]
 synth = "$flow_work/results/ihp-sg13g2/dormer/base/1_2_yosys.v"
-odb   = "$flow_work/results/ihp-sg13g2/dormer/base/6_final.odb"
-gds   = "$flow_work/results/ihp-sg13g2/dormer/base/6_final.gds"
+odb   = "$flow_work/results/ihp-sg13g2/dormer/$variant/6_final.odb"
+gds   = "$flow_work/results/ihp-sg13g2/dormer/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
