@@ -9,6 +9,10 @@ FLOW_WORK ?= build/flow
 flow_config = $(CURDIR)/flow/config.mk
 flow_work   = $(abspath $(FLOW_WORK))
 results     = $(flow_work)/results/ihp-sg13g2/dormer/base
+
+# Final database of the ECO variant, and the folder of the own checks on it
+FINAL_RESULTS ?= $(flow_work)/results/ihp-sg13g2/dormer/eco
+CHECK_WORK    ?= build/checks
 orfs        = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(flow_config) WORK_HOME=$(flow_work)
 
 .PHONY: synth floorplan place cts grt route eco final ci-flow check-floorplan timing-report layout-image clean-flow
@@ -30,14 +34,16 @@ eco_results = $(flow_work)/results/ihp-sg13g2/dormer/eco
 eco: route
 	$(MAKE) --no-print-directory $(eco_results)/5_2_route.odb
 
-$(eco_results)/5_2_route.odb: $(results)/5_2_route.odb flow/eco_repair.tcl
+$(eco_results)/5_2_route.odb: $(results)/5_2_route.odb flow/eco_extract.tcl flow/eco_repair.tcl
 	for folder in results logs reports objects; do \
 	    rm -rf $(flow_work)/$$folder/ihp-sg13g2/dormer/eco; \
 	    cp -a $(flow_work)/$$folder/ihp-sg13g2/dormer/base $(flow_work)/$$folder/ihp-sg13g2/dormer/eco; \
 	done
 	rm -f $(eco_results)/5_2_route.* $(eco_results)/5_3_* $(eco_results)/5_route.* $(eco_results)/6_*
-	$(orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco \
-	    ECO_IN=$(results)/5_2_route.odb ECO_OUT=$@.tmp.odb
+	$(orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract \
+	    ECO_IN=$(results)/5_2_route.odb ECO_SPEF=$(eco_results)/5_2_route_base.spef
+	$(orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_repair \
+	    ECO_IN=$(results)/5_2_route.odb ECO_SPEF=$(eco_results)/5_2_route_base.spef ECO_OUT=$@.tmp.odb
 	mv $@.tmp.odb $@
 	mv $@.tmp.sdc $(eco_results)/5_2_route.sdc
 
@@ -104,6 +110,62 @@ CORNER ?= slow
 
 mode-timing:
 	TIMING_DB=$(results)/$(STAGE).odb MODE=$(MODE) CORNER=$(CORNER) openroad -exit -no_splash -threads 4 flow/report_mode_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off of both revisions
+# ----------------------------------------------------------------------------
+
+# Revision B builds from the patched copy of the sources in its own flow
+# folder, side by side with revision A and on fewer threads
+REVB_WORK     ?= build/flow-revb
+REVB_CORES    ?= 6
+SIGNOFF_CORES ?= 7
+RECORD        ?=
+
+revb_rtl      = $(CURDIR)/build/revb/src/rtl
+final_a       = $(abspath $(FLOW_WORK))/results/ihp-sg13g2/dormer/eco
+final_b       = $(abspath $(REVB_WORK))/results/ihp-sg13g2/dormer/eco
+
+.PHONY: signoff-flows signoff-flow-a signoff-flow-b signoff-run-a signoff-run-b signoff-own-a signoff-own-b
+
+signoff-flows:
+	$(MAKE) --no-print-directory revb-sources
+	$(MAKE) --no-print-directory -j2 signoff-flow-a signoff-flow-b
+
+signoff-flow-a:
+	$(MAKE) --no-print-directory final FLOW_WORK=$(FLOW_WORK)
+
+signoff-flow-b:
+	$(MAKE) --no-print-directory final FLOW_WORK=$(REVB_WORK) RTL_DIR=$(revb_rtl) NUM_CORES=$(REVB_CORES)
+
+signoff-run-a:
+	signoff run signoff/dormer.toml -j $(SIGNOFF_CORES) $(RECORD) -D flow_work=$(FLOW_WORK) --out build/signoff/dormer
+
+signoff-run-b:
+	$(MAKE) --no-print-directory revb-design
+	signoff run signoff/dormer_revb.toml -j $(SIGNOFF_CORES) -D flow_work=$(REVB_WORK) -D reva_work=$(FLOW_WORK) --out build/signoff/dormer_revb
+
+# The project's own checks on one revision's final database
+own_checks = scan-shift four-state utilization clock-report idle-power
+
+signoff-own-a:
+	STEPS_LABEL=own-a STEPS_LOG_DIR=build/signoff/own-a scripts/ci_steps.sh \
+	    $(foreach check,$(own_checks),"$(check)=$(MAKE) --no-print-directory $(check) FLOW_WORK=$(FLOW_WORK) FINAL_RESULTS=$(final_a) CHECK_WORK=build/checks-a")
+
+signoff-own-b:
+	STEPS_LABEL=own-b STEPS_LOG_DIR=build/signoff/own-b scripts/ci_steps.sh \
+	    $(foreach check,$(own_checks),"$(check)=$(MAKE) --no-print-directory $(check) FLOW_WORK=$(REVB_WORK) FINAL_RESULTS=$(final_b) CHECK_WORK=build/checks-b")
+
+# Every step runs even when an earlier one fails, and the last line counts them
+signoff:
+	STEPS_LABEL=signoff STEPS_LOG_DIR=build/signoff/steps scripts/ci_steps.sh \
+	    "flows=$(MAKE) --no-print-directory signoff-flows" \
+	    "signoff=$(MAKE) --no-print-directory -j2 signoff-run-a signoff-run-b" \
+	    "own_a=$(MAKE) --no-print-directory signoff-own-a" \
+	    "own_b=$(MAKE) --no-print-directory signoff-own-b" \
+	    "handoff_a=$(MAKE) --no-print-directory handoff FLOW_WORK=$(FLOW_WORK) HANDOFF=build/handoff" \
+	    "handoff_b=$(MAKE) --no-print-directory handoff FLOW_WORK=$(REVB_WORK) HANDOFF=build/handoff-revb" \
+	    "pins=$(MAKE) --no-print-directory pin-compare LEF_A=build/handoff/dormer.lef LEF_B=build/handoff-revb/dormer.lef"
 
 # ----------------------------------------------------------------------------
 # Further targets

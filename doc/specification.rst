@@ -942,17 +942,12 @@ at the SoC. The measured drop is given in the run records.
 14.1 Outline and pins
 ---------------------
 
-The outline is a 3:2 rectangle of 1,831.20 µm by 1,220.94 µm, with the core
+The outline is a 3:2 rectangle of 1,820.16 µm by 1,213.38 µm, with the core
 30.24 µm inside it on every side. The margin is 63 sites of 0.48 µm and 8 rows
-of 3.78 µm, so the core is 3,689 sites by 307 rows, or 1,770.72 µm by
-1,160.46 µm. The outline is sized for a utilization near 49% in revision A,
-so that revision B, with the threshold logic of section 16, reaches 53% in
-the same outline. Section 15.6 derives it from the measured cell area.
-
-The outline is provisional until RTL freeze. It is then derived again from
-the frozen RTL's measured area, the macro placement follows the new core by
-the rules of section 14.2, and the floorplan is placed and globally routed
-before the outline is fixed for both revisions.
+of 3.78 µm, so the core is 3,666 sites by 305 rows, or 1,759.68 µm by
+1,152.90 µm. The outline is fixed for both revisions. It was derived at RTL
+freeze so that revision B reaches 53% utilization, as section 15.6 shows, and
+revision A is built in the same outline at a lower utilization.
 
 The first runs used a trial die of 1,620 µm by 1,080 µm with the core 30 µm
 inside it. Its placed utilization was 60.1% (run R03), far above the figure
@@ -1340,20 +1335,17 @@ Every flip-flop of the kit has an asynchronous reset, so each flip-flop
 that the RTL leaves without a reset gets a tie cell on its reset pin, which
 adds about 5,250 tie cells.
 
-The outline of section 14.1 follows from the standard-cell area. Run R03
-measured 782,000 µm² of standard cells after the clock tree and its repair,
-and the leaner clock tree of run R06 was expected to save about 12,000 µm² of
-it, which leaves a revision A area A of about 770,000 µm². At the utilization
-u of revision A the core needs A / u + M, with M the SRAM area of
-section 15.1, or about 2,051,000 µm². With the 3:2 die and the trial die's
-margin m on each side, the core height H solves
-(1.5 (H + 2m) − 2m) · H = A / u + M, which gives a die of about 1,829 µm by
-1,219 µm. Rounding the margin and the core to whole sites and rows from the
-die's origin gives the outline of section 14.1 and a core of 2,054,850 µm².
-
-Run R06 measured 48.2% for revision A at global route, below the aim, because
-its RTL is smaller than the RTL from which the outline was derived, and the
-outline stays provisional for that reason.
+The outline of section 14.1 follows from the standard-cell area at RTL freeze.
+Revision A measured 811,140 µm² of standard cells at global route on the
+provisional outline (run R11), and revision B synthesizes 1.75% larger
+(run R12). At a utilization u of 53% the core needs A / u + M, with A the
+standard-cell area and M the SRAM area of section 15.1, and the 3:2 die with a
+margin of 8 rows and 63 sites is taken on whole rows and sites. This gave 306
+rows first. Revision B placed and routed globally in that outline measured
+819,475 µm² (52.5%), and the outline was derived once more from that figure,
+which gave 305 rows and 52.7% in revision B's own run (run R12). The cell area
+varies by about 0.4% between placements, as much as one row changes the
+utilization, so the outline was fixed there.
 
 ===============
 16. Revision B
@@ -1371,10 +1363,11 @@ region starts and stays fixed for the whole region. A 9-bit compare is
 needed, because an 8-bit threshold g − delta wraps (with delta 15, gradients
 3 and 4 side by side would each count the other as lower).
 
-The threshold adds about 8% logic to the descent's compare paths. The compare
-is pipelined in two stages after the window registers, and the subtraction
-sits in the first stage. Its area and delay are allowed for in revision A's
-floorplan (section 14.1) and timing.
+The compare is pipelined in two stages after the window registers, and the
+subtraction sits in the first stage, where revision A compares with a
+threshold held at zero. Revision B therefore adds only the delta registers and
+the variable threshold, 1.75% of the synthesized standard-cell area (run R12)
+where the plan allowed 8%. Both revisions share the outline of section 14.1.
 
 Revision A has no delta logic. Its ``DELTA`` field reads 0 and ignores writes,
 and its ``ID`` register shows revision A. Revision B is built from revision
@@ -1468,3 +1461,15 @@ RTL, both with four walkers on the testbench images.
 
 Both figures of steps 1 to 3 are above the target. Step 4 came after them,
 and section 15.5 gives the region cycles that it reached.
+
+===============
+18. RTL freeze
+===============
+
+The RTL of revision A is frozen at commit daa62d9, the last commit that
+changed ``rtl/``, and revision B is frozen as the patch of section 16 in
+commit 6521156, applied on top of it. The outline of section 14.1 was derived
+from the frozen RTL. A later change to the RTL or to the revision B patch
+needs a reason from a report, a review or a failing test, and is listed in
+this section with that reason and the run that shows it. No change has been
+made since the freeze.

@@ -3,10 +3,10 @@
 # Timing repair on the routed database
 # ============================================================================
 
-# ECO_IN names the routed database before fill, ECO_OUT the repaired one.
-# The repair reads parasitics extracted from the routing, so it sees the
-# long nets as sign-off does, and only the nets that it changes are routed
-# again.
+# ECO_IN names the routed database before fill, ECO_SPEF its parasitics
+# from flow/eco_extract.tcl, and ECO_OUT the repaired database. The repair
+# reads the extracted parasitics, so it sees the long nets as sign-off
+# does, and only the nets that it changes are routed again.
 set kit     $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set project [file dirname [file dirname [file normalize [info script]]]]
@@ -35,11 +35,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Parasitics
 # ----------------------------------------------------------------------------
 
-set spef [file rootname $::env(ECO_OUT)].spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
+read_spef $::env(ECO_SPEF)
 
 puts "before repair"
 report_worst_slack -max -digits 3
@@ -104,12 +100,3 @@ check_antennas
 
 write_db $::env(ECO_OUT)
 write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
-
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
-
-puts "after repair"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3

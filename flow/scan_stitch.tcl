@@ -94,6 +94,51 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # ----------------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------------
+
+# Flip-flops without a reset in the RTL have their reset pin on a tie cell.
+# Each chain ends on a flip-flop with a reset of its own, the one of its
+# chain nearest to the chain's last flip-flop, so that scan_out is known
+# from reset on in functional mode.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set paired [concat [dict keys $second_of] [dict values $second_of]]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lindex $chain_flops $chain]
+  set last [lindex $members end]
+  if {[has_reset $last]} continue
+
+  lassign [$last getLocation] last_x last_y
+  set nearest ""
+  foreach inst $members {
+    if {$inst in $paired || ![has_reset $inst]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 932 "Scan chain $chain holds no flip-flop with a reset"
+  }
+  set index [lsearch -exact $members $nearest]
+  lset chain_flops $chain [concat [lreplace $members $index $index] [list $nearest]]
+}
+
+# ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
 
