@@ -75,8 +75,10 @@ timing-report:
 kit_lef  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 sram_lef = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
+IMAGE_RESULTS ?= $(results)
+
 layout-image:
-	echo "read_db $(results)/$(STAGE).odb; write_def $(flow_work)/$(STAGE).def" | openroad -exit -no_splash -no_init
+	echo "read_db $(IMAGE_RESULTS)/$(STAGE).odb; write_def $(flow_work)/$(STAGE).def" | openroad -exit -no_splash -no_init
 	LEFS="$(kit_lef)/sg13g2_tech.lef $(kit_lef)/sg13g2_stdcell.lef $(sram_lef)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(sram_lef)/RM_IHPSG13_1P_512x16_c2_bm_bist.lef $(sram_lef)/RM_IHPSG13_1P_256x16_c2_bm_bist.lef" \
 	DEF=$(flow_work)/$(STAGE).def PNG=$(flow_work)/$(STAGE).png CONGESTION=$(CONGESTION) klayout -b -r flow/layout_image.py
 

@@ -88,11 +88,20 @@ dict for {name net} $touched {
 }
 
 global_route -end_incremental
-detailed_route -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt \
-  -or_seed $::env(OR_SEED) \
-  -verbose 1
 
-check_antennas
+set route_args [list -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted nets can break the antenna rule again, as in the base route
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+if {[check_antennas]} {
+  utl::error FLW 941 "Antenna violations left after $antenna_rounds rounds of repair"
+}
 
 # ----------------------------------------------------------------------------
 # Result

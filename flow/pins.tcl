@@ -1,6 +1,6 @@
 # ============================================================================
 # pins.tcl
-# Pin edges and ranges of the block
+# Pin edges and places of the block
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -66,19 +66,52 @@ set east_range  [format "%.0f-%.0f" $bank_y0 $bank_y1]
 set north_range [format "%.0f-%.0f" [expr {$bank_x1 + $halo}] [expr {$die_x1 - $core_margin}]]
 set clock_range [format "%.0f-%.0f" [expr {($bank_x0 + $bank_x1) / 2 - 10}] [expr {($bank_x0 + $bank_x1) / 2 + 10}]]
 
-set_io_pin_constraint -region left:$west_range \
-  -pin_names [pins_with_prefix $block {s_axis_grad_}]
+# ----------------------------------------------------------------------------
+# Pin places
+# ----------------------------------------------------------------------------
 
-set_io_pin_constraint -region right:$east_range \
-  -pin_names [pins_with_prefix $block {m_axis_label_}]
+# Every pin gets a fixed place, spread evenly over its range in name order
+# and rounded to the routing tracks. The places follow from the outline and
+# the macros alone, so that both revisions, whose cells are placed apart,
+# get the same pins. The pin placer then finds nothing left to move.
+proc place_row {names edge layer from to} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set die    [$block getDieArea]
+  set die_x1 [expr {[$die xMax] / double($dbu)}]
+  set die_y1 [expr {[$die yMax] / double($dbu)}]
+  set pitch  [expr {$edge in {left right} ? 0.42 : 0.48}]
+  set count  [llength $names]
+  set step   [expr {($to - $from) / double($count)}]
+  if {$step < 2 * $pitch} {
+    utl::error FLW 913 "Range $from-$to of the $edge edge is too short for $count pins"
+  }
 
-set_io_pin_constraint -region top:$north_range \
-  -pin_names [pins_with_prefix $block {s_ahb_ irq hresetn hclk core_rst_n}]
+  set index 0
+  foreach name $names {
+    set along [expr {round(($from + ($index + 0.5) * $step) / $pitch) * $pitch}]
+    switch $edge {
+      left   { set location [list 0.36 $along];                   set size {0.72 0.20} }
+      right  { set location [list [expr {$die_x1 - 0.36}] $along]; set size {0.72 0.20} }
+      top    { set location [list $along [expr {$die_y1 - 0.36}]]; set size {0.20 0.72} }
+      bottom { set location [list $along 0.36];                   set size {0.20 0.72} }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    incr index
+  }
+}
+
+lassign [split $west_range -]  west_from  west_to
+lassign [split $east_range -]  east_from  east_to
+lassign [split $north_range -] north_from north_to
+lassign [split $clock_range -] clock_from clock_to
+
+place_row [pins_with_prefix $block {s_axis_grad_}] left $::env(IO_PLACER_H) $west_from $west_to
+place_row [pins_with_prefix $block {m_axis_label_}] right $::env(IO_PLACER_H) $east_from $east_to
+place_row [pins_with_prefix $block {s_ahb_ irq hresetn hclk core_rst_n}] top $::env(IO_PLACER_V) $north_from $north_to
+place_row [pins_with_prefix $block {scan_ test_mode}] bottom $::env(IO_PLACER_V) $north_from $north_to
 
 # clk_core enters above the root of its tree, the centre of the bank cluster
-set_io_pin_constraint -region top:$clock_range -pin_names clk_core
-
-set_io_pin_constraint -region bottom:$north_range \
-  -pin_names [pins_with_prefix $block {scan_ test_mode}]
+place_row clk_core top $::env(IO_PLACER_V) $clock_from $clock_to
 
 puts "Pin ranges: west $west_range, east $east_range, north and south $north_range, clk_core $clock_range"
