@@ -24,7 +24,9 @@ orfs        = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(flow_
 synth floorplan place cts grt:
 	$(orfs) $@
 
+# Detailed route without the flow's fill, which the ECO variant places
 route:
+	$(orfs) grt
 	$(orfs) $(results)/5_2_route.odb
 
 # The ECO variant starts as a copy of the routed base variant, and the
@@ -134,11 +136,13 @@ signoff-flows:
 	$(MAKE) --no-print-directory revb-sources
 	$(MAKE) --no-print-directory -j2 signoff-flow-a signoff-flow-b
 
+# Each flow runs serially inside, since the flow's own makefile is not
+# written for parallel jobs
 signoff-flow-a:
-	$(MAKE) --no-print-directory final FLOW_WORK=$(FLOW_WORK)
+	$(MAKE) --no-print-directory -j1 final FLOW_WORK=$(FLOW_WORK)
 
 signoff-flow-b:
-	$(MAKE) --no-print-directory final FLOW_WORK=$(REVB_WORK) RTL_DIR=$(revb_rtl) NUM_CORES=$(REVB_CORES)
+	$(MAKE) --no-print-directory -j1 final FLOW_WORK=$(REVB_WORK) RTL_DIR=$(revb_rtl) NUM_CORES=$(REVB_CORES)
 
 signoff-run-a:
 	signoff run signoff/dormer.toml -j $(SIGNOFF_CORES) $(RECORD) -D flow_work=$(FLOW_WORK) --out build/signoff/dormer

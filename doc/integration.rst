@@ -48,12 +48,12 @@ the following table gives.
 The ``clk_core`` pin stands above the centre of the SRAM bank cluster, where
 the root of the block's clock tree is placed.
 
-The spans are derived from the placed SRAMs, and the flow places each pin
-within its span. The exact pin positions are therefore those of the LEF
-abstract (section 7). The outline itself is provisional until RTL freeze,
-when it is derived again from the frozen RTL and then fixed for both
-revisions, so a floorplan of the SoC should keep room for a change of the
-block's size until the abstract of the frozen outline is delivered.
+The spans are derived from the placed SRAMs. Within its span each group is
+placed in name order at an even pitch, on the routing tracks, so the pin
+places follow from the outline and the SRAM places alone and are the same in
+both revisions. The outline was fixed at RTL freeze at 1,820.16 µm by
+1,213.38 µm for both revisions, and the exact pin positions are those of the
+LEF abstract (section 7).
 
 Inside the outline the block uses Metal1 to Metal5 for its signals and its
 grid, and TopMetal1 for its supply stripes. TopMetal2 is left free over the
@@ -310,50 +310,105 @@ change it only while ``clk_core`` is stopped between shift and capture.
 7. Hand-off views
 =================
 
-The Makefile builds the hand-off views from the finished layout database, as
-the following table gives.
+The hand-off views are built from the final layout database of each
+revision by ``make handoff``. Revision A's views are written into
+``build/handoff``, and revision B's into ``build/handoff-revb`` by
+``make handoff FLOW_WORK=build/flow-revb HANDOFF=build/handoff-revb``. Every
+view names the block ``dormer``, and each is written in a timing or layout
+session of its own. The following table lists the views.
 
 .. list-table:: Hand-off views
    :header-rows: 1
-   :widths: 18 18 64
+   :widths: 30 70
 
-   * - View
-     - Target
+   * - File
      - Content
-   * - GDS
-     - ``make final``
-     - the block's layout with the SRAM layouts merged in
-   * - Netlist
-     - ``make final``
-     - the Verilog netlist of the final database, without physical-only
-       cells
-   * - SPEF
-     - ``make final``
-     - one extraction of the routed block with the flow's extraction rules
-   * - SDC
-     - in the repository
-     - the block's constraint file, ``constraints/dormer.sdc``, read with
-       the environment variable ``SIGNOFF_MODE`` set to ``func``,
-       ``scan_shift`` or ``scan_capture``
-   * - LEF abstract
-     - none yet
-     - not built, because the Makefile has no target for it
-   * - Liberty model
-     - none yet
-     - not built, because the Makefile has no target for it
+   * - ``dormer.gds``
+     - the layout of the block with the SRAM layouts merged in, as the flow
+       streamed it
+   * - ``dormer.lef``
+     - the abstract, with every signal pin on its own layer, the ``VDD``
+       and ``VSS`` stripes as pins on TopMetal1, and one obstruction over
+       the whole outline on each of Metal1 to Metal5 and TopMetal1
+   * - ``dormer.v``
+     - the flat Verilog netlist of the final database, with every logic
+       cell, clock buffer, repair and hold buffer, tie cell, antenna diode
+       and SRAM and the stitched scan chains, and without fill cells and
+       supply connections
+   * - ``dormer_slow.spef``, ``dormer_typical.spef``, ``dormer_fast.spef``
+     - the parasitics of every routed signal net, extracted from the final
+       layout with the kit's extraction rules
+   * - ``dormer_func.sdc``, ``dormer_scan_shift.sdc``,
+       ``dormer_scan_capture.sdc``
+     - the constraints of each mode as they apply to ``dormer.v``, with
+       propagated clocks
+   * - ``dormer_slow.lib``, ``dormer_typical.lib``, ``dormer_fast.lib``
+     - timing models of the block in functional mode
 
-Run R09 built the views of ``make final`` once, for revision A from the RTL of
-run R06. That database fails sign-off (section 8), and its views are not a
-release.
+The abstract leaves TopMetal2 free, as section 1 requires, and blocks every
+other layer over the whole outline, because the block's own wiring fills
+them. An abstract without wiring shapes is the same for both revisions
+whenever their outline and pins are the same.
 
-``make final`` also writes a copy of the constraints as the flow read them.
-That copy is the flow's own mode, which leaves ``test_mode`` and ``scan_en``
-free, and it is not a view for the SoC. The constraint file sets its port
-delays through the procedure ``at_mean_arrival`` of the sign-off command, so a
-timing session that reads the file needs that command installed.
+The corners of the parasitics and of the timing models are those of the
+kit's Liberty files, as the following table gives. The kit has one
+nominal set of extraction rules, so the capacitance of the slow and fast
+parasitics is scaled from it and their resistance is nominal.
 
-Revision B is not yet built, so none of its views exists, and the identity of
-its pin placement with revision A has not been shown.
+.. list-table:: Corners of the views
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Capacitance
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - 1.12 of nominal
+   * - typical
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - nominal
+   * - fast
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - 0.88 of nominal
+
+7.1 Constraints
+---------------
+
+The constraint files are written by the timing tool after it has read the
+block's constraint file in each mode. Their port delays refer to the clock
+pin of one register for each clock, the register whose clock arrival lies
+nearest the mean arrival of that clock's registers at all three corners. A
+timing run that reads ``dormer.v`` with these files therefore counts the
+port budgets of section 5 from the block's port registers, and it needs no
+procedure of the sign-off command. The files hold the case analysis of
+``test_mode`` and ``scan_en`` for their mode, and the bounds on the
+crossings and on ``core_rst_n`` that section 5 describes.
+
+7.2 Timing models
+-----------------
+
+Each timing model is written with only its own corner loaded, from the
+functional constraints without the driving cells of ``clk_core`` and
+``hclk``, because the SoC times its own clock drivers. The clock pins carry
+the block's minimum and maximum insertion delay as clock tree path arcs,
+and setup, hold and clock-to-output arcs count from the clock pins. The
+models hold no scan paths, since ``test_mode`` and ``scan_en`` are 0 in
+functional mode, so scan shift and capture are timed on ``dormer.v`` with
+the constraint files of those modes.
+
+7.3 Pin placement of the two revisions
+--------------------------------------
+
+``make pin-compare`` compares the pins of two abstracts, by default
+``build/handoff/dormer.lef`` and ``build/handoff-revb/dormer.lef``. It
+reports every pin whose name, direction, use, layer or shapes differ, and
+any difference of the outline, and it fails on any difference. Revision B is
+not yet built, so the comparison has not been made.
 
 ===========================
 8. Items not signed off

@@ -955,7 +955,10 @@ that revision A needs, which is why the outline is now derived from the
 measured area instead of an estimate.
 
 The pins stand on the edges given in the following table. Each span is taken
-from the placed macros, so the pins move with them.
+from the placed macros, and each group is placed in name order at an even
+pitch over its span, on the routing tracks. The pin places therefore follow
+from the outline and the macros alone, and both revisions have the same
+pins.
 
 .. list-table:: Pin edges
    :header-rows: 1
