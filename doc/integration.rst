@@ -73,10 +73,12 @@ are given in the specification, section 13.
 The SoC feeds the block only where its horizontal TopMetal2 straps cross the
 TopMetal1 stripes, and it places a via at every crossing of a strap with a
 stripe of the same net. The block's static drop is analysed with one ``VDD``
-and one ``VSS`` strap every 150 µm over the whole width of the block. A
-sparser feed raises the drop inside the block, and the block must then be
-analysed again with the SoC's strap positions. The drop with this feed has
-not been analysed yet (section 8).
+and one ``VSS`` strap every 150 µm over the whole width of the block, the
+``VDD`` straps centred 75 µm above the south edge of the core and each ``VSS``
+strap centred 75 µm above a ``VDD`` strap. The feed points at those crossings
+are generated from the block's grid by ``make ir-sources`` into the sign-off
+configuration. A sparser feed raises the drop inside the block, and the block
+must then be analysed again with the SoC's strap positions.
 
 The static drop may reach at most 3% of the supply on each rail, at the power
 of the sustained workload. The drops of the SoC's grid and of the block's grid

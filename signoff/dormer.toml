@@ -3,7 +3,7 @@
 # Sign-off configuration of revision A
 # ============================================================================
 
-include = "signoff/dormer.limits.toml"
+include = ["signoff/dormer.limits.toml", "signoff/dormer.sources.toml"]
 design  = "design.json"
 patience = 4
 

@@ -3,7 +3,7 @@
 # Sign-off configuration of revision B
 # ============================================================================
 
-include  = "signoff/dormer_revb.limits.toml"
+include  = ["signoff/dormer_revb.limits.toml", "signoff/dormer.sources.toml"]
 design   = "build/revb/design.json"
 patience = 4
 
