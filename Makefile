@@ -32,6 +32,7 @@ route:
 # The ECO variant starts as a copy of the routed base variant, and the
 # repair on the routed database replaces its detailed route
 eco_results = $(flow_work)/results/ihp-sg13g2/dormer/eco
+eco_spefs   = ECO_SPEF_SLOW=$(eco_results)/5_2_route_slow.spef ECO_SPEF_FAST=$(eco_results)/5_2_route_fast.spef
 
 eco: route
 	$(MAKE) --no-print-directory $(eco_results)/5_2_route.odb
@@ -43,9 +44,9 @@ $(eco_results)/5_2_route.odb: $(results)/5_2_route.odb flow/eco_extract.tcl flow
 	done
 	rm -f $(eco_results)/5_2_route.* $(eco_results)/5_3_* $(eco_results)/5_route.* $(eco_results)/6_*
 	$(orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract \
-	    ECO_IN=$(results)/5_2_route.odb ECO_SPEF=$(eco_results)/5_2_route_base.spef
+	    ECO_IN=$(results)/5_2_route.odb $(eco_spefs)
 	$(orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_repair \
-	    ECO_IN=$(results)/5_2_route.odb ECO_SPEF=$(eco_results)/5_2_route_base.spef ECO_OUT=$@.tmp.odb
+	    ECO_IN=$(results)/5_2_route.odb $(eco_spefs) ECO_OUT=$@.tmp.odb
 	mv $@.tmp.odb $@
 	mv $@.tmp.sdc $(eco_results)/5_2_route.sdc
 

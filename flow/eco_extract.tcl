@@ -5,10 +5,19 @@
 
 # Extraction runs in a session of its own, because it drops the router's
 # patches from the wires in memory, and the repair session routes again.
+# The kit's extraction rules are nominal only, so the slow and fast views
+# scale the capacitance by 1.12 and 0.88, as sign-off does for maximum and
+# minimum RC. Each adjust_rc scales the extracted values, not the last
+# adjusted ones.
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 read_db $::env(ECO_IN)
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $::env(ECO_SPEF)
+
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(ECO_SPEF_SLOW)
+
+adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
+write_spef $::env(ECO_SPEF_FAST)

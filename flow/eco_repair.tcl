@@ -3,8 +3,9 @@
 # Timing repair on the routed database
 # ============================================================================
 
-# ECO_IN names the routed database before fill, ECO_SPEF its parasitics
-# from flow/eco_extract.tcl, and ECO_OUT the repaired database. The repair
+# ECO_IN names the routed database before fill, ECO_SPEF_SLOW and
+# ECO_SPEF_FAST its parasitics at the two corners from flow/eco_extract.tcl,
+# and ECO_OUT the repaired database. The repair
 # reads the extracted parasitics, so it sees the long nets as sign-off
 # does, and only the nets that it changes are routed again.
 set kit     $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -35,7 +36,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Parasitics
 # ----------------------------------------------------------------------------
 
-read_spef $::env(ECO_SPEF)
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 
 puts "before repair"
 report_worst_slack -max -digits 3
