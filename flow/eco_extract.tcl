@@ -16,6 +16,9 @@ read_db $::env(ECO_IN)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 
+# The typical view, for the typical Liberty's limits, stands beside the slow one
+write_spef [file join [file dirname $::env(ECO_SPEF_SLOW)] 5_2_route_typical.spef]
+
 adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(ECO_SPEF_SLOW)
 

@@ -17,12 +17,16 @@ set macros  {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_
 # Views
 # ----------------------------------------------------------------------------
 
-define_corners slow fast
-read_liberty -corner slow $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# The typical corner is loaded for its slew and capacitance limits, which
+# are tighter than the slow corner's at some SRAM inputs
+define_corners slow typical fast
+read_liberty -corner slow    $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner typical $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty -corner fast    $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach macro $macros {
-  read_liberty -corner slow $sram/${macro}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram/${macro}_fast_1p32V_m55C.lib
+  read_liberty -corner slow    $sram/${macro}_slow_1p08V_125C.lib
+  read_liberty -corner typical $sram/${macro}_typ_1p20V_25C.lib
+  read_liberty -corner fast    $sram/${macro}_fast_1p32V_m55C.lib
 }
 
 read_db $::env(ECO_IN)
@@ -36,8 +40,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Parasitics
 # ----------------------------------------------------------------------------
 
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+read_spef -corner slow    $::env(ECO_SPEF_SLOW)
+read_spef -corner typical [file join [file dirname $::env(ECO_SPEF_SLOW)] 5_2_route_typical.spef]
+read_spef -corner fast    $::env(ECO_SPEF_FAST)
 
 puts "before repair"
 report_worst_slack -max -digits 3
