@@ -150,7 +150,7 @@ signoff-run-a:
 
 signoff-run-b:
 	$(MAKE) --no-print-directory revb-design
-	signoff run signoff/dormer_revb.toml -j $(SIGNOFF_CORES) -D flow_work=$(REVB_WORK) -D reva_work=$(FLOW_WORK) --out build/signoff/dormer_revb
+	signoff run signoff/dormer_revb.toml -j $(SIGNOFF_CORES) $(RECORD) -D flow_work=$(REVB_WORK) -D reva_work=$(FLOW_WORK) --out build/signoff/dormer_revb
 
 # The project's own checks on one revision's final database
 own_checks = scan-shift four-state utilization clock-report idle-power

@@ -409,19 +409,21 @@ the constraint files of those modes.
 ``make pin-compare`` compares the pins of two abstracts, by default
 ``build/handoff/dormer.lef`` and ``build/handoff-revb/dormer.lef``. It
 reports every pin whose name, direction, use, layer or shapes differ, and
-any difference of the outline, and it fails on any difference. Revision B is
-not yet built, so the comparison has not been made.
+any difference of the outline, and it fails on any difference. In run R14 the
+abstracts of the two revisions were identical, with 245 pins and 302 shapes,
+and sign-off's frozen check of revision B against revision A found no change
+of pins, pin order or outline.
 
 ===========================
 8. Items not signed off
 ===========================
 
-The block has not been signed off. The first full sign-off run, run R09, took
-revision A from global route through detailed routing to the final views.
-Detailed routing ended with no routing or antenna violation, and the checks
-and items listed below are still open. Figures of runs R06 and R07 come from
-the flow's own reports with global-route parasitics and are estimates, and
-figures of run R09 come from the sign-off run with extracted parasitics.
+The block has not been signed off. Run R14 built both revisions from a clean
+checkout to GDS and signed them off with extracted parasitics. DRC, LVS,
+routing, antennas, equivalence, crossings, the gate-level bench and the static
+drop at the strap feed of section 2 pass in both, and the pins of both are
+identical. The items below are still open, and each stands in the project's
+pending lists with its figure.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -431,71 +433,29 @@ figures of run R09 come from the sign-off run with extracted parasitics.
      - State
      - Run
    * - Setup at the slow corner
-     - WNS −0.659 ns, at the enable of a leaf clock gate fed from a walker
-     - R09
-   * - Hold
-     - −0.273 ns at the slow corner, worst at the data inputs of a store
-       buffer, with 12 to 92 failing endpoints in each mode and corner
-     - R09
-   * - Hold at the label stream's outputs
-     - −0.285 ns at the slow corner and −0.102 ns at the fast one, in
-       ``func`` and ``scan_capture``, because the readout's clock branch
-       arrives early
-     - R07
-   * - ``clk_core`` insertion delay and skew
-     - 2.66 to 3.81 ns and 1.15 ns, both above the specification's limits,
-       from the delay chains that the tree builder puts behind the root
-       clock gates
-     - R06
-   * - Slew, capacitance and fanout
-     - clock buffers with fanouts of 32 and 16, 17 slew misses and one SRAM
-       output above its load limit
-     - R09
-   * - DRC
-     - 604 markers of M1.b and 8 of NW.b1 where the two SRAMs of each
-       abutted pair meet, so the pairs are to be placed a few micrometres
-       apart inside the same outline. The deck's extra rules had not
-       finished.
-     - R09
-   * - LVS
-     - passed with the SRAMs as black boxes
-     - R09
-   * - Static IR drop
-     - passed with the block fed over its TopMetal1 pins, and not yet
-       analysed with the strap feed of section 2
-     - R09
-   * - Gate-level simulation
-     - the test-mode run fails on both netlists
-     - R09
-   * - Reset declaration of ``hresetn``
-     - failed because the reset was declared synchronous. It is now
-       declared asynchronous, and the check has not been run again.
-     - R09
+     - revision A −0.105 ns at two leaf clock-gate enables after the
+       routed repair of R15 (−1.270 ns in R14), revision B −0.328 ns
+     - R14, R15
+   * - Removal of ``hresetn``
+     - −0.048 ns in scan capture at the fast corner, at the core-side
+       crossing reset synchronizer, revision A
+     - R14
+   * - ``clk_core`` skew and insertion delay
+     - skew 0.931 ns (A) and 0.824 ns (B) at the slow corner, insertion
+       3.158 ns (A); the typical and fast corners meet both limits
+     - R14
    * - Idle standard-cell power
-     - not measured
-     - none
-   * - Scan shift simulation through every chain
-     - not run
-     - none
-   * - Four-state simulation after reset
-     - not run, and it will run on the synthesized netlist, because the
-       descent's RTL does not compile in Icarus
-     - none
+     - 19.5% (A) and 17.9% (B) of the workload's, against 15%
+     - R14
+   * - Slew
+     - one leaf-gate enable net at the slow corner, a few SRAM inputs at
+       the typical corner, and clock slew of 175 to 198 ps at one to three
+       leaf nets at the typical corner
+     - R14, R15
    * - Mutants of the testbench
-     - 25 of 30 caught, against 26 needed
-     - R09
-   * - Outline
-     - provisional, 48.2% utilization in revision A against the aim of
-       section 14.1 of the specification
-     - R06
-   * - Revision B
-     - the noise threshold is not yet written as a patch, and the revision
-       is not built
-     - none
-   * - LEF abstract and Liberty model
-     - no Makefile target
-     - none
+     - 25 of 30 caught in each revision, against 26 needed
+     - R14
 
-Until the hold at the label outputs is shown to be fixed, those outputs can
-change before the clock reaches the block's port registers, which is earlier
-than the zero minimum delay of section 5 allows.
+The SoC's floorplan can take the abstract, the pins and the outline of
+section 1 as final. The timing models and parasitics of section 7 carry the
+setup misses above, so the SoC's timing must not treat them as signed off.

@@ -771,6 +771,10 @@ scan capture and in every other test-mode cycle.
 12. Timing
 ==========
 
+The block is implemented flat, as one level, so its own timing is its flat
+timing. No partition boundary lies inside it, and no budget between levels
+needs to be checked on top of the block's sign-off.
+
 12.1 Clocks, modes and corners
 ------------------------------
 
@@ -869,6 +873,11 @@ over all sinks, the SRAM clock pins included, at every corner. The SRAM clock
 pins are balanced with the flip-flops, with no intended early clock, because
 balancing root-gated branches across the core leaves too little of the skew
 limit for an intended offset.
+
+Synthesis gives each register enable one leaf gate. Before the tree is
+built, every leaf gate with more than 48 registers is cloned, one clone to
+each cluster of its registers by location, so that a leaf gate drives at
+most one level of leaf buffers (run R11).
 
 12.4 Crossings and asynchronous inputs
 --------------------------------------
@@ -1349,6 +1358,10 @@ rows first. Revision B placed and routed globally in that outline measured
 which gave 305 rows and 52.7% in revision B's own run (run R12). The cell area
 varies by about 0.4% between placements, as much as one row changes the
 utilization, so the outline was fixed there.
+
+On the fixed outline the final databases of run R14 hold 40,756 placed cells
+in revision A and 41,541 in revision B, and their utilizations are 52.33% and
+52.81%.
 
 ===============
 16. Revision B

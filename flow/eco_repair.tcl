@@ -65,9 +65,13 @@ source $project/flow/fastroute.tcl
 source $project/flow/global_route_pre.tcl
 global_route -start_incremental
 
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold  -hold_margin  $::env(ECO_HOLD_MARGIN)
+# Setup is repaired by sizing and pin swaps alone, because a new net has no
+# extracted parasitics here and is timed without wire load. In R14 a repair
+# buffer placed so (a sg13g2_buf_1 into 219 fF) cost a leaf gate's enable
+# 1.1 ns. Hold buffers sit next to their endpoints, where the wire is short.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 detailed_placement
 check_placement

@@ -19,7 +19,18 @@ R07  daa62d9   global route    +4.015    0.000     -0.285     0         not run 
 R08  f0e4b54   own checks      n/a       n/a       n/a        n/a       n/a       each check fails on a spoiled input
 R09  daa62d9   sign-off        -0.659    -2.701    -0.273     0         612 main  routed R06, 25,320 synthesized cells
 R10  daa62d9   detailed route  -0.370    n/a       -0.143     0         0 router  R06's placement, 51.9% cells
+R11  working   global route    -0.340    n/a       n/a        0         not run   811,140 µm², 51.5% (run c)
+R12  6521156   global route    n/a       n/a       n/a        0         not run   rev. B 815,979 µm², 52.7%
+R13  working   sign-off        -0.527    -4.112    +0.022     0         0         807,276 µm², 52.1%
+R14  ad3190b   sign-off        -1.270    -35.66    -0.048     0         0         810,395 µm², 52.3%; rev. B -0.328, 52.8%
+R15  working   sign-off        -0.105    -0.118    -0.048     0         not run   R14's route, sizing-only repair
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
-are after the clock tree, where the flow repairs timing. R06 is Run B of its record. R06's hold is the func mode's worst at the slow corner as R07 measured it on the same database, at the label outputs (the flow's own report, which leaves the outputs out, read -0.00 ns). R07 gives the scan capture mode. R09 is the first sign-off run, whose timing comes from extracted parasitics, and whose DRC count is the deck's main rules (the extra rules had not finished). R10's figures are the flow's own, not sign-off's.
+are after the clock tree, where the flow repairs timing. R06 is Run B of its record. R06's hold is the func mode's worst at the slow corner as R07 measured it on the same database, at the label outputs (the flow's own report, which leaves the outputs out, read -0.00 ns). R07 gives the scan capture mode. R09 is the first sign-off run, whose timing comes from extracted parasitics, and whose DRC count is the deck's main rules (the extra rules had not finished). R10's figures are the flow's own, not sign-off's. R11 ran on the working tree between
+commits d228e9e and 6698dcb, on the previous outline, and its figures are the flow's own at
+global route. R12's area and utilization are revision B's at global route. R13 ran on the
+working tree between commits 6521156 and e60b15b, and its figures are sign-off's. R14 is
+``make signoff`` of both revisions; its row gives revision A, and revision B's setup and
+utilization follow it. R15 repeated R14's routed repair for revision A with the repair of the
+commit that records it, and was judged by sign-off's timing and layout checks only.
