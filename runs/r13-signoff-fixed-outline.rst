@@ -15,7 +15,8 @@ TopMetal1 pins, in 56 minutes.
 2. Results
 ==========
 
-Sign-off passed 24 checks and failed five, and mutants stayed open as listed in tb/pending.
+Sign-off passed 24 checks and failed five, and mutants stayed open as the
+project's pending list then gave them.
 
 .. code-block:: text
 

@@ -13,7 +13,7 @@ programmable noise threshold and is built from a patch in eco/ in the same outli
 **Status: not signed off.** RTL is frozen (commit daa62d9, revision B patch of commit 6521156)
 and the outline is fixed at 1,820.16 x 1,213.38 um. `make signoff` ran once end to end from a
 clean checkout of commit ad3190b (run R14); its misses are listed in signoff/pending and
-tb/pending and below. Figures come from that run unless a row names another.
+below. Figures come from that run unless a row names another.
 
 ## Targets and measured results
 
@@ -45,7 +45,7 @@ tb/pending and below. Figures come from that run unless a row names another.
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; SRAMs, clock gates, the test clock mux and synchronizers behind wrappers |
-| tb/ | the self-checking top-level testbench, the scan shift and four-state netlist benches, and the pending list |
+| tb/ | the self-checking top-level testbench and the scan shift and four-state netlist benches |
 | model/ | the Python reference model with the cycle estimate |
 | tests/ | the generator of the test images and expected data (tests/cases/), the model check, unit benches and planted faults |
 | constraints/ | the SDC for the modes func, scan_shift and scan_capture, and the flow's own mode |
@@ -84,7 +84,7 @@ signoff-function` and `make signoff-early`.
 
 ## Open items
 
-Each miss below stands in signoff/pending or tb/pending with its figure.
+Each miss below stands in signoff/pending with its figure.
 
 - Setup at leaf clock-gate enables: the last gate of the enable logic drives the gate over a
   long net (154 fF), and the routed repair cannot buffer such a net without its parasitics.
