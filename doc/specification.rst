@@ -973,12 +973,17 @@ The routed database is repaired in rounds. Each round extracts its input
 with the kit's rules, scaling the capacitance by 1.12 for the slow corner
 and 0.88 for the fast corner as sign-off does, and times it at the slow,
 typical and fast corners. A round whose input meets setup, hold, slew and
-capacitance ends the loop. Otherwise the round repairs slew and capacitance
-with the limits of all three corners, puts a strong buffer beside the
-driver of each net still over the slew limit, repairs setup by sizing and
-buffering, repairs hold with a margin of 0.05 ns, and routes again only the
-nets that it touched. What a round inserts is extracted and timed in the
-next one. The loop stops after three rounds.
+capacitance ends the loop. Otherwise the round first puts a strong buffer
+beside each driver on a path within 0.05 ns of missing setup whose output
+slew at the slow corner exceeds 0.75 ns. These drivers are chosen from the
+extracted timing, because the repair tool times every net that it changes
+without wire parasitics and so takes a weak driver of a long wire as
+mended after any change on its path. The round then repairs slew and
+capacitance with the limits of all three corners, puts a strong buffer
+beside the driver of each net still over the slew limit, repairs setup by
+sizing and buffering, repairs hold with a margin of 0.05 ns, and routes
+again only the nets that it touched. What a round inserts is extracted and
+timed in the next one. The loop stops after four rounds.
 
 The rounds time the flow's own mode, in which ``test_mode`` and ``scan_en``
 are free. It holds the functional paths and the shift and capture paths

@@ -82,6 +82,7 @@ puts "ECO input missed: $verdict"
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
+set round [lindex [regexp -inline {_(\d+)\.odb$} $::env(ECO_OUT)] 1]
 
 # Place and master of every instance, to find what the repair touches
 set before [dict create]
@@ -92,6 +93,53 @@ foreach inst [$block getInsts] {
 source $project/flow/fastroute.tcl
 source $project/flow/global_route_pre.tcl
 global_route -start_incremental
+
+# A sg13g2_buf_8 beside the driver of a net, which then drives the net's wire
+set buffers_beside 0
+proc buffer_beside_driver {net kind} {
+  global block round buffers_beside
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} return
+  set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {[[$driver_inst getMaster] isBlock]} return
+  lassign [$driver_inst getLocation] x y
+  set microns [expr {double([$block getDbUnitsPerMicron])}]
+  incr buffers_beside
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+    -location [list [expr {$x / $microns}] [expr {$y / $microns}]] \
+    -buffer_name eco${round}_${kind}_$buffers_beside -net_name eco${round}_${kind}_net_$buffers_beside
+}
+
+# ----------------------------------------------------------------------------
+# Weak drivers on missing paths
+# ----------------------------------------------------------------------------
+
+# The resizer times each net that it changes without wire parasitics. In the
+# rounds of R17 and R18 a sg13g2_nand3_1 driving 300 um of wire on the walker
+# loop (2.2 ns of slew) looked mended after a pin swap and stayed. Drivers
+# are therefore chosen here from the extracted timing, before any repair.
+# Well-sized stages on these paths show at most 0.6 ns of slew at the slow
+# corner, so 0.75 ns marks a driver too weak for its wire.
+set weak_slew 0.75
+set weak_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} continue
+    if {[get_property $pin slew_max] < $weak_slew} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    dict set weak_nets [get_full_name $net] $net
+  }
+}
+dict for {name net} $weak_nets {
+  buffer_beside_driver $net drive
+}
+puts "Buffers beside weak drivers: [dict size $weak_nets]"
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
 
 # A new net has no extracted parasitics in this round, so a buffer that the
 # repair inserts may land on a heavier wire than it was timed with. The next
@@ -115,19 +163,14 @@ foreach line [split $slew_report \n] {
   if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
   dict set slew_nets [get_full_name $net] $net
 }
-set slew_buffers 0
 dict for {name net} $slew_nets {
-  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
-  if {$driver eq ""} continue
-  set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  if {[[$driver_inst getMaster] isBlock]} continue
-  lassign [$driver_inst getLocation] x y
-  incr slew_buffers
-  insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
-    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
-    -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+  buffer_beside_driver $net slew
 }
-puts "Slew buffers beside drivers: $slew_buffers"
+puts "Slew buffers beside drivers: [dict size $slew_nets]"
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
