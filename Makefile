@@ -187,6 +187,24 @@ signoff:
 	    "pins=$(MAKE) --no-print-directory pin-compare LEF_A=build/handoff/dormer.lef LEF_B=build/handoff-revb/dormer.lef"
 
 # ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+
+# The release bars on the databases that make signoff built; nothing may
+# stand in the pending list
+.PHONY: release release-a release-b
+
+release:
+	$(MAKE) --no-print-directory -j2 release-a release-b
+
+release-a:
+	signoff run signoff/dormer.toml --release -j $(SIGNOFF_CORES) -D flow_work=$(FLOW_WORK) --out build/release/dormer
+
+release-b:
+	$(MAKE) --no-print-directory revb-design
+	signoff run signoff/dormer_revb.toml --release -j $(SIGNOFF_CORES) -D flow_work=$(REVB_WORK) -D reva_work=$(FLOW_WORK) --out build/release/dormer_revb
+
+# ----------------------------------------------------------------------------
 # Further targets
 # ----------------------------------------------------------------------------
 
