@@ -4,7 +4,8 @@ Dormer-TWE run table
 
 Each run that decided something has a record in this folder, named after its number. The table
 below gives the figures of each run at the last stage it reached. Timing is clk_core at the slow
-corner in functional mode, from the flow's own report; no run has been signed off yet.
+corner in functional mode, from the flow's own report unless the notes below say otherwise.
+R19 is the first run signed off.
 
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 Run  Commit    Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC       Area
@@ -27,6 +28,7 @@ R15  working   sign-off        -0.105    -0.118    -0.048     0         not run 
 R16  working   global route    +0.047    n/a       n/a        0         not run   root gates, tree by script; 50.51%
 R17  3e6bfec   sign-off        -0.088    -0.866    -0.006     0         0         783,122 µm², 50.57%; rev. B +0.037, 51.30%
 R18  c438584   sign-off        -0.055    -0.288    met        0         not run   two more repair rounds on R17 (A)
+R19  b52c231   release         +0.038    0.000     +0.040     0         0         783,982 µm², 50.62%; rev. B +0.059, 51.35%
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
@@ -41,4 +43,6 @@ R16 is a series of trials of the root gates and the scripted clock tree on the w
 between commits 3e98d7f and f770e21; its row gives the last trial (a5) of revision A at global
 route, from the flow's own report. R17 is ``make signoff`` of both revisions; its row gives
 revision A, and revision B's setup and utilization follow it. R18 ran two repair rounds and
-sign-off's timing checks on R17's revision A only.
+sign-off's timing checks on R17's revision A only. R19 is ``make signoff`` of both revisions
+followed by the release bars of sign-off on the same databases at commit 2daefff; its figures
+are sign-off's, its row gives revision A, and revision B's setup and utilization follow it.

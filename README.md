@@ -8,45 +8,47 @@ The block is implemented flat in IHP SG13G2 at 120 MHz with ten single-port SRAM
 store buffers, four label banks and four walker stacks (`WALKERS` = 4). Revision B adds a
 programmable noise threshold and is built from a patch in eco/ in the same outline and pins.
 
-<img src="runs/r17-routed.png" width="480" alt="Routed revision A, run R17">
+<img src="runs/r19-routed.png" width="480" alt="Routed revision A, run R19">
 
-**Status: not signed off.** `make signoff` ran end to end from a clean checkout of commit
-3e6bfec (run R17) and ended SIGNOFF FAIL in both revisions, on slack and crossings. The outline
-is fixed at 1,820.16 x 1,213.38 um, and the RTL freeze admitted one change, the root gates of
-every clk_core register (specification, section 18). Commit c438584 fixes the crossings and the
-scan-mode hold misses on R17's databases (run R18), but no full run has been made on it.
-Figures come from R17 unless a row names another run.
+**Status: signed off, release 1.0.** Both revisions pass sign-off with its release bars (SIGNOFF
+PASS) on the databases that `make signoff` built from a clean checkout in run R19 (commit
+b52c231 for every stage that builds them; the release run at commit 2daefff, which only emptied
+the pending list and added `make release`). The outline is fixed at 1,820.16 x 1,213.38 um, and
+the RTL freeze admitted one change, the root gates of every clk_core register (specification,
+section 18). Figures come from R19.
 
 ## Targets and measured results
 
-| Target (specification) | Revision A | Revision B | Run | State |
-|---|---|---|---|---|
-| clk_core 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup -0.088 ns (25 endpoints); -0.055 ns (10) after two more repair rounds | +0.037 ns | R17, R18 | missed (A) |
-| hclk 100 MHz | met | met | R17 | met |
-| Hold at the slow and fast corners, every mode | -0.006 ns, output hold at s_ahb_hrdata in both scan modes; met in R18 | -0.090 ns, output hold at s_ahb_hresp in both scan modes | R17, R18 | missed |
-| Scan shift at 50 MHz, eight balanced chains | 8 chains of 830 to 831, shift passes | 8 chains of 832 to 833, shift passes | R17 | met |
-| clk_core insertion delay at most 3.0 ns, every corner | 2.168 ns slow, 1.383 typical, 0.952 fast | 2.406 ns slow, 1.533, 1.054 | R17 | met |
-| clk_core skew at most 0.6 ns, every corner | 0.400 ns slow, 0.257 typical, 0.178 fast | 0.456 ns slow, 0.292, 0.199 | R17 | met |
-| Region cycles at most 2,400 on the testbench images | 2,231 | 2,231 (delta 0) | R17 | met |
-| Idle standard-cell power at most 15% of the workload's | 5.7% (2.486 of 43.929 mW) | 5.2% (2.282 of 43.796 mW) | R17 | met |
-| Static IR drop at most 3% a rail, fed at the SoC's strap crossings | 0.051% | 0.060% | R17 | met |
-| Utilization 53% at revision B, one 3:2 outline | 50.57% | 51.30% | R17 | met |
-| Outline fixed at RTL freeze | 1,820.16 x 1,213.38 um, 2.209 mm² | same outline, pins identical | R12, R17 | met |
-| About 31,000 placed cells | 39,649 | 40,515 | R17 | recorded, over plan |
-| Slew, capacitance and fanout | pass | pass | R17 | met |
-| Clock slew at most 150 ps (typical), port register skew | 108 ps; 0.161 ns | 114 ps; 0.121 ns | R17 | met |
-| Crossings | hresetn in scan_capture not listed; passes with commit c438584 | same | R17, R18 | missed in R17 |
-| DRC, LVS, routing, antennas | clean | clean | R17 | met |
-| Equivalence, RTL match, structure, gate-level bench | pass | pass | R17 | met |
-| Four-state simulation after reset | pass | pass | R17 | met |
-| Coverage at least 90% of lines and branches | 99.0%, 98.8% | 99.0%, 98.8% | R17 | met |
-| Mutants, 26 of 30 and 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | R17 | met |
-| SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF FAIL | R17 | open |
+| Target (specification) | Revision A | Revision B | State |
+|---|---|---|---|
+| clk_core 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup +0.038 ns | +0.059 ns | met |
+| hclk 100 MHz | met | met | met |
+| Hold at the slow, typical and fast corners, every mode | +0.040 ns | +0.051 ns | met |
+| Scan shift at 50 MHz, eight balanced chains | 8 chains of 830 to 831, shift passes | 8 chains of 832 to 833, shift passes | met |
+| clk_core insertion delay at most 3.0 ns, every corner | 2.168 ns slow, 1.383 typical, 0.952 fast | 2.406 ns slow, 1.533, 1.054 | met |
+| clk_core skew at most 0.6 ns, every corner | 0.400 ns slow, 0.257 typical, 0.178 fast | 0.456 ns slow, 0.292, 0.199 | met |
+| Region cycles at most 2,400 on the testbench images | 2,231 | 2,231 (delta 0) | met |
+| Idle standard-cell power at most 15% of the workload's | 5.7% (2.484 of 43.936 mW) | 5.2% (2.285 of 43.794 mW) | met |
+| Static IR drop at most 3% a rail, fed at the SoC's strap crossings | 0.051% | 0.059% | met |
+| Utilization 53% at revision B, one 3:2 outline | 50.62% | 51.35% | met |
+| Outline fixed at RTL freeze | 1,820.16 x 1,213.38 um, 2.209 mm² | same outline, pins identical (245 pins) | met |
+| About 31,000 placed cells | 39,696 | 40,546 | recorded, over plan |
+| Slew, capacitance and fanout | pass | pass | met |
+| Clock slew at most 150 ps (typical), port register skew at most 0.5 ns | 108 ps; 0.457 ns | 104 ps; 0.126 ns | met |
+| Crossings | pass | pass | met |
+| DRC, LVS, routing, antennas | clean | clean | met |
+| Equivalence, RTL match, structure, gate-level bench | pass | pass | met |
+| Four-state simulation after reset | pass | pass | met |
+| Coverage at least 90% of lines and branches | 99.0%, 98.8% | 99.0%, 98.8% | met |
+| Mutants, 26 of 30 and 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | met |
+| Frozen pins, pin order and outline of revision B | n/a | 0 changes | met |
+| SIGNOFF PASS with the release bars | SIGNOFF PASS | SIGNOFF PASS | met |
 
 The clock figures come from the project's clock report on the final database, extracted with
-the slow and fast capacitance scaled as sign-off scales it. Sign-off's own clock_skew figure
-(0.772 ns in A) also spans the scan modes, where the hclk registers run on clk_core behind the
-test clock multiplexer; sign-off judges clock slew and port register skew, which pass.
+the slow and fast capacitance scaled as sign-off scales it, over every clk_core sink, the SRAM
+clock pins included. Sign-off's own clock_skew figure (0.778 ns in A) also spans the scan
+modes, where the hclk registers run on clk_core behind the test clock multiplexer; sign-off
+judges clock slew and port register skew, which pass.
 
 ## Repository
 
@@ -83,7 +85,9 @@ build/flow-revb), runs `signoff run` on each, the project's own checks on each f
 (`scan-shift`, `four-state`, `utilization`, `clock-report`, `idle-power`), the hand-off views
 of both (`handoff`, with the abstract check `abstract-check`) and the pin comparison
 (`pin-compare`), and ends with a line
-`signoff: N passed, N failed`. It took 2 hours 41 minutes on 15 cores in R17.
+`signoff: N passed, N failed`. It took 2 hours 34 minutes on 15 cores in R19.
+`make release` then runs sign-off of both revisions with the release bars on the same
+databases; under those bars no item may stand in the pending list.
 
 Other targets: `make synth floorplan place cts grt route eco final` for one revision's flow
 (`FLOW_WORK=build/flow-revb RTL_DIR=$PWD/build/revb/src/rtl` after `make revb-sources` for
@@ -93,27 +97,26 @@ signoff-function` and `make signoff-early`.
 
 ## Release
 
-Release 1.0 of the two revisions has not been made, because neither passes sign-off. The best
-routed databases are those of run R17 (commit 3e6bfec); their hand-off views, built by `make
-signoff` (GDS, LEF abstract, netlist, SPEF and Liberty at three corners, SDC of each mode), are
-not signed off, and revision A carries a setup miss. The release run `signoff run
-signoff/dormer.toml --release` and its revision B counterpart follow the first full run that
-ends in SIGNOFF PASS.
+Release 1.0 consists of both revisions as built by `make signoff` from commit 2daefff, whose
+stages up to the routed databases are those of commit b52c231 (run R19). `make release` ran
+`signoff run signoff/dormer.toml --release` and its revision B counterpart on R19's databases,
+and both ended in SIGNOFF PASS (runs/r19-signoff-and-release.rst). The hand-off views of both
+revisions (GDS, LEF abstract, netlist, SPEF and Liberty at three corners, SDC of each mode) are
+built by `make signoff` into build/handoff and build/handoff-revb and are not committed; the
+integration notes describe them.
 
 ## Open items
 
-Each sign-off miss below stands in signoff/pending with its figure.
+Nothing stands in signoff/pending. The following weaknesses remain.
 
-- Setup of revision A in the walker loop: -0.088 ns after the repair loop's third and last
-  round, which no round timed again, and -0.055 ns after two more rounds on the same database
-  (R18). The loop now runs four rounds; its setup repair does not converge on these paths.
-- Output hold at the AHB-Lite slave in both scan modes (A -0.006 ns, B -0.090 ns): the flow's
-  mode referred the bus ports to hclk only. The flow now times them against the scan modes'
-  clk_core reference too, which met hold in every mode on R17's revision A (R18).
-- Crossings: the hresetn crossings of scan_capture were not listed in the sign-off
-  configuration; with the entries of commit c438584 the check passes on R17's databases.
-- No full `make signoff` has run on commit c438584, so neither revision is signed off, and the
-  release run (`signoff run ... --release`) has not been made.
 - The root gates' enables are not observable in scan test (design review, G4).
 - The region-cycle check of the bench compares with figures recorded from the present RTL.
 - The planned 31,000 placed cells are exceeded; the specification records the measured counts.
+- The routed repair's repair_design put a sg13g2_buf_8 on the clk_core input net, ahead of the
+  clock tree's root buffer.
+- Five mutants survive in each revision: an unreachable FIFO entry bit (21), the bank gate's
+  test enable (27, 28), a constant in the sequencer's clear state (102) and the record FIFO's
+  push (103).
+- The least clock margins are the hclk port register skew of revision A (0.457 ns against
+  0.5 ns) and revision B's clk_core port register skew in the scan modes (0.586 ns against
+  0.6 ns).
