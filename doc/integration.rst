@@ -10,11 +10,11 @@ gradients from the gradient filter, sends labels to the blob DMA and is
 programmed by firmware over AHB-Lite. Its function is given in the
 specification and its ports and registers in the interface specification.
 
-The block is not signed off. Unless a table names another source, the figures
-in these notes come from run R17, the latest run of ``make signoff``, which
-built both revisions from a clean checkout to GDS and ran sign-off on both,
-and from the hand-off views built from the final databases of that run.
-Section 10 lists what is open.
+Both revisions are signed off. Unless a table names another source, the
+figures in these notes come from run R19, the run of ``make signoff`` that
+signed the block off, which built both revisions from a clean checkout to GDS
+and ran sign-off on both, and from the hand-off views that it built from the
+final databases. Section 10 gives the sign-off results and what remains open.
 
 =====================
 1. Outline and pins
@@ -28,7 +28,7 @@ in the specification, sections 14.1 and 14.2.
 Every signal pin is a rectangle on the outline's edge, on a routing track,
 0.20 µm wide and reaching 0.72 µm into the block. Within its span each group
 is placed in name order at an even pitch. The following table gives the pins
-as the abstract of run R17 places them, with the span that each group takes
+as the abstract of run R19 places them, with the span that each group takes
 along its edge, counted from the south-west corner. Both revisions have the
 same pins (section 9.5).
 
@@ -222,10 +222,10 @@ block's grid add, and the block takes the whole limit as its share, from the
 strap crossings to its cells and SRAM supply pins. The drop of the SoC's
 grid, from the supply pads to the straps over the block, is not part of that
 share and must be budgeted at the SoC level on top of it. The drops that run
-R17 measured are given below. They do not include the drop inside the SRAMs,
+R19 measured are given below. They do not include the drop inside the SRAMs,
 whose own grids the analysis does not see.
 
-.. list-table:: Static drop, run R17
+.. list-table:: Static drop, run R19
    :header-rows: 1
    :widths: 40 30 30
 
@@ -233,11 +233,11 @@ whose own grids the analysis does not see.
      - ``VDD``
      - ``VSS``
    * - A
-     - 0.051%
-     - 0.049%
+     - 0.0505%
+     - 0.0488%
    * - B
-     - 0.060%
-     - 0.051%
+     - 0.0594%
+     - 0.0508%
 
 ==========
 3. Clocks
@@ -286,12 +286,14 @@ fabric's registers against the ``hclk`` reference arrival, at each corner.
 
 The following table gives the latencies inside the block, counted from an
 ideal edge at the clock pin, without the driver that sign-off assumes. The
-earliest and latest sink arrivals are the clock tree path arcs of the timing
-models, and the reference arrivals were timed on the netlist with the
-parasitics of the same corner, both from the views built from the final
-databases of run R17 (section 9).
+earliest and latest sink arrivals are the rising clock tree path arcs of the
+timing models that run R19 built from its final databases (section 9). The
+reference arrival is sign-off's clock arrival at the reference register of
+the constraint files, less the share of the assumed driver, which is the
+difference between sign-off's latest arrival of that clock and the model's
+latest arc at the same corner.
 
-.. list-table:: Clock latency inside the block, views of run R17
+.. list-table:: Clock latency inside the block, run R19
    :header-rows: 1
    :widths: 12 12 13 13 13 13 12 12
 
@@ -305,59 +307,59 @@ databases of run R17 (section 9).
      - ``hclk`` reference
    * - A
      - slow
-     - 2.182 ns
-     - 2.681 ns
-     - 2.363 ns
-     - 1.186 ns
-     - 1.704 ns
+     - 2.178 ns
+     - 2.674 ns
+     - 2.358 ns
+     - 1.184 ns
+     - 1.698 ns
      - 1.243 ns
    * - A
      - typical
-     - 1.405 ns
-     - 1.718 ns
-     - 1.514 ns
-     - 0.754 ns
-     - 1.073 ns
+     - 1.403 ns
+     - 1.714 ns
+     - 1.512 ns
+     - 0.753 ns
+     - 1.069 ns
      - 0.789 ns
    * - A
      - fast
-     - 0.970 ns
-     - 1.185 ns
+     - 0.967 ns
+     - 1.182 ns
      - 1.036 ns
-     - 0.506 ns
-     - 0.726 ns
+     - 0.505 ns
+     - 0.723 ns
      - 0.538 ns
    * - B
      - slow
-     - 2.405 ns
-     - 2.889 ns
-     - 2.575 ns
-     - 1.061 ns
-     - 1.168 ns
-     - 1.108 ns
+     - 2.422 ns
+     - 2.908 ns
+     - 2.589 ns
+     - 1.063 ns
+     - 1.171 ns
+     - 1.110 ns
    * - B
      - typical
-     - 1.541 ns
-     - 1.842 ns
-     - 1.649 ns
-     - 0.682 ns
-     - 0.749 ns
-     - 0.712 ns
+     - 1.553 ns
+     - 1.856 ns
+     - 1.659 ns
+     - 0.684 ns
+     - 0.753 ns
+     - 0.715 ns
    * - B
      - fast
-     - 1.061 ns
+     - 1.072 ns
      - 1.271 ns
-     - 1.128 ns
-     - 0.463 ns
-     - 0.508 ns
-     - 0.483 ns
+     - 1.136 ns
+     - 0.464 ns
+     - 0.512 ns
+     - 0.485 ns
 
-The difference between the latest and the earliest ``clk_core`` arrival is
-the block's skew. The specification limits the ``clk_core`` insertion delay and
-skew at every corner, and sign-off limits the skew among the port registers
-of each clock. Section 10 gives these limits and the misses against them. The
-clock tree is built again with every change of the RTL or the flow, so the
-SoC's tree must be balanced to the figures of the views that it integrates.
+The specification limits the ``clk_core`` insertion delay and skew at every
+corner, and sign-off limits the skew among the port registers of each clock.
+Section 10 gives these limits, the figures measured against them and how
+those figures compare with the arcs of this table. The clock tree is built
+again with every change of the RTL or the flow, so the SoC's tree must be
+balanced to the figures of the views that it integrates.
 
 While ``test_mode`` is 1 the test clock multiplexer drives the ``hclk`` domain
 from ``clk_core``, and ``hclk`` is not used (section 6).
@@ -504,11 +506,11 @@ keep these bounds and must not time the crossings as synchronous paths.
 Every flip-flop of the block is a scan flip-flop in one of eight chains,
 which the flow stitches by placement and balances to within one flip-flop.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and shift runs at
-50 MHz. The chains of run R17 hold the flip-flops given in the following
+50 MHz. The chains of run R19 hold the flip-flops given in the following
 table, and a full load or unload takes as many ``clk_core`` cycles as the
 longest chain.
 
-.. list-table:: Scan chains, run R17
+.. list-table:: Scan chains, run R19
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -619,12 +621,12 @@ constraints. They differ as the following table gives.
    * - Name at sign-off
      - ``dormer``
      - ``dormer_revb``
-   * - Placed cells, run R17
-     - 39,649
-     - 40,515
-   * - Utilization, run R17
-     - 50.57%
-     - 51.30%
+   * - Placed cells, run R19
+     - 39,696
+     - 40,546
+   * - Utilization, run R19
+     - 50.62%
+     - 51.35%
 
 =================
 9. Hand-off views
@@ -700,10 +702,12 @@ is scaled from it, as sign-off scales it.
      - ``fast_1p32V_m55C``
      - 0.88 of nominal
 
-The views of both revisions were built from the final databases of run R17
-and timed in the stand-alone timing tool, from ``dormer.v``, the parasitics
-and the constraint files alone. Setup of ``func`` at the slow corner came out
-as sign-off of run R17 measured it, in both revisions.
+The views of both revisions were built from the final databases of run R19.
+The views of run R17, written by the same scripts, were timed in the
+stand-alone timing tool from ``dormer.v``, the parasitics and the constraint
+files alone, and setup of ``func`` at the slow corner came out as sign-off
+measured it in both revisions. The views of run R19 were not timed in this
+way.
 
 9.1 Layout
 ----------
@@ -737,15 +741,17 @@ starts from an ideal edge at the pin. Written with the assumed drivers, the
 slow models of run R17 had 0.05 ns more on every clock tree and
 clock-to-output arc. The setup of an input grew and its hold shrank by up to
 0.33 ns in revision A and 0.49 ns in revision B, both at
-``m_axis_label_tready``.
+``m_axis_label_tready``. This comparison, and the two others of this section
+that name run R17, were made on that run's models and were not repeated on
+those of run R19.
 
 The clock pins carry the block's earliest and latest insertion delay as
 clock tree path arcs (section 3), and setup, hold and clock-to-output arcs
 count from the clock pins. The capacitance of each output pin is that of the
 block's own wire on the output's net, which a timing tool adds to the SoC's
 load. Counted so, the clock-to-output of the slow and fast models of
-revision A matched the latest arrival at all 110 outputs, timed on the final
-database with the same parasitics, to within 1 ps.
+revision A of run R17 matched the latest arrival at all 110 outputs, timed on
+the final database with the same parasitics, to within 1 ps.
 
 The models leave out the following, and timing of the SoC on them is an
 estimate, which the SoC confirms on ``dormer.v`` with the parasitics and the
@@ -754,8 +760,8 @@ constraint files.
 * Each output arc holds the latest change of the output. The earliest change
   is the same for every output but ``s_ahb_hrdata``, which the register read
   multiplexer drives and which can change up to 0.66 ns before the arc at
-  the fast corner (revision A). The block's own sign-off holds every output
-  until the reference arrival (section 5).
+  the fast corner (revision A, run R17). The block's own sign-off holds
+  every output until the reference arrival (section 5).
 * The models carry no on-chip variation derate, which the SoC applies on
   top, no power figures and no scan paths, since ``test_mode`` and
   ``scan_en`` are 0 in functional mode. Scan shift and capture are timed on
@@ -783,12 +789,12 @@ layout is in the abstract with the same direction, use, layer and rectangles
 and no other pin is, the size matches the die, the supply pins are TopMetal1
 stripes, every signal pin reaches the outline's edge, each of Metal1 to
 TopMetal1 is obstructed over the outline and nothing lies on TopMetal2. The
-abstracts of both revisions of run R17 passed, and the check failed on copies
-without supply pins, with the TopMetal1 obstruction moved to TopMetal2 and
-with ``clk_core`` moved by one track.
+abstracts of both revisions of run R19 passed. On the abstracts of run R17
+the check failed on copies without supply pins, with the TopMetal1
+obstruction moved to TopMetal2 and with ``clk_core`` moved by one track.
 
-The abstract of revision A, which is the same file in runs R14 and R17, was
-also placed in an otherwise empty OpenROAD design. The router reached pins
+The abstract of revision A, which is the same file in runs R14, R17 and R19,
+was also placed in an otherwise empty OpenROAD design. The router reached pins
 on all four edges from outside the outline, and a macro grid with only a
 connection from TopMetal2 to TopMetal1 put a via at each of the crossings of
 section 2 although the obstruction covers the stripes.
@@ -800,54 +806,118 @@ section 2 although the obstruction covers the stripes.
 ``build/handoff/dormer.lef`` and ``build/handoff-revb/dormer.lef``. It
 reports every pin whose name, direction, use, layer or rectangles differ,
 and any difference of the outline, and it fails on any difference. The
-abstracts of the two revisions in run R17 were identical, with 245 pins and
+abstracts of the two revisions in run R19 were identical, with 245 pins and
 302 shapes, and sign-off's frozen check of revision B against revision A
 found no change of pins, pin order or outline. A copy of revision A's
 abstract with ``clk_core`` moved by one track failed the comparison.
 
-===========================
-10. Items not signed off
-===========================
+=============================
+10. Sign-off and open items
+=============================
 
-The block has not been signed off. In run R17 both revisions ended with
-SIGNOFF FAIL on the two checks that the following table lists. DRC, LVS,
-routing, antennas, equivalence, the gate-level bench, coverage, mutants,
-slew, capacitance, clock slew, port skew and the static drop of section 2
-pass in both, the project's own clock, idle-power, utilization, scan and
-four-state checks pass in both, and the pins of both are identical. Timing
-is in ``func`` at the slow corner unless the item names another mode.
+Both revisions are signed off. In run R19 the sign-off step of
+``make signoff`` ended with SIGNOFF FAIL in both revisions only because the
+pending list still held a row for slack in each, under which nothing failed
+any more.
+Every check, slack included, passed otherwise. With the pending list emptied,
+``make release`` ran sign-off with its release bars on the same databases,
+and both revisions ended with SIGNOFF PASS, revision A with 30 checks passed
+and revision B with 31, because its frozen check against revision A also
+applies. DRC, LVS, routing, antennas, equivalence, the gate-level bench,
+coverage, mutants, crossings, slew, capacitance, fanout and the static drop of
+section 2 pass in both, the project's own clock, idle-power, utilization, scan
+and four-state checks pass in both, and the pins of both are identical
+(section 9.5).
 
-.. list-table:: Open items, run R17
+The following table gives the sign-off figures that the other sections do not
+give, with their limits. Timing is in ``func`` at the slow corner unless the
+row names another mode or corner.
+
+.. list-table:: Sign-off results, run R19
    :header-rows: 1
-   :widths: 28 26 26 20
+   :widths: 34 24 24 18
 
-   * - Item
+   * - Figure
      - Revision A
      - Revision B
      - Limit
    * - Setup of ``clk_core``
-     - −0.088 ns at 25 endpoints, total −0.866 ns
-     - met, +0.037 ns
-     - 0
+     - +0.038 ns
+     - +0.059 ns
+     - at least 0
+   * - Hold, worst of all modes, fast corner
+     - +0.040 ns
+     - +0.051 ns
+     - at least 0
    * - Output hold at the AHB-Lite slave, ``scan_shift`` and
+       ``scan_capture``, fast corner
+     - +0.062 ns
+     - +0.063 ns
+     - at least 0
+   * - Port register skew, worst clock
+     - 0.457 ns (``hclk``)
+     - 0.126 ns (``clk_core``)
+     - at most 0.5 ns
+   * - Port register skew of ``clk_core``, ``scan_shift`` and
        ``scan_capture``
-     - −0.006 ns at ``s_ahb_hrdata``, fast corner
-     - −0.090 ns at ``s_ahb_hresp``, typical corner
-     - 0
-   * - Crossings of ``hresetn`` in ``scan_capture``
-     - 214 crossings not listed
-     - 226 crossings not listed
-     - every crossing listed
+     - 0.456 ns
+     - 0.586 ns
+     - at most 0.6 ns
+   * - Clock slew, typical corner
+     - 108 ps
+     - 104 ps
+     - at most 150 ps
+   * - ``clk_core`` insertion delay, slow, typical and fast corners
+     - 2.168, 1.383 and 0.952 ns
+     - 2.406, 1.533 and 1.054 ns
+     - at most 3.0 ns
+   * - ``clk_core`` skew, slow, typical and fast corners
+     - 0.400, 0.257 and 0.178 ns
+     - 0.456, 0.292 and 0.199 ns
+     - at most 0.6 ns
+   * - Idle standard-cell power against the sustained workload's
+     - 5.7% (2.484 of 43.936 mW)
+     - 5.2% (2.285 of 43.794 mW)
+     - at most 15%
+   * - Power of the sustained workload, typical corner
+     - 51.27 mW
+     - 51.12 mW
+     - none
 
-The two hold misses lie on paths that the flow's own mode did not time,
-because it referred the bus ports to ``hclk`` alone. The flow now also times
-them against the ``clk_core`` reference of the scan modes, and on revision
-A's routed database of R17 two more repair rounds then met hold in every
-mode and left setup at −0.055 ns at 10 endpoints, in the walker loop (run
-R18). The ``hresetn`` crossings of ``scan_capture`` now stand in the
-sign-off configuration beside those of ``core_rst_n``, and the crossings
-check passes on the databases of R17 with them.
+The insertion delay and skew are those of the project's clock report, which
+counts from the clock pin over every ``clk_core`` sink, the SRAM clock pins
+included. The ``hresetn`` crossings of ``scan_capture`` are listed in the
+sign-off configuration beside those of ``core_rst_n``, so the crossings check
+finds no unlisted crossing in either revision.
 
-The SoC's floorplan can take the outline, the pins and the abstract as final.
-The timing models and parasitics of section 9 carry revision A's setup miss,
-so the SoC's timing must not treat them as signed off.
+The following items remain open or weak in both revisions:
+
+* The enables of the root clock gates are not observable in scan test
+  (design review, G4).
+* The testbench's check of the region cycles compares against figures
+  recorded from the present RTL.
+* The placed cells of section 8 exceed the planned 31,000.
+* The routed repair (``repair_design``) put a ``sg13g2_buf_8`` on the
+  ``clk_core`` input net, ahead of the clock tree's root buffer. This is a
+  known weakness of that repair. The buffer lies inside the block, so its
+  delay is part of the arcs of section 3.
+* Five mutants survive in each revision, as the mutants notes of the sign-off
+  report give them. Of the full set, 21 holds one bit of the descent write
+  FIFO's entries at 1, 27 holds the bank gate's test enable at 1 at one
+  walker gate and 28 holds it at 0. Of the control set, 102 inverts a
+  constant in the sequencer's clear state and 103 holds the record FIFO's
+  push at 0.
+* The clock report's sink arrivals lie 0.2 to 0.5 ns below the clock tree
+  arcs of section 3 and below sign-off's own clock arrivals, the most at the
+  slow corner, and the cause has not been found. Measured by the arcs of
+  section 3, both revisions also stay within the insertion and skew limits,
+  with less margin.
+* Figures that rest on an abstract or typical-only model are estimates. The
+  static drop of section 2 does not see the SRAMs' own grids, the power
+  figures are computed at the typical corner only, and timing of the SoC on
+  the timing models of section 9.3 is an estimate until the SoC confirms it
+  on ``dormer.v``.
+
+The SoC's floorplan can take the outline, the pins and the abstract as final,
+and its timing can take the views of section 9 as those of the signed-off
+databases.

@@ -29,6 +29,7 @@ R16  working   global route    +0.047    n/a       n/a        0         not run 
 R17  3e6bfec   sign-off        -0.088    -0.866    -0.006     0         0         783,122 µm², 50.57%; rev. B +0.037, 51.30%
 R18  c438584   sign-off        -0.055    -0.288    met        0         not run   two more repair rounds on R17 (A)
 R19  b52c231   release         +0.038    0.000     +0.040     0         0         783,982 µm², 50.62%; rev. B +0.059, 51.35%
+R20  2daefff   sign-off        +0.038    0.000     +0.040     0         0         repeat of R19 from a clean clone, same figures
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
@@ -46,3 +47,4 @@ revision A, and revision B's setup and utilization follow it. R18 ran two repair
 sign-off's timing checks on R17's revision A only. R19 is ``make signoff`` of both revisions
 followed by the release bars of sign-off on the same databases at commit 2daefff; its figures
 are sign-off's, its row gives revision A, and revision B's setup and utilization follow it.
+R20 repeated ``make signoff`` at commit 2daefff and passed sign-off in both revisions.

@@ -121,3 +121,18 @@ The clock figures equal R17's, since the stages up to the tree are the
 same. The hclk port register skew of revision A, 0.457 ns against a limit
 of 0.5 ns, and revision B's clk_core port register skew in the scan modes,
 0.586 ns against 0.6 ns, have the least margin of the clock items.
+
+6. Repeat, R20
+==============
+
+``make signoff RECORD=--record`` ran again in a clean clone of commit
+2daefff, with an empty build folder, and ended with ``signoff: 7 passed, 0
+failed``. Both revisions gave SIGNOFF PASS, and every figure that it wrote
+into runs/signoff.csv equals R19's, so the flow repeats exactly with its
+pinned thread counts.
+
+.. code-block:: text
+
+   SIGNOFF PASS dormer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS dormer_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff: 7 passed, 0 failed

@@ -15,7 +15,9 @@ PASS) on the databases that `make signoff` built from a clean checkout in run R1
 b52c231 for every stage that builds them; the release run at commit 2daefff, which only emptied
 the pending list and added `make release`). The outline is fixed at 1,820.16 x 1,213.38 um, and
 the RTL freeze admitted one change, the root gates of every clk_core register (specification,
-section 18). Figures come from R19.
+section 18). Run R20 repeated `make signoff` from a clean checkout of commit 2daefff and gave
+SIGNOFF PASS for both revisions with the same figures (`signoff: 7 passed, 0 failed`). Figures
+come from R19.
 
 ## Targets and measured results
 
@@ -117,6 +119,10 @@ Nothing stands in signoff/pending. The following weaknesses remain.
 - Five mutants survive in each revision: an unreachable FIFO entry bit (21), the bank gate's
   test enable (27, 28), a constant in the sequencer's clear state (102) and the record FIFO's
   push (103).
+- The project's clock report reads clk_core arrivals 0.2 to 0.5 ns below the clock arcs of the
+  hand-off timing models and sign-off's own arrivals, most at the slow corner. Taken from the
+  model arcs, revision B's slow insertion would be 2.908 ns and the skew at most 0.496 ns, still
+  within the limits. The cause is not found; the via resistance of the extraction is ruled out.
 - The least clock margins are the hclk port register skew of revision A (0.457 ns against
   0.5 ns) and revision B's clk_core port register skew in the scan modes (0.586 ns against
   0.6 ns).
