@@ -123,6 +123,8 @@ Nothing stands in signoff/pending. The following weaknesses remain.
   hand-off timing models and sign-off's own arrivals, most at the slow corner. Taken from the
   model arcs, revision B's slow insertion would be 2.908 ns and the skew at most 0.496 ns, still
   within the limits. The cause is not found; the via resistance of the extraction is ruled out.
+- The repair loop extracts with the via resistance stored in the flow's databases (2 ohms a
+  cut on Via1 to Via4, against the kit's 20); its verdicts agreed with sign-off's in R17 to R19.
 - The least clock margins are the hclk port register skew of revision A (0.457 ns against
   0.5 ns) and revision B's clk_core port register skew in the scan modes (0.586 ns against
   0.6 ns).
