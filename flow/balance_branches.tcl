@@ -212,6 +212,68 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 puts "Early sink buffers inserted: $early_buffers"
 
+# ----------------------------------------------------------------------------
+# Test clock path
+# ----------------------------------------------------------------------------
+
+# In the scan modes the test clock multiplexer puts the hclk registers on
+# clk_core by a path much shorter than the root gate branches: in R23 they
+# arrived 0.645 ns ahead of the port registers' mean at the slow corner,
+# against sign-off's 0.6 ns. A chain of the tree's buffer ahead of the
+# multiplexer's clk_core input delays them in test mode only, until their
+# mean lies within half a buffer delay of the clk_core registers' mean.
+# Case analysis on test_mode holds while they are measured.
+proc mean_arrival {instances} {
+  set wanted [dict create]
+  foreach name $instances {
+    dict set wanted $name 1
+  }
+  set source [get_property $::source_pin arrival_max_rise]
+  set sum    0.0
+  set count  0
+  foreach pin [all_registers -clock_pins] {
+    if {![dict exists $wanted [get_full_name [get_cells -of_objects $pin]]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise] - $source}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 955 "No register of [llength $instances] found in timing"
+  }
+  return [expr {$sum / $count}]
+}
+
+set test_mux       [$block findInst u_hclk_mux.u_cell]
+set test_input     [get_pins u_hclk_mux.u_cell/A1]
+set test_registers [clocked_instances [[$test_mux findITerm X] getNet]]
+set core_registers [dict keys $::branch_of]
+lassign [$test_mux getLocation] x y
+
+set_case_analysis 1 [get_ports test_mode]
+set core_mean [mean_arrival $core_registers]
+set test_mean [mean_arrival $test_registers]
+puts [format "Test mode means before the chain: clk_core %.3f, hclk registers %.3f ns" $core_mean $test_mean]
+
+set test_delays 0
+set half_step   0.05
+while {$core_mean - $test_mean > $half_step} {
+  incr test_delays
+  insert_buffer -buffer_cell $delay_cell -load_pins $test_input \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name test_clock_delay_$test_delays -net_name test_clock_delay_net_$test_delays
+  [$block findNet test_clock_delay_net_$test_delays] setSigType CLOCK
+  estimate_parasitics -placement
+  set later [mean_arrival $test_registers]
+  if {$later - $test_mean <= 0.0} {
+    utl::error FLW 956 "Delay buffer before the test clock multiplexer added no delay"
+  }
+  set half_step [expr {($later - $test_mean) / 2.0}]
+  set test_mean $later
+}
+set core_mean [mean_arrival $core_registers]
+unset_case_analysis [get_ports test_mode]
+puts [format "Test mode means after %d buffers: clk_core %.3f, hclk registers %.3f ns" \
+  $test_delays $core_mean $test_mean]
+
 set spans [branch_spans]
 puts [format "%-26s %9s %9s" "branch after balancing" earliest latest]
 dict for {branch span} $spans {
