@@ -260,7 +260,7 @@ while {$core_mean - $test_mean > $half_step} {
   insert_buffer -buffer_cell $delay_cell -load_pins $test_input \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name test_clock_delay_$test_delays -net_name test_clock_delay_net_$test_delays
-  [$block findNet test_clock_delay_net_$test_delays] setSigType CLOCK
+  [[$test_mux findITerm A1] getNet] setSigType CLOCK
   estimate_parasitics -placement
   set later [mean_arrival $test_registers]
   if {$later - $test_mean <= 0.0} {
