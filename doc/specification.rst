@@ -951,6 +951,20 @@ The ``clk_core`` tree is built in the following steps.
 5. Sinks that still arrive more than 0.45 ns ahead of the latest sink, most
    of them on inner nets of their branch, get a buffer shared by the early
    sinks of each net, until none is left.
+6. The test clock multiplexer's ``clk_core`` input gets a chain of the
+   tree's own buffer, until the mean arrival of the ``hclk`` registers in
+   test mode lies within half a buffer delay of the mean arrival of the
+   ``clk_core`` registers. In ``func`` the multiplexer selects ``hclk``, so
+   the chain delays no functional clock.
+
+Step 6 serves the port register skew of the scan modes, where sign-off
+allows the registers on port paths at most 0.6 ns from their mean arrival.
+The ``hclk`` registers reach the multiplexer over a short path, and without
+the chain they arrived 0.645 ns ahead of that mean in release 1.1's outline
+(run R23). On revision A's placement of R22, with estimated parasitics at the
+slow corner, the ``hclk`` registers' mean lay 0.693 ns ahead of the
+``clk_core`` registers' mean of 2.576 ns, and seven buffers brought it to
+0.017 ns after it (run R24).
 
 The ``clk_core`` insertion delay must stay at or below 3.0 ns and the skew
 at or below 0.6 ns in ``func`` over every register clock pin and every SRAM

@@ -33,6 +33,7 @@ R20  2daefff   sign-off        +0.038    0.000     +0.040     0         0       
 R21  cdcdcae   global route    +0.119    0.000     -0.196     0         not run   rev. B 755,585 µm², 52.77%; 296 rows
 R22  dd7c632   repair loop     -0.796    n/a       -0.480     0         not run   stopped; size recovery shrank clock cells
 R23  dbceb41   sign-off (A)    +0.016    0.000     +0.043     0         not run   745,606 µm², 52.07%; rev. B loop unfinished
+R24  1571b03   clock tree (A)  +0.196    n/a       n/a        n/a       not run   test clock chain of 7 buffers, R22's placement
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
@@ -59,3 +60,5 @@ R22 is the first ``make signoff`` of release 1.1, stopped in revision A's first 
 its row gives that round's verdict. R23 restarted R22's clone from global route at commit
 dbceb41. Its row gives revision A's verdict on the repair loop's last input; sign-off ran on
 revision A only and failed on the tie nets' parasitics and the scan-mode port register skew.
+R24 ran the clock tree stage of revision A on R22's placement; its WNS is the walker loop's
+slack after the stage's repair, on estimated parasitics.
