@@ -326,9 +326,9 @@ modes by their name in the constraints.
        fails the stage. The specification, sections 12.5 and 12.6.
      - R21: the walker loop's slack at each stage of revision B's trial,
        and the loop with a round limit of one on a release 1.0 database,
-       which failed the stage. R23: revision A's repair loop met with the
-       walker loop at +0.131 ns and sign-off's setup passed. Revision B's
-       final sign-off is still to run.
+       which failed the stage. R25: the loop met in round 3 in revision A
+       and round 4 in revision B, with the walker loop at +0.290 ns and
+       +0.254 ns, and sign-off's setup passed at +0.082 ns and +0.056 ns.
    * - T2
      - A band of half a point around 53% would fail the utilization check.
        The check fails above 53.0%, one row moves revision B by about
@@ -341,9 +341,9 @@ modes by their name in the constraints.
        growth is taken from a measured run. The specification,
        section 15.6.
      - R21: revision B's trial at 52.77% at global routing, projected at
-       52.88%. R23: revision A's final database at 52.07%, a growth of
-       1,844 µm² from global routing. Revision B's final utilization is
-       still to be measured.
+       52.88%. R25: revision B's final database at 52.87%, a growth of
+       3,696 µm² from the size recovery at global routing, and revision A
+       at 51.99%.
    * - T3
      - The clock limits would have been judged on a report that reads 17 to
        20% low. In R19 the report gave 2.168 ns at revision A's slow corner
@@ -358,9 +358,10 @@ modes by their name in the constraints.
        and the scan-mode spread is recorded with the scan modes' hold
        slack. The specification, section 12.3.
      - R21: the term-by-term trace on R20's databases, and the report
-       failing on a model whose arc was raised by 0.02 ns. R23: revision
-       A's figures at three corners on its own views. Revision B's are
-       still to be measured.
+       failing on a model whose arc was raised by 0.02 ns. R25: both
+       revisions' figures at three corners on their own views, insertion
+       2.606 ns and 2.737 ns and skew 0.468 ns and 0.420 ns at the slow
+       corner.
    * - T4
      - The feed points of the static drop would have stayed on the release
        1.0 grid. The committed points reach x = 1,785.24 µm and
@@ -374,8 +375,8 @@ modes by their name in the constraints.
        and ``make signoff`` and ``make release`` run it before sign-off.
        The integration notes, section 2.
      - R21: the check failing on release 1.0's points and passing on the
-       new ones. Sign-off's drop check in the new outline is still to
-       run.
+       new ones. R25: the check passed before sign-off in both revisions,
+       and sign-off's drop check read 0.053% and 0.059%.
    * - T5
      - Tie cells shared without a bound would break the fanout limit. The
        kit's Liberty sets a default maximum fanout of 8, and the routed
@@ -385,6 +386,7 @@ modes by their name in the constraints.
      - A tie cell serves at most eight nearby loads. The specification,
        section 12.6.
      - R21: 657 ``sg13g2_tiehi`` and 84 ``sg13g2_tielo`` for 5,921 loads
-       at placement. R23: sign-off's electrical check passed in revision
-       A. Its parasitics check failed on the tie nets, which carried their
-       cells' names, and the nets now have names of their own.
+       at placement. R23: sign-off's parasitics check failed on the tie
+       nets, which carried their cells' names, and the nets now have names
+       of their own. R25: sign-off's electrical and parasitics checks
+       passed in both revisions.

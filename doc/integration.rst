@@ -14,11 +14,11 @@ The block comes in two releases. Release 1.0, in the outline fixed at RTL
 freeze, is signed off in both revisions by run R19. Release 1.1 is a
 derivative in a smaller outline, with the same RTL, pins in the same order
 on the same edges and layers, shared tie cells and area recovery, and it is
-not yet signed off. Sections 1 and 2 describe release 1.1's outline, pins
-and supply connection, from revision B's trial in run R21. Unless a table
-names another source, the figures of the other sections are release 1.0's,
-from run R19 and the hand-off views that it built from its final databases.
-Section 10 gives the sign-off results and what remains open.
+signed off in both revisions by run R25. These notes describe release 1.1.
+Unless a table names another source, their figures come from run R25 and
+the hand-off views that it built from its final databases, and each
+section says where release 1.0 differs. Section 10 gives the sign-off
+results and what remains open.
 
 =====================
 1. Outline and pins
@@ -32,11 +32,11 @@ specification, sections 14.1 and 14.2.
 Every signal pin is a rectangle on the outline's edge, on a routing track,
 0.20 µm wide and reaching 0.72 µm into the block. Within its span each group
 is placed in name order at an even pitch. The following table gives the pins
-as revision B's trial database of run R21 places them, with the span that
-each group takes along its edge, counted from the south-west corner. The
-pin places follow from the outline and the macros alone, so the final
-databases of both revisions carry the same pins. The pin comparison of
-section 9.5 has not yet run on release 1.1's abstracts.
+as the final databases of run R25 place them, with the span that each
+group takes along its edge, counted from the south-west corner. The pin
+places follow from the outline and the macros alone, so the final
+databases of both revisions carry the same pins, which the pin comparison
+of section 9.5 confirms.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -247,9 +247,24 @@ the power of the sustained workload. The drops of the SoC's grid and of the
 block's grid add, and the block takes the whole limit as its share, from the
 strap crossings to its cells and SRAM supply pins. The drop of the SoC's
 grid, from the supply pads to the straps over the block, is not part of that
-share and must be budgeted at the SoC level on top of it. The drops of
-release 1.1 at the crossings above have not yet been measured. They do not include the drop inside the SRAMs, whose
-own grids the analysis does not see.
+share and must be budgeted at the SoC level on top of it. The drops that
+sign-off measured in run R25, fed at the crossings above, are given below.
+They do not include the drop inside the SRAMs, whose own grids the analysis
+does not see.
+
+.. list-table:: Static drop, run R25
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Revision
+     - ``VDD``
+     - ``VSS``
+   * - A
+     - 0.053%
+     - 0.046%
+   * - B
+     - 0.052%
+     - 0.059%
 
 ==========
 3. Clocks
@@ -299,13 +314,13 @@ fabric's registers against the ``hclk`` reference arrival, at each corner.
 The following table gives the latencies inside the block, counted from an
 ideal edge at the clock pin, without the driver that sign-off assumes. The
 earliest and latest sink arrivals are the rising clock tree path arcs of the
-timing models that run R19 built from its final databases (section 9). The
+timing models that run R25 built from its final databases (section 9). The
 reference arrival is sign-off's clock arrival at the reference register of
 the constraint files, less the share of the assumed driver, which is the
 difference between sign-off's latest arrival of that clock and the model's
 latest arc at the same corner.
 
-.. list-table:: Clock latency inside the block, run R19
+.. list-table:: Clock latency inside the block, run R25
    :header-rows: 1
    :widths: 12 12 13 13 13 13 12 12
 
@@ -319,52 +334,56 @@ latest arc at the same corner.
      - ``hclk`` reference
    * - A
      - slow
-     - 2.178 ns
-     - 2.674 ns
-     - 2.358 ns
-     - 1.184 ns
-     - 1.698 ns
-     - 1.243 ns
+     - 2.113 ns
+     - 2.581 ns
+     - 2.332 ns
+     - 1.120 ns
+     - 1.189 ns
+     - 1.142 ns
    * - A
      - typical
-     - 1.403 ns
-     - 1.714 ns
-     - 1.512 ns
-     - 0.753 ns
-     - 1.069 ns
-     - 0.789 ns
+     - 1.351 ns
+     - 1.649 ns
+     - 1.499 ns
+     - 0.715 ns
+     - 0.757 ns
+     - 0.727 ns
    * - A
      - fast
-     - 0.967 ns
-     - 1.182 ns
-     - 1.036 ns
-     - 0.505 ns
-     - 0.723 ns
-     - 0.538 ns
+     - 0.933 ns
+     - 1.131 ns
+     - 1.030 ns
+     - 0.482 ns
+     - 0.513 ns
+     - 0.489 ns
    * - B
      - slow
-     - 2.422 ns
-     - 2.908 ns
-     - 2.589 ns
-     - 1.063 ns
-     - 1.171 ns
-     - 1.110 ns
+     - 2.291 ns
+     - 2.711 ns
+     - 2.493 ns
+     - 1.272 ns
+     - 1.805 ns
+     - 1.363 ns
    * - B
      - typical
-     - 1.553 ns
-     - 1.856 ns
-     - 1.659 ns
-     - 0.684 ns
-     - 0.753 ns
-     - 0.715 ns
+     - 1.482 ns
+     - 1.730 ns
+     - 1.602 ns
+     - 0.814 ns
+     - 1.140 ns
+     - 0.871 ns
    * - B
      - fast
-     - 1.072 ns
-     - 1.271 ns
-     - 1.136 ns
-     - 0.464 ns
-     - 0.512 ns
-     - 0.485 ns
+     - 1.033 ns
+     - 1.186 ns
+     - 1.101 ns
+     - 0.562 ns
+     - 0.765 ns
+     - 0.591 ns
+
+Release 1.0's latencies differ, since its trees were built in another
+outline. Its latest ``clk_core`` arcs at the slow corner were 2.674 ns in
+revision A and 2.908 ns in revision B (run R19).
 
 The specification limits the ``clk_core`` insertion delay and skew at every
 corner, and sign-off limits the skew among the port registers of each clock.
@@ -374,7 +393,9 @@ again with every change of the RTL or the flow, so the SoC's tree must be
 balanced to the figures of the views that it integrates.
 
 While ``test_mode`` is 1 the test clock multiplexer drives the ``hclk`` domain
-from ``clk_core``, and ``hclk`` is not used (section 6).
+from ``clk_core``, and ``hclk`` is not used (section 6). In release 1.1 a
+chain of clock buffers ahead of the multiplexer's ``clk_core`` input
+brings the ``hclk`` registers to the mean ``clk_core`` arrival in test mode.
 
 ==========
 4. Resets
@@ -518,11 +539,11 @@ keep these bounds and must not time the crossings as synchronous paths.
 Every flip-flop of the block is a scan flip-flop in one of eight chains,
 which the flow stitches by placement and balances to within one flip-flop.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and shift runs at
-50 MHz. The chains of run R19 hold the flip-flops given in the following
+50 MHz. The chains of runs R19 and R25 hold the flip-flops given in the following
 table, and a full load or unload takes as many ``clk_core`` cycles as the
 longest chain.
 
-.. list-table:: Scan chains, run R19
+.. list-table:: Scan chains, runs R19 and R25
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -633,12 +654,12 @@ constraints. They differ as the following table gives.
    * - Name at sign-off
      - ``dormer``
      - ``dormer_revb``
-   * - Placed cells, run R19
-     - 39,696
-     - 40,546
-   * - Utilization, run R19
-     - 50.62%
-     - 51.35%
+   * - Placed cells, run R25
+     - 34,323
+     - 35,171
+   * - Utilization, run R25
+     - 51.99%
+     - 52.87%
 
 =================
 9. Hand-off views
@@ -714,12 +735,12 @@ is scaled from it, as sign-off scales it.
      - ``fast_1p32V_m55C``
      - 0.88 of nominal
 
-The views of both revisions were built from the final databases of run R19.
+The views of both revisions were built from the final databases of run R25.
 The views of run R17, written by the same scripts, were timed in the
 stand-alone timing tool from ``dormer.v``, the parasitics and the constraint
 files alone, and setup of ``func`` at the slow corner came out as sign-off
-measured it in both revisions. The views of run R19 were not timed in this
-way.
+measured it in both revisions. The views of runs R19 and R25 were not
+timed in this way.
 
 9.1 Layout
 ----------
@@ -755,7 +776,7 @@ clock-to-output arc. The setup of an input grew and its hold shrank by up to
 0.33 ns in revision A and 0.49 ns in revision B, both at
 ``m_axis_label_tready``. This comparison, and the two others of this section
 that name run R17, were made on that run's models and were not repeated on
-those of run R19.
+those of runs R19 and R25.
 
 The clock pins carry the block's earliest and latest insertion delay as
 clock tree path arcs (section 3), and setup, hold and clock-to-output arcs
@@ -801,7 +822,7 @@ layout is in the abstract with the same direction, use, layer and rectangles
 and no other pin is, the size matches the die, the supply pins are TopMetal1
 stripes, every signal pin reaches the outline's edge, each of Metal1 to
 TopMetal1 is obstructed over the outline and nothing lies on TopMetal2. The
-abstracts of both revisions of run R19 passed. On the abstracts of run R17
+abstracts of both revisions of runs R19 and R25 passed. On the abstracts of run R17
 the check failed on copies without supply pins, with the TopMetal1
 obstruction moved to TopMetal2 and with ``clk_core`` moved by one track.
 
@@ -818,8 +839,10 @@ section 2 although the obstruction covers the stripes.
 ``build/handoff/dormer.lef`` and ``build/handoff-revb/dormer.lef``. It
 reports every pin whose name, direction, use, layer or rectangles differ,
 and any difference of the outline, and it fails on any difference. The
-abstracts of the two revisions in run R19 were identical, with 245 pins and
-302 shapes, and sign-off's frozen check of revision B against revision A
+abstracts of the two revisions in run R25 were identical, with 245 pins and
+300 shapes, 243 signal pins and the 57 TopMetal1 stripes of the two supply
+pins. Release 1.0's abstracts of run R19 had 302 shapes, since its wider
+core held 59 stripes. In both runs sign-off's frozen check of revision B against revision A
 found no change of pins, pin order or outline. A copy of revision A's
 abstract with ``clk_core`` moved by one track failed the comparison.
 
@@ -827,26 +850,23 @@ abstract with ``clk_core`` moved by one track failed the comparison.
 10. Sign-off and open items
 =============================
 
-Both revisions of release 1.0 are signed off, and release 1.1 is not yet
-signed off (run R23 gives its state). In run R19 the sign-off step of
-``make signoff`` ended with SIGNOFF FAIL in both revisions only because the
-pending list still held a row for slack in each, under which nothing failed
-any more.
-Every check, slack included, passed otherwise. With the pending list emptied,
-``make release`` ran sign-off with its release bars on the same databases,
-and both revisions ended with SIGNOFF PASS, revision A with 30 checks passed
-and revision B with 31, because its frozen check against revision A also
-applies. DRC, LVS, routing, antennas, equivalence, the gate-level bench,
-coverage, mutants, crossings, slew, capacitance, fanout and the static drop of
-section 2 pass in both, the project's own clock, idle-power, utilization, scan
-and four-state checks pass in both, and the pins of both are identical
-(section 9.5).
+Both revisions of both releases are signed off. In run R25 the sign-off
+step of ``make signoff`` ended with SIGNOFF PASS in both revisions of
+release 1.1, revision A with 29 checks passed and revision B with 30,
+because its frozen check against revision A also applies. ``make release``
+then ran sign-off with its release bars on the same databases, with an
+empty pending list, and both revisions ended with SIGNOFF PASS. DRC, LVS,
+routing, antennas, parasitics, equivalence, the gate-level bench, coverage,
+mutants, crossings, slew, capacitance, fanout and the static drop of
+section 2 pass in both, the project's own clock, idle-power, utilization,
+scan and four-state checks pass in both, and the pins of both are identical
+(section 9.5). Release 1.0 passed the same way in runs R19 and R20.
 
 The following table gives the sign-off figures that the other sections do not
 give, with their limits. Timing is in ``func`` at the slow corner unless the
 row names another mode or corner.
 
-.. list-table:: Sign-off results, run R19
+.. list-table:: Sign-off results, run R25
    :header-rows: 1
    :widths: 34 24 24 18
 
@@ -855,53 +875,62 @@ row names another mode or corner.
      - Revision B
      - Limit
    * - Setup of ``clk_core``
-     - +0.038 ns
-     - +0.059 ns
+     - +0.082 ns
+     - +0.056 ns
      - at least 0
    * - Hold, worst of all modes, fast corner
-     - +0.040 ns
+     - +0.051 ns
      - +0.051 ns
      - at least 0
-   * - Output hold at the AHB-Lite slave, ``scan_shift`` and
-       ``scan_capture``, fast corner
-     - +0.062 ns
-     - +0.063 ns
+   * - Output hold, ``scan_shift`` and ``scan_capture``, fast corner
+     - +0.153 ns
+     - +0.107 ns
      - at least 0
    * - Port register skew, worst clock
-     - 0.457 ns (``hclk``)
-     - 0.126 ns (``clk_core``)
+     - 0.202 ns (``clk_core``)
+     - 0.173 ns (``clk_core``)
      - at most 0.5 ns
    * - Port register skew of ``clk_core``, ``scan_shift`` and
        ``scan_capture``
-     - 0.456 ns
-     - 0.586 ns
+     - 0.203 ns
+     - 0.173 ns
      - at most 0.6 ns
    * - Clock slew, typical corner
-     - 108 ps
-     - 104 ps
+     - 94 ps
+     - 124 ps
      - at most 150 ps
    * - ``clk_core`` insertion delay, slow, typical and fast corners
-     - 2.168, 1.383 and 0.952 ns
-     - 2.406, 1.533 and 1.054 ns
+     - 2.606, 1.677 and 1.138 ns
+     - 2.737, 1.767 and 1.208 ns
      - at most 3.0 ns
    * - ``clk_core`` skew, slow, typical and fast corners
-     - 0.400, 0.257 and 0.178 ns
-     - 0.456, 0.292 and 0.199 ns
+     - 0.468, 0.297 and 0.197 ns
+     - 0.420, 0.266 and 0.181 ns
      - at most 0.6 ns
    * - Idle standard-cell power against the sustained workload's
-     - 5.7% (2.484 of 43.936 mW)
-     - 5.2% (2.285 of 43.794 mW)
+     - 5.7% (2.479 of 43.420 mW)
+     - 5.8% (2.585 of 44.567 mW)
      - at most 15%
    * - Power of the sustained workload, typical corner
-     - 51.27 mW
-     - 51.12 mW
+     - 50.76 mW
+     - 51.89 mW
+     - none
+   * - Utilization
+     - 51.99%
+     - 52.87%
+     - 52.3% to 53.0% in revision B
+   * - Placed cells
+     - 34,323
+     - 35,171
      - none
 
-The insertion delay and skew are those of the project's clock report, which
-counts from the clock pin over every ``clk_core`` sink, the SRAM clock pins
-included. The ``hresetn`` crossings of ``scan_capture`` are listed in the
-sign-off configuration beside those of ``core_rst_n``, so the crossings check
-finds no unlisted crossing in either revision.
+The insertion delay and skew are those of the project's clock report, taken
+from the clock tree path arcs of the timing models (section 3), over every
+``clk_core`` sink, the SRAM clock pins included, with the larger of the two
+edges. The report's own timing of each final database agreed with the arcs
+within 0.005 ns. The ``hresetn`` crossings of ``scan_capture`` are listed in
+the sign-off configuration beside those of ``core_rst_n``, so the crossings
+check finds no unlisted crossing in either revision.
 
 The following items remain open or weak in both revisions:
 
@@ -921,14 +950,14 @@ The following items remain open or weak in both revisions:
   walker gate and 28 holds it at 0. Of the control set, 102 inverts a
   constant in the sequencer's clear state and 103 holds the record FIFO's
   push at 0.
-* The insertion delay and skew of the table above are those of release
-  1.0's clock report, whose extraction never reached the timer, so they lie
-  0.2 to 0.5 ns below the clock tree arcs of section 3. Measured by the
-  arcs, release 1.0 stays within the limits with 2.936 ns of insertion and
-  0.517 ns of skew at the slow corner in revision B (run R21). Release
-  1.1's report judges the limits on the arcs.
-* In release 1.1, revision A's ``clk_core`` port register skew in the scan
-  modes reads 0.645 ns against sign-off's 0.6 ns (run R23).
+* Release 1.0's own clock report read its insertion delay and skew 0.2 to
+  0.5 ns below the clock tree arcs, because its extraction never reached
+  the timer. Measured by the arcs, release 1.0 stays within the limits with
+  2.936 ns of insertion and 0.517 ns of skew at the slow corner in revision
+  B (run R21).
+* Revision B's ``hclk`` tree spreads by 0.533 ns at the slow corner
+  (section 3). Sign-off's ``hclk`` port register skew passes at
+  0.151 ns, and no limit applies to the spread itself.
 * Figures that rest on an abstract or typical-only model are estimates. The
   static drop of section 2 does not see the SRAMs' own grids, the power
   figures are computed at the typical corner only, and timing of the SoC on

@@ -999,8 +999,9 @@ spread of ``clk_core`` arrivals in these modes at each corner, beside the
 hold slack of the scan modes, as a figure with no limit. In release 1.0 the
 spread was 0.779 ns in revision A and 0.943 ns in revision B at the slow
 corner, with scan hold slack of +0.040 ns and +0.051 ns at the fast corner
-(run R21). In release 1.1 revision A's spread was 0.932 ns at the slow
-corner (run R23).
+(run R21). In release 1.1, with the test clock chain of step 6, it was
+0.468 ns in revision A and 0.648 ns in revision B at the slow corner, with
+scan hold slack of +0.051 ns in both at the fast corner (run R25).
 
 Synthesis gives each register enable one leaf gate, except where the enable
 comes from a bank read in the cycle of the read. Those registers, in the
@@ -1112,9 +1113,9 @@ three of the tree's buffers and a smaller cell in the ``hclk`` test
 multiplexer, which left hold misses of 0.48 ns at the register block that
 the routed repair could not mend (run R22). The flow's repairs then bring
 slew, capacitance, setup and hold back to their margins. With every
-exception in place the recovery took back 40 µm² in revision B and 642 µm²
-in revision A, with hold unchanged at +0.050 ns in the flow's estimate
-(run R23), because synthesis already maps for area.
+exception in place the recovery took back 978 µm² in revision B and
+691 µm² in revision A, with hold unchanged at +0.050 ns in the flow's
+estimate (run R25), because synthesis already maps for area.
 
 The cells that the routed repair adds for drive, slew and SRAM hold
 (section 12.5) are never taken back, because the recovery runs before
@@ -1616,10 +1617,9 @@ measured growth of 1,586 µm² (795,212 µm² on its final database). That gave
 296 rows with a projection of 52.91%, where 295 rows would give 53.39%.
 Revision B's trial in the 296-row outline measured 755,585 µm² and 52.77%
 at global route, a projection of 52.88% with R20's growth, inside the band,
-so the outline was fixed (run R21). With release 1.1's own flow revision A
-grew by 1,844 µm² from global route to its final database, at 52.07%
-(run R23). Revision B's growth is still to be measured, and the outline
-holds if it stays below about 3,500 µm².
+so the outline was fixed (run R21). In release 1.1's signed-off run revision B grew
+by 3,696 µm² from the size recovery at global route to its final database
+and ended at 52.87%, and revision A at 51.99% (run R25).
 
 Release 1.0's outline was derived the same way at RTL freeze, from revision
 A's area at global route on a provisional outline (runs R11 and R12). Closure

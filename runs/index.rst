@@ -5,7 +5,7 @@ Dormer-TWE run table
 Each run that decided something has a record in this folder, named after its number. The table
 below gives the figures of each run at the last stage it reached. Timing is clk_core at the slow
 corner in functional mode, from the flow's own report unless the notes below say otherwise.
-R19 is the first run signed off.
+R19 is the first run signed off, and R25 the first of release 1.1.
 
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 Run  Commit    Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC       Area
@@ -34,6 +34,7 @@ R21  cdcdcae   global route    +0.119    0.000     -0.196     0         not run 
 R22  dd7c632   repair loop     -0.796    n/a       -0.480     0         not run   stopped; size recovery shrank clock cells
 R23  dbceb41   sign-off (A)    +0.016    0.000     +0.043     0         not run   745,606 µm², 52.07%; rev. B loop unfinished
 R24  1571b03   clock tree (A)  +0.196    n/a       n/a        n/a       not run   test clock chain of 7 buffers, R22's placement
+R25  1571b03   release         +0.082    0.000     +0.051     0         0         744,358 µm², 51.99%; rev. B +0.056, 52.87%
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
@@ -62,3 +63,6 @@ dbceb41. Its row gives revision A's verdict on the repair loop's last input; sig
 revision A only and failed on the tie nets' parasitics and the scan-mode port register skew.
 R24 ran the clock tree stage of revision A on R22's placement; its WNS is the walker loop's
 slack after the stage's repair, on estimated parasitics.
+R25 is ``make signoff`` of both revisions of release 1.1 from a clean clone, followed by the
+release bars of sign-off on the same databases; its figures are sign-off's, its row gives
+revision A, and revision B's setup and utilization follow it.
