@@ -855,7 +855,8 @@ step of ``make signoff`` ended with SIGNOFF PASS in both revisions of
 release 1.1, revision A with 29 checks passed and revision B with 30,
 because its frozen check against revision A also applies. ``make release``
 then ran sign-off with its release bars on the same databases, with an
-empty pending list, and both revisions ended with SIGNOFF PASS. DRC, LVS,
+empty pending list, and both revisions ended with SIGNOFF PASS, revision A
+with 30 checks passed and revision B with 31. DRC, LVS,
 routing, antennas, parasitics, equivalence, the gate-level bench, coverage,
 mutants, crossings, slew, capacitance, fanout and the static drop of
 section 2 pass in both, the project's own clock, idle-power, utilization,

@@ -180,6 +180,15 @@ flip-flops and revision B's 832 to 833.
 
 ``make release`` ran sign-off with the release bars on R25's databases at
 commit 1571b03, with an empty pending list.
+Both revisions passed, and the ``record`` check now compared each figure
+with the values that the sign-off step had recorded.
+
+.. code-block:: text
+
+   SIGNOFF PASS dormer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dormer_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+The release run took 17 minutes.
 
 8. Not run and not checked
 ==========================
