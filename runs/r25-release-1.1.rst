@@ -198,5 +198,11 @@ The release run took 17 minutes.
 * The picture runs/r25-routed.png shows revision A's final database only.
 * Revision B's ``hclk`` tree spreads by 0.533 ns at the slow corner on its
   own arcs. Sign-off's port register skew of ``hclk`` passes at 0.151 ns,
-  and the specification sets no skew limit on ``hclk``. The cause of the
-  spread was not traced.
+  and the specification sets no skew limit on ``hclk``. The latest sink,
+  ``u_cdc_config.primed``, was traced after the run. It lies behind the
+  leaf clock gate of revision B's configuration crossing, about 350 µm
+  from the gate's tree, and three ``sg13g2_buf_8`` repeaters that the
+  repair at placement put on the gated clock net before the tree existed
+  carry its clock there. The flow holds clock nets out of repair only
+  from the clock tree on, and the change to hold them from placement on
+  was not made in release 1.1.

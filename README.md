@@ -167,7 +167,10 @@ Both releases are signed off and signoff/pending is empty. The following weaknes
   or so buffers, most of them sg13g2_buf_16, take about 102,000 um2, 14% of the standard-cell
   area, and are not part of the recovery.
 - Revision B's hclk tree spreads by 0.533 ns at the slow corner on its own arcs; sign-off's
-  hclk port register skew passes at 0.151 ns, and the cause of the spread was not traced. In the
+  hclk port register skew passes at 0.151 ns. The latest sink, u_cdc_config.primed, lies 350 um
+  from its leaf gate's tree behind three sg13g2_buf_8 that the repair at placement put on the
+  gated clock net before the tree was built; clock nets are held out of repair only from the
+  tree on (R25 record, section 8). In the
   scan modes two of its hclk registers arrive after the latest clk_core sink, the later by
   0.228 ns, which the scan-mode spread records (0.648 ns, no limit).
 - Revision B of release 1.1 leaves the least margins: clock slew 124 ps against 150 ps,
