@@ -7,16 +7,71 @@
 # share is global.
 #
 # The tree builder balances the branches behind the root gates only coarsely.
-# Each branch is measured by its sinks' clock arrivals, and every branch whose
-# middle arrival lies more than half a buffer delay ahead of the latest
-# branch's gets a chain of the tree's own buffer right after its root gate,
+# Each branch is measured by its sinks' clock latencies, and every branch
+# whose middle latency lies more than half a buffer delay ahead of the
+# latest branch's gets a chain of clock buffers right after its root gate,
 # so that the balance holds at the other corners too. Behind the gate, the
-# chain stops with its branch when the gate closes.
+# chain stops with its branch when the gate closes. Latencies are read on
+# both edges at every corner, and each step compares the later edge at the
+# slow corner.
 set block        [ord::get_db_block]
 set dbu          [$block getDbUnitsPerMicron]
-set delay_cell   sg13g2_buf_16
+set delay_cell   [lindex $::env(CLOCK_BUFFER_CELLS) 0]
+set ::dbu        $dbu
+set ::delay_cell $delay_cell
 set ::gate_cell  [[ord::get_db] findMaster sg13g2_slgcp_1]
 set ::source_pin [sta::get_port_pin [get_ports clk_core]]
+set ::slow_scene [lsearch -inline -glob [sta::scenes] slow*]
+
+# Arrivals of one clock at a pin in ns, keyed by scene and edge
+proc clock_arrivals {pin {wanted_clock clk_core}} {
+  set arrivals [dict create]
+  foreach edge {rise fall} {
+    foreach vertex [$pin vertices] {
+      set paths [$vertex path_iterator $edge max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        lassign [$path tag] - scene - clock
+        if {$clock ne $wanted_clock} continue
+        set key   [list $scene $edge]
+        set value [expr {[$path arrival] * 1e9}]
+        if {![dict exists $arrivals $key] || [dict get $arrivals $key] < $value} {
+          dict set arrivals $key $value
+        }
+      }
+      $paths finish
+    }
+  }
+  return $arrivals
+}
+
+# Latency after its port of one clock at every register and SRAM clock
+# pin whose instance is in the dictionary wanted, keyed by scene and edge
+proc sink_latencies {wanted {clock clk_core}} {
+  sta::find_timing
+  set source [clock_arrivals [sta::get_port_pin [get_ports $clock]] $clock]
+  set found  [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set instance [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $wanted $instance]} continue
+    set arrivals  [clock_arrivals $pin $clock]
+    set latencies [dict create]
+    dict for {key arrival} $source {
+      if {![dict exists $arrivals $key]} {
+        utl::error FLW 962 "No $clock arrival at [get_full_name $pin] for $key"
+      }
+      dict set latencies $key [expr {[dict get $arrivals $key] - $arrival}]
+    }
+    dict set found $pin $latencies
+  }
+  return $found
+}
+
+# The later of the two edges at the slow corner
+proc later_edge {latencies} {
+  return [expr {max([dict get $latencies [list $::slow_scene rise]], \
+                    [dict get $latencies [list $::slow_scene fall]])}]
+}
 
 # Names of the register and SRAM instances clocked behind a net, as timing
 # writes them, without the database's escapes
@@ -41,20 +96,22 @@ proc clocked_instances {net} {
   return $found
 }
 
-# Earliest and latest clock arrival of every branch, in ns after the port
-proc branch_spans {} {
-  set source [get_property $::source_pin arrival_max_rise]
+# Earliest and latest latency of every branch, or of the branches given,
+# later edge at the slow corner
+proc branch_spans {{branches {}}} {
+  set wanted $::branch_of
+  if {[llength $branches] > 0} {
+    set wanted [dict filter $::branch_of script {name branch} {expr {$branch in $branches}}]
+  }
   set spans [dict create]
-  foreach pin [all_registers -clock_pins] {
-    set instance [get_full_name [get_cells -of_objects $pin]]
-    if {![dict exists $::branch_of $instance]} continue
-    set branch  [dict get $::branch_of $instance]
-    set arrival [expr {[get_property $pin arrival_max_rise] - $source}]
+  dict for {pin latencies} [sink_latencies $wanted] {
+    set branch  [dict get $::branch_of [get_full_name [get_cells -of_objects $pin]]]
+    set latency [later_edge $latencies]
     if {[dict exists $spans $branch]} {
       lassign [dict get $spans $branch] low high
-      dict set spans $branch [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+      dict set spans $branch [list [expr {min($low, $latency)}] [expr {max($high, $latency)}]]
     } else {
-      dict set spans $branch [list $arrival $arrival]
+      dict set spans $branch [list $latency $latency]
     }
   }
   return $spans
@@ -81,7 +138,9 @@ foreach inst [$block getInsts] {
 
 # Delay buffers that the tree builder put between the clock port and the
 # root gates balance the branches by its own estimate, which missed the root
-# gates' drive. They are taken out, and the chains below replace them.
+# gates' drive. They are taken out, and the chains below replace them. The
+# ones inside the branches stay: taken out as well, they left sinks of one
+# branch 1.4 ns apart in R27's trials.
 proc trunk_delay_buffers {net} {
   set found {}
   foreach pin [$net getITerms] {
@@ -106,6 +165,20 @@ if {[llength $trunk_delays] > 0} {
   remove_buffers {*}$trunk_delays
 }
 
+# The new buffer that an insert_buffer put on a net, as the net's one load
+proc sole_load {net} {
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} {
+      lappend loads [$pin getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    utl::error FLW 957 "Net [$net getName] has [llength $loads] loads where one inserted buffer was expected"
+  }
+  return [lindex $loads 0]
+}
+
 # A root gate's cell is weak. Left to drive its branch's first wire, it took
 # 0.8 ns at the slow corner at global route. A buffer of the tree beside each
 # gate drives that wire instead. Before the tree is built, such a buffer
@@ -113,7 +186,7 @@ if {[llength $trunk_delays] > 0} {
 foreach gate $root_gates {
   lassign [$gate getLocation] x y
   set clock_net [[$gate findITerm GCLK] getNet]
-  insert_buffer -buffer_cell $delay_cell -net [get_nets [$clock_net getName]] \
+  insert_buffer -buffer_cell $::env(CLOCK_TREE_BUFFER) -net [get_nets [$clock_net getName]] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name root_drive_[$gate getId] \
     -net_name root_drive_net_[$gate getId]
@@ -125,6 +198,8 @@ foreach gate $root_gates {
 # Repeaters every 300 um took it to 96 ps but spread the branches by 0.1 ns
 # more, and every 400 um left 92 ps on a copy of that tree.
 repair_clock_nets -max_wire_length 400
+
+source [file join [file dirname [info script]] size_clock_tree.tcl]
 
 estimate_parasitics -placement
 set spans [branch_spans]
@@ -142,8 +217,8 @@ set target [tcl::mathfunc::max {*}[lmap span [dict values $spans] {middle $span}
 # Delay chains
 # ----------------------------------------------------------------------------
 
-# A buffer of the tree adds about 0.1 ns at the slow corner. Each branch
-# takes buffers until it lies within half of its last buffer's delay.
+# Each branch takes the smallest clock buffer that keeps the slew target,
+# one at a time, until it lies within half of its last buffer's delay.
 set inserted 0
 foreach gate $root_gates {
   set branch    [$gate getName]
@@ -157,7 +232,9 @@ foreach gate $root_gates {
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clock_delay_$inserted -net_name clock_delay_net_$inserted
     estimate_parasitics -placement
-    set later [middle [dict get [branch_spans] $branch]]
+    size_clock_buffer [sole_load [[$gate findITerm GCLK] getNet]]
+    estimate_parasitics -placement
+    set later [middle [dict get [branch_spans [list $branch]] $branch]]
     if {$later - $early <= 0.0} {
       utl::error FLW 954 "Delay buffer before $branch added no delay"
     }
@@ -172,45 +249,73 @@ foreach gate $root_gates {
 
 # A few sinks hang on inner nets of their branch and arrive well ahead of the
 # rest: at global route in R16, 31 of 6,538 lay more than 0.5 ns ahead of
-# the latest sink. Every sink more than early_limit ahead gets a buffer,
-# shared by the early sinks of one net, until none is left.
-set early_limit 0.45
-set early_buffers 0
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set source [get_property $::source_pin arrival_max_rise]
-  set arrivals {}
-  foreach pin [all_registers -clock_pins] {
-    set instance [get_full_name [get_cells -of_objects $pin]]
-    if {![dict exists $::branch_of $instance]} continue
-    lappend arrivals [list $pin [expr {[get_property $pin arrival_max_rise] - $source}]]
-  }
-  set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
-
-  set early_by_net [dict create]
-  foreach entry $arrivals {
-    lassign $entry pin arrival
-    if {$arrival < $latest - $early_limit} {
-      dict lappend early_by_net [get_full_name [get_nets -of_objects $pin]] $pin
+# the latest sink. Every sink more than CLOCK_EARLY_LIMIT ahead of the
+# latest of its clock, on either edge at any corner, gets a buffer, shared
+# by the early sinks of one net, until none is left. A sink still early
+# after the last pass stops the stage. The hclk registers go through the
+# same step, because in the scan modes they join the clk_core sinks and
+# their own spread counts there.
+proc buffer_early_sinks {wanted clock} {
+  set early_limit  $::env(CLOCK_EARLY_LIMIT)
+  set early_passes 6
+  set inserted     {}
+  for {set pass 1} {$pass <= $early_passes + 1} {incr pass} {
+    set latencies [sink_latencies $wanted $clock]
+    set latest    [dict create]
+    dict for {pin keyed} $latencies {
+      dict for {key latency} $keyed {
+        if {![dict exists $latest $key] || [dict get $latest $key] < $latency} {
+          dict set latest $key $latency
+        }
+      }
     }
-  }
-  if {[dict size $early_by_net] == 0} break
 
-  dict for {net pins} $early_by_net {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+    set early_by_net [dict create]
+    dict for {pin keyed} $latencies {
+      dict for {key latency} $keyed {
+        if {$latency < [dict get $latest $key] - $early_limit} {
+          dict lappend early_by_net [get_full_name [get_nets -of_objects $pin]] $pin
+          break
+        }
+      }
     }
-    incr early_buffers
-    insert_buffer -buffer_cell $delay_cell -load_pins $pins \
-      -location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]] \
-      -buffer_name clock_early_$early_buffers -net_name clock_early_net_$early_buffers
+    if {[dict size $early_by_net] == 0} break
+    if {$pass > $early_passes} {
+      utl::error FLW 958 "[dict size $early_by_net] $clock nets still carry sinks more than $early_limit ns early after $early_passes passes"
+    }
+
+    set sink_nets {}
+    dict for {net pins} $early_by_net {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      incr ::early_buffers
+      insert_buffer -buffer_cell $::delay_cell -load_pins $pins \
+        -location [list [expr {$sum_x / [llength $pins] / $::dbu}] [expr {$sum_y / [llength $pins] / $::dbu}]] \
+        -buffer_name clock_early_$::early_buffers -net_name clock_early_net_$::early_buffers
+      lappend sink_nets [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    }
+    estimate_parasitics -placement
+    foreach sink_net $sink_nets {
+      size_clock_buffer [[$sink_net getFirstOutput] getInst]
+    }
+    estimate_parasitics -placement
+    puts "Early $clock sink pass $pass: [dict size $early_by_net] nets buffered"
   }
-  estimate_parasitics -placement
 }
-puts "Early sink buffers inserted: $early_buffers"
+
+set ::early_buffers 0
+buffer_early_sinks $::branch_of clk_core
+set hclk_registers [dict create]
+foreach name [clocked_instances [[[$block findInst u_hclk_mux.u_cell] findITerm X] getNet]] {
+  dict set hclk_registers $name 1
+}
+buffer_early_sinks $hclk_registers hclk
+puts "Early sink buffers inserted: $::early_buffers, none more than $::env(CLOCK_EARLY_LIMIT) ns early"
 
 # ----------------------------------------------------------------------------
 # Test clock path
@@ -219,60 +324,117 @@ puts "Early sink buffers inserted: $early_buffers"
 # In the scan modes the test clock multiplexer puts the hclk registers on
 # clk_core by a path much shorter than the root gate branches: in R23 they
 # arrived 0.645 ns ahead of the port registers' mean at the slow corner,
-# against sign-off's 0.6 ns. A chain of the tree's buffer ahead of the
-# multiplexer's clk_core input delays them in test mode only, until their
-# mean lies within half a buffer delay of the clk_core registers' mean.
-# Case analysis on test_mode holds while they are measured.
-proc mean_arrival {instances} {
-  set wanted [dict create]
-  foreach name $instances {
-    dict set wanted $name 1
-  }
-  set source [get_property $::source_pin arrival_max_rise]
-  set sum    0.0
-  set count  0
-  foreach pin [all_registers -clock_pins] {
-    if {![dict exists $wanted [get_full_name [get_cells -of_objects $pin]]]} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise] - $source}]
+# against sign-off's 0.6 ns. A chain of clock buffers ahead of the
+# multiplexer's clk_core input delays them in test mode only. Buffers are
+# added while each narrows the scan modes' spread, and the one that widens
+# it is taken out again. Matching the two means, as release 1.1 did, left
+# the late end of the hclk registers 0.54 ns after the clk_core registers'
+# mean in R27. Case analysis on test_mode holds while they are measured.
+proc mean_latency {wanted} {
+  set sum   0.0
+  set count 0
+  dict for {pin latencies} [sink_latencies $wanted] {
+    set sum [expr {$sum + [later_edge $latencies]}]
     incr count
   }
   if {$count == 0} {
-    utl::error FLW 955 "No register of [llength $instances] found in timing"
+    utl::error FLW 955 "No register of [dict size $wanted] found in timing"
   }
   return [expr {$sum / $count}]
 }
 
-set test_mux       [$block findInst u_hclk_mux.u_cell]
-set test_input     [get_pins u_hclk_mux.u_cell/A1]
-set test_registers [clocked_instances [[$test_mux findITerm X] getNet]]
-set core_registers [dict keys $::branch_of]
+# Widest spread of the sinks over corners and edges
+proc widest_spread {wanted} {
+  set low  [dict create]
+  set high [dict create]
+  dict for {pin keyed} [sink_latencies $wanted] {
+    dict for {key latency} $keyed {
+      if {![dict exists $low $key] || [dict get $low $key] > $latency} {
+        dict set low $key $latency
+      }
+      if {![dict exists $high $key] || [dict get $high $key] < $latency} {
+        dict set high $key $latency
+      }
+    }
+  }
+  return [tcl::mathfunc::max {*}[lmap key [dict keys $low] {expr {[dict get $high $key] - [dict get $low $key]}}]]
+}
+
+set test_mux   [$block findInst u_hclk_mux.u_cell]
+set test_input [get_pins u_hclk_mux.u_cell/A1]
+set scan_sinks $::branch_of
+foreach name [dict keys $hclk_registers] {
+  dict set scan_sinks $name hclk
+}
 lassign [$test_mux getLocation] x y
 
 set_case_analysis 1 [get_ports test_mode]
-set core_mean [mean_arrival $core_registers]
-set test_mean [mean_arrival $test_registers]
-puts [format "Test mode means before the chain: clk_core %.3f, hclk registers %.3f ns" $core_mean $test_mean]
+set spread [widest_spread $scan_sinks]
+puts [format "Test mode before the chain: means clk_core %.3f, hclk registers %.3f ns, spread %.3f ns" \
+  [mean_latency $::branch_of] [mean_latency $hclk_registers] $spread]
 
 set test_delays 0
-set half_step   0.05
-while {$core_mean - $test_mean > $half_step} {
+while {true} {
   incr test_delays
   insert_buffer -buffer_cell $delay_cell -load_pins $test_input \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name test_clock_delay_$test_delays -net_name test_clock_delay_net_$test_delays
-  [[$test_mux findITerm A1] getNet] setSigType CLOCK
+  set chain_net [[$test_mux findITerm A1] getNet]
+  $chain_net setSigType CLOCK
   estimate_parasitics -placement
-  set later [mean_arrival $test_registers]
-  if {$later - $test_mean <= 0.0} {
-    utl::error FLW 956 "Delay buffer before the test clock multiplexer added no delay"
+  set chain_buffer [[$chain_net getFirstOutput] getInst]
+  size_clock_buffer $chain_buffer
+  estimate_parasitics -placement
+  set wider [widest_spread $scan_sinks]
+  if {$wider >= $spread} {
+    remove_buffers [$chain_buffer getName]
+    estimate_parasitics -placement
+    incr test_delays -1
+    break
   }
-  set half_step [expr {($later - $test_mean) / 2.0}]
-  set test_mean $later
+  set spread $wider
 }
-set core_mean [mean_arrival $core_registers]
+puts [format "Test mode after %d buffers: means clk_core %.3f, hclk registers %.3f ns, spread %.3f ns" \
+  $test_delays [mean_latency $::branch_of] [mean_latency $hclk_registers] $spread]
+
+# ----------------------------------------------------------------------------
+# Spread by corner and edge
+# ----------------------------------------------------------------------------
+
+# The clk_core sinks' spread on each edge at each corner, in the functional
+# mode and, with test_mode held at 1, in the scan modes with the hclk
+# registers included. Either above CLOCK_SPREAD_MAX stops the stage.
+proc report_spread {label wanted} {
+  set low  [dict create]
+  set high [dict create]
+  dict for {pin keyed} [sink_latencies $wanted] {
+    dict for {key latency} $keyed {
+      if {![dict exists $low $key] || [lindex [dict get $low $key] 0] > $latency} {
+        dict set low $key [list $latency [get_full_name $pin]]
+      }
+      if {![dict exists $high $key] || [lindex [dict get $high $key] 0] < $latency} {
+        dict set high $key [list $latency [get_full_name $pin]]
+      }
+    }
+  }
+  set widest 0.0
+  foreach key [lsort [dict keys $low]] {
+    lassign [dict get $low $key] earliest early_pin
+    lassign [dict get $high $key] latest late_pin
+    set widest [expr {max($widest, $latest - $earliest)}]
+    puts [format "Clock spread %-10s %-5s %-4s %.3f ns, %.3f at %s to %.3f at %s" \
+      $label {*}$key [expr {$latest - $earliest}] $earliest $early_pin $latest $late_pin]
+  }
+  if {$widest > $::env(CLOCK_SPREAD_MAX)} {
+    utl::error FLW 959 "clk_core spread in $label is $widest ns, above $::env(CLOCK_SPREAD_MAX) ns"
+  }
+}
+
+report_spread scan $scan_sinks
 unset_case_analysis [get_ports test_mode]
-puts [format "Test mode means after %d buffers: clk_core %.3f, hclk registers %.3f ns" \
-  $test_delays $core_mean $test_mean]
+set_case_analysis 0 [get_ports test_mode]
+report_spread functional $::branch_of
+unset_case_analysis [get_ports test_mode]
 
 set spans [branch_spans]
 puts [format "%-26s %9s %9s" "branch after balancing" earliest latest]

@@ -8,10 +8,17 @@
 # seven levels behind a weak gate, which set the insertion delay in R11.
 # Each leaf gate with more than LEAF_GATE_MAX_FLOPS registers is cloned,
 # one clone to each cluster of its registers, cut by location along the
-# longer side. Every clone shares the gate's clock, enable and test enable.
+# longer side. A gate small enough for one cluster of the tree builder,
+# eight registers, whose registers lie more than LEAF_GATE_MAX_SPAN apart
+# (half perimeter) is cut by location as well: in R27 one register of a
+# seven-sink hclk gate stood 350 um from the rest, behind three levels and
+# three repeaters, and arrived 0.2 ns after every clk_core sink in the scan
+# modes. Every clone shares the gate's clock, enable and test enable.
 set block      [ord::get_db_block]
 set gate_cell  [[ord::get_db] findMaster sg13g2_slgcp_1]
 set max_sinks  $::env(LEAF_GATE_MAX_FLOPS)
+set max_span   [expr {round($::env(LEAF_GATE_MAX_SPAN) * [$block getDbUnitsPerMicron])}]
+set cluster_sinks 8
 
 # Register clock pins split into parts clusters
 proc split_sinks {sinks parts} {
@@ -45,6 +52,31 @@ proc split_sinks {sinks parts} {
                  [split_sinks [lrange $sorted $cut end] [expr {$parts - $lower_parts}]]]
 }
 
+# Half perimeter of the box around a group of pins, in database units
+proc span {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Groups cut in two until each spans at most max_span
+proc split_by_span {sinks max_span} {
+  if {[llength $sinks] <= 1 || [span $sinks] <= $max_span} {
+    return [list $sinks]
+  }
+  set groups {}
+  foreach half [split_sinks $sinks 2] {
+    lappend groups {*}[split_by_span $half $max_span]
+  }
+  return $groups
+}
+
 # Centre of a group of pins, as a location in database units
 proc centre {pins} {
   set sum_x 0
@@ -74,10 +106,15 @@ foreach gate $leaf_gates {
       lappend sinks $pin
     }
   }
-  if {[llength $sinks] <= $max_sinks} continue
+  set one_cluster [expr {[llength $sinks] <= $cluster_sinks}]
+  if {[llength $sinks] <= $max_sinks && !($one_cluster && [span $sinks] > $max_span)} continue
 
-  set parts  [expr {([llength $sinks] + $max_sinks - 1) / $max_sinks}]
-  set groups [split_sinks $sinks $parts]
+  if {$one_cluster} {
+    set groups [split_by_span $sinks $max_span]
+  } else {
+    set groups [split_sinks $sinks [expr {([llength $sinks] + $max_sinks - 1) / $max_sinks}]]
+  }
+  set parts [llength $groups]
 
   set index 0
   foreach group [lrange $groups 1 end] {

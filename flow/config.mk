@@ -56,13 +56,14 @@ export LEAF_GATE_MIN_FLOPS = 4
 # The die is a 3:2 rectangle with the core 30.24 um inside it, a margin of
 # 63 sites and 8 rows, sized for 53% utilization of the core less the SRAMs
 # in revision B (scripts/outline.py). Release 1.0 used 305 rows by 3,666
-# sites. Release 1.1 shares tie cells and takes area back after the tree.
-# Revision B, placed and routed globally in this outline (run R21), holds
-# 755,585 um2 of standard cells, and R20 measured a growth of 1,586 um2
-# from global routing to the final database. Of the outlines on whole rows
-# this is the smallest whose projection, 52.88%, stays at or below 53.0%.
-DIE_WIDTH                  = 1769.28
-DIE_HEIGHT                 = 1179.36
+# sites and release 1.1 296 rows by 3,560. Release 1.2 sizes the clock tree
+# to its loads. Revision B with that tree, placed and routed globally in
+# release 1.1's outline (run R27), holds 710,702 um2 of standard cells, and
+# release 1.1's growth from global routing to the final database was
+# 3,696 um2 (R25). Of the outlines on whole rows this is the smallest whose
+# projection, 52.70%, stays at or below 53.0%.
+DIE_WIDTH                  = 1735.20
+DIE_HEIGHT                 = 1156.68
 CORE_MARGIN                = 30.24
 
 export DIE_AREA            = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
@@ -93,7 +94,16 @@ export GPL_TIMING_DRIVEN             = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/place_post.tcl
+export PRE_RESIZE_TCL                = $(FLOW_DIR)/resize_pre.tcl
+export POST_RESIZE_TCL               = $(FLOW_DIR)/resize_post.tcl
 export SCAN_CHAINS                   = 8
+
+# From placement to the end of global routing, the repairs hold every net
+# to this slew at every corner (flow/data_slew.tcl), against the kit's
+# 2.5 ns. With the repair's margin of 20% they aim at 0.6 ns, what a
+# well-sized stage on a near-critical path shows at the slow corner. The
+# routed loop keeps its own rule for weak drivers on near-critical paths.
+export DATA_SLEW_MAX                 = 0.75
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -110,16 +120,36 @@ export CTS_ARGS               = -sink_clustering_enable \
                                 -sink_clustering_size 8 \
                                 -sink_clustering_max_diameter 100 \
                                 -distance_between_buffers 300 \
-                                -branching_point_buffers_distance 100
+                                -branching_point_buffers_distance 100 \
+                                -buf_list $(CLOCK_TREE_BUFFER) \
+                                -root_buf sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# The tree builder builds every level with the tree buffer and the root
+# with sg13g2_buf_16. After the tree is built, each cluster buffer takes the
+# smallest of the clock buffer cells that keeps its pins within the slew
+# target at the typical corner (flow/size_clock_tree.tcl), and so do the
+# balancing chains, early-sink buffers and the test clock chain. The target
+# leaves room below sign-off's 150 ps for the extracted wires. No sink may
+# lie more than the early limit ahead of the latest, and the clk_core
+# spread, hclk registers included in the scan modes, stays within the
+# spread bound at every corner on both edges, or the stage stops.
+export CLOCK_TREE_BUFFER       = sg13g2_buf_8
+export CLOCK_BUFFER_CELLS      = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_SLEW_TARGET       = 0.100
+export CLOCK_EARLY_LIMIT       = 0.45
+export CLOCK_SPREAD_MAX        = 0.60
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 
 # A leaf gate drives at most six leaf buffers of eight registers, one
 # level of tree. Larger leaf gates are cloned by placement. With 48 the
 # insertion delay fell from 3.94 to 3.20 ns in trials of the tree builder
-# on R11's placement, where 64 and 96 gave 3.39 and 3.45 ns.
+# on R11's placement, where 64 and 96 gave 3.39 and 3.45 ns. A leaf gate
+# whose registers span more than 250 um is cloned as well, so that no
+# register waits behind a long leaf wire and its repeaters.
 export LEAF_GATE_MAX_FLOPS    = 48
+export LEAF_GATE_MAX_SPAN     = 250
 
 # Long nets are buffered below the slew and capacitance limits, because
 # extraction read long nets heavier than global routing did (0.66 ns of

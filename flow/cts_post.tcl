@@ -8,6 +8,7 @@
 # repair that the clock tree step was told to skip.
 set ::clock_tree_built 1
 source $::env(DORMER_SDC)
+source [file join [file dirname [info script]] data_slew.tcl]
 
 source [file join [file dirname [info script]] balance_branches.tcl]
 source [file join [file dirname [info script]] clock_nets.tcl]
@@ -35,3 +36,7 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 puts "Walker loop after the tree: [walker_loop_slack]"
+
+# Clock group estimate
+# Default activity, every clock net toggling, so it overstates the workload.
+report_power -scene [lsearch -inline -glob [sta::scenes] typ*]
