@@ -12,6 +12,7 @@
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 read_db $::env(ECO_IN)
+source [file join [file dirname [info script]] kit_vias.tcl]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules

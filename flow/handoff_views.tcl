@@ -84,6 +84,7 @@ if {$view eq "netlist"} {
 if {$view eq "spef"} {
   set corner $::env(CORNER)
   read_db $::env(HANDOFF_DB)
+  source [file join [file dirname [info script]] kit_vias.tcl]
 
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules

@@ -13,11 +13,13 @@ CLOCK_CORNERS     ?= slow typical fast
 CLOCK_MODELS      ?= $(HANDOFF)
 CLOCK_TOLERANCE   ?= 0.005
 IDLE_POWER_LIMIT  ?= 15
+INVENTORY_POWER   ?= $(FIGURES_WORK)/idle-power/clock_power.json
+INVENTORY_ROUTED  ?= 1
 SOURCES_TOML      ?= signoff/dormer.sources.toml
 
 figures_openroad   = openroad -exit -no_splash -threads 2
 
-.PHONY: utilization clock-report idle-power ir-sources ir-sources-check
+.PHONY: utilization clock-report clock-inventory idle-power ir-sources ir-sources-check
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -49,6 +51,13 @@ clock-report:
 	done; \
 	if [ -n "$$failed" ]; then echo "clock-report FAIL at$$failed"; exit 1; fi; \
 	echo "clock-report pass at $(CLOCK_CORNERS), models in $(CLOCK_MODELS)"
+
+# Every cell that drives a clock net of either clock, by role. The power
+# columns take the activity windows of idle-power on the same database, so
+# idle-power runs first. An empty INVENTORY_POWER leaves them out.
+clock-inventory:
+	INVENTORY_DB=$(FIGURES_DB) INVENTORY_WORK=$(FIGURES_WORK)/clock-inventory INVENTORY_POWER=$(INVENTORY_POWER) \
+	    INVENTORY_ROUTED=$(INVENTORY_ROUTED) $(figures_openroad) scripts/clock_inventory.tcl
 
 # ----------------------------------------------------------------------------
 # Power

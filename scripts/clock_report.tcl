@@ -156,6 +156,7 @@ if {$spef ne ""} {
     fail "no folder for the extracted parasitics ([expr {$work eq {} ? {CLOCK_WORK unset} : $work}])"
   }
   set capacitance_scale [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
+  source $project/flow/kit_vias.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   adjust_rc -res_factor 1.0 -cc_factor $capacitance_scale -gndc_factor $capacitance_scale

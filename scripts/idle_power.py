@@ -243,7 +243,13 @@ def write_window(name, start_ns, end_ns):
 # Power
 # ----------------------------------------------------------------------------
 
+# The clock inventory sums its roles' power on the same windows, and must
+# not find the record of an earlier run if this one stops
+clock_record = work / "clock_power.json"
+clock_record.unlink(missing_ok=True)
+
 power = {}
+clock_power = {}
 for name, (start_figure, end_figure) in windows.items():
     activity, length_ns = write_window(name, figures[start_figure], figures[end_figure])
     report = work / f"{name}_power.json"
@@ -264,6 +270,8 @@ for name, (start_figure, end_figure) in windows.items():
     groups = json.loads(report.read_text())
     cells_mw = 1000 * (groups["Total"]["total"] - groups["Macro"]["total"] - groups["Pad"]["total"])
     power[name] = cells_mw
+    clock_power[name] = {"clock_mw": round(1000 * groups["Clock"]["total"], 6), "activity": str(activity),
+                         "start_ns": figures[start_figure], "end_ns": figures[end_figure]}
     print(f"{name:5s} {figures[start_figure]:9.0f} to {figures[end_figure]:9.0f} ns ({length_ns:7.0f} ns), "
           f"{100 * share:5.1f}% of pins annotated, standard cells {cells_mw:8.3f} mW "
           f"(sequential {1000 * groups['Sequential']['total']:.3f}, combinational "
@@ -277,6 +285,10 @@ for name, (start_figure, end_figure) in windows.items():
 print(f"netlist     {netlist}")
 print(f"database    {database}")
 print(f"parasitics  {parasitics}, typical corner")
+clock_record.write_text(json.dumps({"database": str(database), "netlist": str(netlist),
+                                    "parasitics": str(spef) if spef else "", **clock_power}, indent=2) + "\n")
+print(f"clock group busy {clock_power['busy']['clock_mw']:.3f} mW, idle {clock_power['idle']['clock_mw']:.3f} mW, "
+      f"written to {clock_record}")
 if power["busy"] <= 0:
     fail("the workload window draws no power")
 ratio = 100 * power["idle"] / power["busy"]

@@ -39,6 +39,7 @@ if {$::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
 } elseif {[[[ord::get_db_block] findNet clk_core] getWire] ne "NULL"} {
   puts "parasitics extracted with the platform's rules"
+  source $project/flow/kit_vias.tcl
   extract_parasitics -ext_model_file $kit/IHP_rcx_patterns.rules
 } else {
   puts "parasitics placement estimate"
