@@ -9,7 +9,8 @@
 # In func mode the limits are judged on the clk_core clock-tree-path arcs of
 # the hand-off timing model in the folder CLOCK_MODELS, and the sink
 # arrivals found here must agree with those arcs within CLOCK_TOLERANCE ns.
-# A scan mode records the clk_core spread without a limit.
+# A scan mode judges the clk_core spread, hclk registers included, against
+# the same skew limit.
 # The database is extracted into CLOCK_WORK, unless CLOCK_SPEF names
 # parasitics to read. CLOCK_INSERTION_MAX and CLOCK_SKEW_MAX override the
 # limits in ns.
@@ -273,11 +274,16 @@ puts ""
 # ----------------------------------------------------------------------------
 
 # In shift and capture the hclk registers join clk_core behind the test
-# clock multiplexer. The spread is recorded beside the functional limit and
-# is not judged against it.
+# clock multiplexer. Release 1.1 recorded their spread without a limit and
+# read 0.648 ns in revision B (R25), so release 1.2 holds it to the skew
+# limit as well.
 if {$mode ne "func"} {
-  puts [format "$label recorded spread %.3f ns over %d sinks, latest %.3f ns, earliest %.3f ns (no limit)" \
-    $skew [llength $sinks] $insertion $shortest]
+  set figure [format "spread %.3f ns (limit %.1f) over %d sinks, latest %.3f ns, earliest %.3f ns" \
+    $skew $skew_max [llength $sinks] $insertion $shortest]
+  if {$skew > $skew_max} {
+    fail $figure
+  }
+  puts "$label pass $figure"
   exit 0
 }
 
