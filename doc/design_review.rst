@@ -13,7 +13,10 @@ after the RTL freeze went through the same questions. The plan of release
 1.1, which takes back area that does no work and fixes a smaller outline,
 was reviewed in the same way against the requirements and the plan alone,
 by working its limits, its error cases and its budgets, before the flow was
-changed.
+changed. The plan of release 1.2, which sizes the clock tree to its loads,
+holds the clock nets out of every repair from placement on and extracts
+with the kit's cut resistances, was reviewed in the same way before the
+flow was changed.
 
 ==========
 1. Results
@@ -21,12 +24,12 @@ changed.
 
 The table below lists every finding with its severity, its fix and the test or
 run that covers it. Cases R1 to R14 come from the first review, S1 to S4 from
-the second, A1 to A3 are the architecture changes, G1 to G4 come from
-the review of A3, and T1 to T5 from the review of release 1.1. A serious finding
-gives wrong labels, loses or repeats a transfer, or misses a target, and a
-minor one does so only in a narrow case or misstates a budget. Bench runs are
-named by their test (``+test=NAME``), flow runs by their stage, and timing
-modes by their name in the constraints.
+the second, A1 to A3 are the architecture changes, G1 to G4 come from the
+review of A3, T1 to T5 from the review of release 1.1, and U1 to U7 from the
+review of release 1.2. A serious finding gives wrong labels, loses or repeats
+a transfer, or misses a target, and a minor one does so only in a narrow case
+or misstates a budget. Bench runs are named by their test (``+test=NAME``),
+flow runs by their stage, and timing modes by their name in the constraints.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -390,3 +393,99 @@ modes by their name in the constraints.
        nets, which carried their cells' names, and the nets now have names
        of their own. R25: sign-off's electrical and parasitics checks
        passed in both revisions.
+   * - U1
+     - The outline would have been projected with a growth figure from
+       another flow. The plan's first version added R25's growth from
+       global routing to the final database, 3,696 µm² in revision B, which
+       was measured on a tree of ``sg13g2_buf_16`` and a routed loop on
+       2-ohm cuts, and release 1.2 changes both. The growth had already
+       moved from 1,586 µm² (R20) to 3,696 µm² (R25), and R25's growth on
+       R21's trial area projects 53.03%, above the check's 53.0%.
+     - serious
+     - Revision B's trial is carried through the routed loop to a final
+       database, and the outline is fixed on the growth measured there. It
+       is derived once more if that database lies outside 52.3% to 53.0%.
+       The specification, section 15.6.
+     - R28: the utilization script on revision B's trial, with the growth
+       recorded. Release run: the script on both final databases.
+   * - U2
+     - Clock slew would have been chosen on estimates that no later step
+       can mend. The buffers sized at the tree stage are held out of every
+       later repair, the routed loop's verdict leaves clock nets out, and
+       the constraints set no clock transition, so the 150 ps limit is
+       first read on extracted wires at sign-off. Revision B read 124 ps
+       with ``sg13g2_buf_16`` (R25), and earlier trees failed at 208.89 ps
+       (R13) and 175.24 ps (R14).
+     - serious
+     - Cluster buffers are sized to a slew target below the limit, and the
+       sizes are judged on the trial's routed and extracted database, where
+       the gap between the tree-stage estimate and the extracted slew sets
+       the margin. The specification, section 12.3.
+     - R28: sign-off's clock checks on the trial's routed database. Release
+       run: the same checks in both final sign-offs.
+   * - U3
+     - Insertion delay and skew would have been judged where their judge
+       cannot run, and on one edge. The clock report needs a routed
+       database and the hand-off models, and its link to the tree-stage
+       estimate was known only for a tree of ``sg13g2_buf_16``. The
+       balancing, early-sink and test clock steps read the rising edge
+       alone, while the insertion delay is that of the later edge, and in
+       release 1.0 revision B's fall arc was the later, at 2.936 ns.
+     - serious
+     - The trial's tree is judged by the clock report on its routed
+       database with the models of three corners, and every step of the
+       tree stage measures both edges at three corners. The specification,
+       section 12.3.
+     - R28 and the release run: the clock report on the trial and on both
+       final databases, with the rise and fall arcs listed.
+   * - U4
+     - Idle power was neither measured nor aimed at. The plan argued from
+       default activity, in which every subtree toggles, while in idle only
+       the trunk, the control branch, the ``hclk`` tree and the test clock
+       chain run, and the chain sits on ``clk_core`` ahead of the test
+       clock multiplexer. Only the idle share was a target, and the share
+       rises as the workload's power falls.
+     - minor
+     - The clock inventory gives every clock cell by role with the clock
+       group's power on the workload and in idle, for release 1.1 and 1.2,
+       by one script on the same bench windows. Idle power in mW is a
+       target beside the share, and the parts that run in idle are sized in
+       the same pass as the rest. The specification, section 12.3.
+     - R26 and release 1.2: the idle power check and the clock inventory on
+       release 1.1 rebuilt and on release 1.2.
+   * - U5
+     - Revision B's routed loop had one round to spare. In R25 it met in
+       round 4 of 5, after round 3 fell back from -0.133 ns to -0.811 ns,
+       and release 1.2 changes the loop's extraction and every clock cell.
+     - minor
+     - The round counts are recorded, and a trial that needs the loop's last
+       round is mended before the release run.
+     - R28 and the release run: the round log.
+   * - U6
+     - The extraction change might not have reached the views that judge
+       the clock. The hand-off views and the clock report extracted with
+       the databases' 2 ohm a cut, as the loop did, so changing the loop
+       alone would have left the limits on 2-ohm arcs while the loop and
+       sign-off time the kit's values.
+     - minor
+     - The routed loop, the hand-off parasitics, the clock report and the
+       window power script all set the kit's cut and via resistances before
+       they extract, and release 1.1's arcs are rebuilt on them as the
+       baseline. Extraction reads the via definitions, which already
+       carried the kit's values, so the rebuilt arcs equal R25's and the
+       2 ohm of the cut layers reached only the estimates before routing.
+       The specification, sections 12.3 and 12.5.
+     - R26 and release 1.2: the clock report within its 0.005 ns tolerance
+       on views built with the kit's cut resistances, for release 1.1
+       rebuilt and for release 1.2.
+   * - U7
+     - The early-sink step stopped without a check after four passes, while
+       the specification said that it ran until no early sink was left,
+       and with a smaller buffer each pass adds less delay.
+     - minor
+     - The step runs at most six passes, and a sink still more than 0.45 ns
+       early on either edge at any corner stops the stage. The
+       specification, section 12.3.
+     - The tree-stage log of both revisions with no sink more than 0.45 ns
+       early. R27: the step seen to fail once on a bound that it cannot
+       meet.

@@ -931,40 +931,113 @@ in the cycle of the first beat.
 12.3 Clock tree
 ---------------
 
-The ``clk_core`` tree is built in the following steps.
+The ``clk_core`` tree of release 1.2 is sized to its loads. The tree
+builder forms clusters of at most eight sinks, the kit's fanout limit,
+within 100 µm, puts a repeater every 300 µm of wire and a buffer at the
+fork of each branch longer than 100 µm. It builds every level with
+``sg13g2_buf_8``, the tree buffer (``CLOCK_TREE_BUFFER``), and the root
+with ``sg13g2_buf_16``. Release 1.1 gave the tree builder no buffer list,
+so it took ``sg13g2_buf_16`` at every level, and its balancing chains,
+early-sink buffers and test clock chain took the same cell. The tree is
+built in the following steps.
 
 1. The root gates of section 10 stand in one column at the centre of the
    core. One trunk runs from the clock port in the north edge to that
    column, and the tree builder builds each root gate's branch.
 2. The delay buffers that the tree builder put into the trunk are removed,
    since its estimate of the branches left out the weak drive of the root
-   gate cell. A buffer of the tree beside each root gate then drives its
-   branch.
-3. Clock wires longer than 400 µm get repeaters, which keeps the slew at
-   every clock pin within 150 ps at the typical corner.
-4. Each branch is measured from its sinks' clock arrivals at the slow corner.
-   Every branch whose middle arrival lies ahead of the latest branch's gets
-   a chain of the tree's own buffer right after its root gate, until it lies
-   within half a buffer delay of it. The same buffer as in the tree keeps
-   the branches balanced at the typical and fast corners, and behind the
-   gate the chain stops with its branch.
-5. Sinks that still arrive more than 0.45 ns ahead of the latest sink, most
-   of them on inner nets of their branch, get a buffer shared by the early
-   sinks of each net, until none is left.
-6. The test clock multiplexer's ``clk_core`` input gets a chain of the
-   tree's own buffer, until the mean arrival of the ``hclk`` registers in
-   test mode lies within half a buffer delay of the mean arrival of the
-   ``clk_core`` registers. In ``func`` the multiplexer selects ``hclk``, so
-   the chain delays no functional clock.
+   gate cell. The delay buffers inside the branches stay, because a trial
+   that removed them as well left the sinks of one branch 1.4 ns apart
+   (run R27). A tree buffer beside each root gate then drives its branch.
+3. Clock wires longer than 400 µm get repeaters. In trials the repair that
+   inserts them made them ``sg13g2_buf_1``, with up to 0.26 ns of slew at
+   the typical corner, so they then take the tree buffer.
+4. Each cluster buffer, which drives register or SRAM clock pins, takes the
+   smallest of ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and
+   ``sg13g2_buf_16`` that keeps the slew at every pin it drives within
+   0.100 ns at the typical corner (``CLOCK_SLEW_TARGET``). The levels
+   above the clusters keep the tree buffer.
+5. Each branch is measured from its sinks' latencies. Every branch whose
+   middle latency lies ahead of the latest branch's gets a chain of clock
+   buffers right after its root gate, until it lies within half a buffer
+   delay of it. Behind the gate the chain stops with its branch.
+6. Every sink that arrives more than 0.45 ns (``CLOCK_EARLY_LIMIT``) ahead
+   of the latest sink of its clock, on either edge at any corner, gets a
+   buffer shared by the early sinks of its net. Most of these sinks hang on
+   inner nets of their branch. The ``clk_core`` sinks and the ``hclk``
+   registers go through the step in turn, because in the scan modes the
+   ``hclk`` registers join the ``clk_core`` sinks and their own spread
+   counts there. The step runs at most six passes for each clock, and a
+   sink still outside the bound after the sixth stops the stage (error
+   FLW 958).
+7. The test clock multiplexer's ``clk_core`` input gets a chain of clock
+   buffers. Buffers are added one at a time while each narrows the spread
+   of the scan modes, with the ``hclk`` registers measured in test mode,
+   and the buffer that widens it is taken out again. In ``func`` the
+   multiplexer selects ``hclk``, so the chain delays no functional clock.
+8. The spread of the ``clk_core`` sinks is measured on each edge at each
+   corner, in ``func`` and, with ``test_mode`` held at 1, in the scan modes
+   with the ``hclk`` registers included. A spread above 0.6 ns
+   (``CLOCK_SPREAD_MAX``) stops the stage (error FLW 959).
 
-Step 6 serves the port register skew of the scan modes, where sign-off
-allows the registers on port paths at most 0.6 ns from their mean arrival.
+Every latency in these steps is measured from the clock port, on both edges,
+at the slow, typical and fast corners, with estimated parasitics. The
+balancing of step 5 and the test clock chain of step 7 compare the later
+edge at the slow corner. The buffers of steps 5, 6 and 7 start from
+``sg13g2_buf_2`` and are sized by the slew rule of step 4. Release 1.1
+measured the rising edge alone and ended the early-sink step after four
+passes without a check.
+
+The slew target of step 4 lies 50 ps below sign-off's clock slew limit of
+150 ps at the typical corner. The tree is sized on estimated wires, while
+the limit is first read on extracted wires at sign-off, because the
+constraints set no clock transition and every repair after the tree leaves
+the clock nets alone. The margin is checked on the routed and extracted
+database of revision B's trial. The levels above the clusters are not
+sized by slew alone, because in a trial on revision B's placement they then
+took ``sg13g2_buf_2`` on wires of 40 fF, at 0.28 ns a stage at the slow
+corner, and the latest sink moved from 2.8 ns to 4.3 ns (run R27). The
+sizing covers both clocks, so the ``hclk`` tree and the parts of the
+``clk_core`` tree that run in idle, the trunk, the control branch and the
+test clock chain, are sized in the same pass as the rest.
+
+The tree stage's figures of revision B are given in the following table,
+for release 1.1's tree and release 1.2's tree on the same placement (run
+R27). They are estimated at the slow corner on the later edge, before
+balancing, and are not the figures on which the limits below are judged.
+
+.. list-table:: Tree stage of revision B, run R27
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Clock buffers
+     - 2,212
+     - 2,182
+   * - Clock buffer area
+     - 97,783 µm²
+     - 42,851 µm²
+   * - Latest sink
+     - 2.841 ns
+     - 3.021 ns
+
+Release 1.2's area is taken after sizing. Its tree holds 1,218 cluster
+buffers. Over the whole tree it holds 982 ``sg13g2_buf_2``, 197
+``sg13g2_buf_4`` and 341 ``sg13g2_buf_16``, and its other buffers are
+``sg13g2_buf_8``.
+
+Step 7 serves the port register skew and the spread of the scan modes.
 The ``hclk`` registers reach the multiplexer over a short path, and without
-the chain they arrived 0.645 ns ahead of that mean in release 1.1's outline
-(run R23). On revision A's placement of R22, with estimated parasitics at the
-slow corner, the ``hclk`` registers' mean lay 0.693 ns ahead of the
-``clk_core`` registers' mean of 2.576 ns, and seven buffers brought it to
-0.017 ns after it (run R24).
+the chain they arrived 0.645 ns ahead of the port registers' mean in release
+1.1's outline (run R23). Release 1.1 added buffers until the two means lay
+within half a buffer delay, which on revision B's placement of R27 left the
+late end of the ``hclk`` registers 0.54 ns after the ``clk_core`` mean and
+a scan-mode spread of 0.726 ns at the slow corner, and stopped the stage.
+With the ``hclk`` registers' early sinks buffered in step 6 and the chain
+chosen by the spread, three buffers took the spread from 0.722 ns to
+0.519 ns (run R27).
 
 The ``clk_core`` insertion delay must stay at or below 3.0 ns and the skew
 at or below 0.6 ns in ``func`` over every register clock pin and every SRAM
@@ -973,35 +1046,41 @@ pins are balanced with the flip-flops, with no intended early clock, because
 an intended offset would leave too little of the skew limit.
 
 Both limits are judged on the hand-off timing models, with which the SoC
-times the block. In each corner's model the ``clk_core`` pin carries a
-``max_clock_tree_path`` and a ``min_clock_tree_path`` arc, the latest and
-the earliest clock arrival over all sinks, for the rising and the falling
-edge. The arcs hold no on-chip variation derate and no driver at the clock
-port, because the SoC applies its own. The insertion delay is the larger
-``max_clock_tree_path`` value of the two edges, and the skew is the larger
-difference between ``max_clock_tree_path`` and ``min_clock_tree_path`` of
-one edge.
+times the block. The models are built on parasitics extracted with the
+kit's cut resistances (section 12.5). In each corner's model the
+``clk_core`` pin carries a ``max_clock_tree_path`` and a
+``min_clock_tree_path`` arc, the latest and the earliest clock arrival over
+all sinks, for the rising and the falling edge. The arcs hold no on-chip
+variation derate and no driver at the clock port, because the SoC applies
+its own. The insertion delay is the larger ``max_clock_tree_path`` value of
+the two edges, and the skew is the larger difference between
+``max_clock_tree_path`` and ``min_clock_tree_path`` of one edge.
 
 The clock report reads these arcs and also times the final database
-itself, with parasitics extracted from it at the corner's capacitance scale
-(1.12 slow, 1.0 typical, 0.88 fast), without derate and without a driver at
-the clock port. Its latest and earliest sink arrivals of each edge must
-agree with the arcs within 0.005 ns. The tolerance lies far above the
-rounding of the models, which stayed below 0.00001 ns in release 1.0, and
-below the smallest effect that a wrong model would show, the 0.013 ns of
-the clock port's driver at the fast corner (run R21). The report fails when
-a model is missing or cannot be read, when an arc misses a limit, or when
-the sink arrivals and the arcs differ by more than the tolerance.
+itself, with parasitics extracted from it with the kit's cut resistances
+(section 12.5) at the corner's capacitance scale (1.12 slow, 1.0 typical,
+0.88 fast), without derate and without a driver at the clock port. Its
+latest and earliest sink arrivals of each edge must agree with the arcs
+within 0.005 ns. The tolerance lies far above the rounding of the models,
+which stayed below 0.00001 ns in release 1.0, and below the smallest effect
+that a wrong model would show, the 0.013 ns of the clock port's driver at
+the fast corner (run R21). The report fails when a model is missing or
+cannot be read, when an arc misses a limit, or when the sink arrivals and
+the arcs differ by more than the tolerance.
 
 In ``scan_shift`` and ``scan_capture`` the ``hclk`` registers join
-``clk_core`` behind the test clock multiplexer. The report records the
-spread of ``clk_core`` arrivals in these modes at each corner, beside the
-hold slack of the scan modes, as a figure with no limit. In release 1.0 the
-spread was 0.779 ns in revision A and 0.943 ns in revision B at the slow
-corner, with scan hold slack of +0.040 ns and +0.051 ns at the fast corner
-(run R21). In release 1.1, with the test clock chain of step 6, it was
-0.468 ns in revision A and 0.648 ns in revision B at the slow corner, with
-scan hold slack of +0.051 ns in both at the fast corner (run R25).
+``clk_core`` behind the test clock multiplexer. In release 1.2 the spread of
+``clk_core`` arrivals in these modes, ``hclk`` registers included, must
+also stay within 0.6 ns at every corner, and step 8 holds the tree to it.
+Releases 1.0 and 1.1 recorded this spread as a figure with no limit, and
+release 1.1's revision B exceeded 0.6 ns. Release 1.0 read 0.779 ns in
+revision A and 0.943 ns in revision B at the slow corner, with scan hold
+slack of +0.040 ns and +0.051 ns at the fast corner (run R21). Release 1.1,
+with the test clock chain, read 0.468 ns in revision A and 0.648 ns in
+revision B at the slow corner, with scan hold slack of +0.051 ns in both at
+the fast corner (run R25). The clock report records the spread of the scan
+modes at each corner on the final database, beside the hold slack of the
+scan modes.
 
 Synthesis gives each register enable one leaf gate, except where the enable
 comes from a bank read in the cycle of the read. Those registers, in the
@@ -1011,7 +1090,13 @@ leaf gate's clock arrives ahead of its registers' and its enable must settle
 a gate setup time before it, which the walker loop cannot give (R14). Before
 the tree is built, every leaf gate with more than 48 registers is cloned, one
 clone to each cluster of its registers by location, so that a leaf gate
-drives at most one level of leaf buffers (run R11).
+drives at most one level of leaf buffers (run R11). A leaf gate of at most
+eight registers, one cluster of the tree builder, whose registers span more
+than 250 µm (half perimeter) is cut by location as well. In R27 one
+register of a seven-register ``hclk`` gate, ``u_cdc_config.primed``, stood
+350 µm from the others, behind three levels and three repeaters, and
+arrived 0.2 ns after every ``clk_core`` sink in the scan modes. The rule
+cut that gate in five and no other.
 
 12.4 Crossings and asynchronous inputs
 --------------------------------------
@@ -1027,30 +1112,51 @@ timing exception in the constraints carries its reason beside it.
 ----------------------------------
 
 The routed database is repaired in rounds. Each round extracts its input
-with the kit's rules, scaling the capacitance by 1.12 for the slow corner
-and 0.88 for the fast corner as sign-off does, and times it at the slow,
-typical and fast corners. A round whose input meets setup, hold, slew and
-capacitance ends the loop. Otherwise the round first puts a strong buffer
-beside each driver on a path within 0.05 ns of missing setup whose output
-slew at the slow corner exceeds 0.75 ns. These drivers are chosen from the
-extracted timing, because the repair tool times every net that it changes
-without wire parasitics and so takes a weak driver of a long wire as
-mended after any change on its path. The round then repairs slew and
-capacitance with the limits of all three corners, puts a strong buffer
-beside the driver of each net still over the slew limit, repairs setup by
-sizing and buffering without removing any buffer, repairs hold with a
-margin of 0.05 ns, and routes
-again only the nets that it touched. What a round inserts is extracted and
-timed in the next one. The clock nets are held out of every repair of a
-round, as in the stages before it (section 12.6). The setup repair removes
-no buffer, because it would time the merged net without its wire and could
-take back an earlier round's drive or slew buffer or a hold cell at an SRAM
-input.
+with the kit's rules and the kit's cut resistances, scaling the capacitance
+by 1.12 for the slow corner and 0.88 for the fast corner as sign-off does,
+and times it at the slow, typical and fast corners. A round whose input
+meets setup and hold and the kit's slew and capacitance limits ends the
+loop. Otherwise the round first puts a strong buffer beside each driver on a
+path within 0.05 ns of missing setup whose output slew at the slow corner
+exceeds 0.75 ns. These drivers are chosen from the extracted timing, because
+the repair tool times every net that it changes without wire parasitics and
+so takes a weak driver of a long wire as mended after any change on its
+path. The round then repairs slew and capacitance with the kit's limits of
+all three corners, not the tighter slew limit of the earlier stages (section
+12.7), puts a strong buffer beside the driver of each net still over the
+slew limit, repairs setup by sizing and buffering without removing any
+buffer, repairs hold with a margin of 0.05 ns, and routes again only the
+nets that it touched. What a round inserts is extracted and timed in the
+next one. The clock nets are held out of every repair of a round, as in the
+stages from placement on (section 12.6). The setup repair removes no buffer,
+because it would time the merged net without its wire and could take back an
+earlier round's drive or slew buffer or a hold cell at an SRAM input.
 
 The loop ends only on a round whose input meets, and that input stands as
 the routed database, so a repaired database is never handed on untimed. A
 loop that reaches its limit of five rounds without a met verdict fails the
 stage and writes no routed database (run R21).
+
+The flow's platform settings store 2 ohm a cut on the cut layers Via1 to
+Via4, a tenth of the kit's value, in every database. Extraction reads a
+via's resistance from its via definition, and every via definition of the
+databases already carries the kit's value, 20 ohm a cut on Via1 to Via4,
+4 ohm on TopVia1 and 2.2 ohm on TopVia2, so the 2 ohm reach only the
+estimated parasitics before routing. A net with two Via1 and two Via2
+extracted at 82.5 ohm with the databases as built, and at 10.5 ohm with its
+via definitions set to 2 ohm (run R26). The following extractions set every
+cut layer between routing layers and every via definition to the kit's
+technology LEF before they extract, and stop when a value is missing:
+
+* each round of this loop,
+* the parasitics of the hand-off views, on which the timing models of
+  section 12.3 are built,
+* the clock report of section 12.3,
+* the window power script of the idle power check.
+
+The four move together. Release 1.1's hand-off parasitics rebuilt this way
+are identical to R25's, and its clock arcs equal R25's at every corner (run
+R26), so release 1.1's figures already stood on the kit's via values.
 
 The rounds time the flow's own mode, in which ``test_mode`` and ``scan_en``
 are free. It holds the functional paths and the shift and capture paths
@@ -1076,16 +1182,28 @@ maximum fanout, which the routed repair's verdict does not check. A tie
 net that also reaches a port keeps its own cell. In revision B the 5,921
 tie cells became 741 (657 ``sg13g2_tiehi`` and 84 ``sg13g2_tielo``).
 
-Every clock net, both clock ports' nets included, is marked dont_touch
-while a repair runs after the tree: the tree stage's repairs, the repairs
-and the size recovery of the global routing stage, and the repairs of each
-round on the routed database. In release 1.0 the routed repair put a
-``sg13g2_buf_8`` on the ``clk_core`` port net ahead of the tree's root
-buffer. The mark is taken off after each repair, because antenna repair
-must still add diodes to these nets, so the global routing stage repairs
-its antennas at its end, once the mark is off. Before the tree the clock
-nets are ideal, and the resizer leaves the nets of an ideal clock alone,
-so the repairs at placement need no mark.
+Every clock net of both clocks is marked dont_touch while a repair runs,
+from placement on: placement's repair, the tree stage's repairs, the
+repairs and the recovery of the global routing stage, and the repairs of
+each round on the routed database. The networks are traced from the ports
+``clk_core`` and ``hclk`` through buffers, inverters, clock gates entered
+at their clock pin and the test clock multiplexer, and every net found is
+typed as a clock net, so that the gated nets count before the tree builder
+has typed them. In revision B 87 clock nets are held at placement. In
+release 1.0 the routed repair put a ``sg13g2_buf_8`` on the ``clk_core``
+port net ahead of the tree's root buffer. The mark is taken off after each
+repair, because the tree builder must still build on these nets and
+antenna repair must still add diodes to them, so the global routing stage
+repairs its antennas at its end, once the mark is off.
+
+Release 1.1 marked the clock nets from the tree stage on. Its revision B
+carried three ``sg13g2_buf_8`` in series on the gated ``hclk`` net
+``_21574_``, which has seven sinks, on the branch to
+``u_cdc_config.primed`` 350 µm from its leaf gate. A rebuild of release 1.1
+(run R26) shows that placement's repair did not put them there, since its
+placed database has no buffer on any clock net. They are the long-wire
+repeaters of the clock tree stage (``wire18734`` to ``wire18736``), and
+release 1.2 sizes such repeaters with the tree (section 12.3, step 3).
 
 Buffers are taken back once, after the tree is built and before the tree
 stage's repairs, on the placement estimate. A buffer is removed when all of
@@ -1122,6 +1240,51 @@ The cells that the routed repair adds for drive, slew and SRAM hold
 detailed routing, when they do not yet exist. Recovery inside the routed
 repair would time each changed net without wire parasitics and could
 remove a buffer that the walker loop needs.
+
+12.7 Data net slew
+------------------
+
+Placement's repair and the clock tree stage's repair hold every net to a
+slew of 0.75 ns at every corner (``DATA_SLEW_MAX``), where the kit allows
+2.5074 ns. The limit is set on the design in those two stages, and the
+repairs meet it by drive strength and by buffering fanout. With the repair's
+slew margin of 20% they aim at 0.6 ns, the most slew that a well-sized stage
+on a near-critical path shows at the slow corner. The routed repair keeps
+its own rule for weak drivers on paths within 0.05 ns of setup, and its
+verdict, like sign-off, uses the kit's limits (section 12.5).
+
+The rule is there because release 1.1's worst setup paths ran through weak
+cells on loaded nets, well inside the kit's limit. In revision A of
+release 1.1, built again as in run R25, the worst path at the slow corner
+ran from ``u_descent.u_record_fifo.count[0]`` to
+``u_descent.u_prepare.stage_order[10]`` at +0.082 ns, and the next from
+``u_scan.labeled[2]`` to ``u_scan.start_address[0]`` at +0.091 ns. The
+weak drivers on these paths are listed in the following table.
+
+.. list-table:: Weak drivers on release 1.1's worst setup paths, slow corner
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Cell
+     - Load
+     - Slew
+     - Delay
+   * - ``sg13g2_nor2_1``
+     - 8 pins, 115 fF
+     - 1.47 ns
+     - 1.19 ns
+   * - ``sg13g2_a22oi_1``
+     - 71 fF
+     - 0.94 ns
+     -
+   * - ``sg13g2_inv_1``
+     - 87 fF
+     - 0.89 ns
+     -
+
+In revision B's placement (run R27) the rule resized 547 cells and inserted
+708 buffers in 565 nets, which raised the area at that stage by 1.0%.
+Release 1.1's flow inserted 34 buffers there.
 
 ======================================
 13. Power grid and static IR drop

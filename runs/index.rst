@@ -35,6 +35,8 @@ R22  dd7c632   repair loop     -0.796    n/a       -0.480     0         not run 
 R23  dbceb41   sign-off (A)    +0.016    0.000     +0.043     0         not run   745,606 µm², 52.07%; rev. B loop unfinished
 R24  1571b03   clock tree (A)  +0.196    n/a       n/a        n/a       not run   test clock chain of 7 buffers, R22's placement
 R25  1571b03   release         +0.082    0.000     +0.051     0         0         744,358 µm², 51.99%; rev. B +0.056, 52.87%
+R26  fcfaf54   routed loop     +0.082    0.000     +0.051     0         not run   rebuild of R25; rev. B +0.056, views on kit vias
+R27  working   global route    -0.075    n/a       +0.048     0         not run   rev. B 710,702 µm², 49.64%; tree stage compared
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
@@ -66,3 +68,9 @@ slack after the stage's repair, on estimated parasitics.
 R25 is ``make signoff`` of both revisions of release 1.1 from a clean clone, followed by the
 release bars of sign-off on the same databases; its figures are sign-off's, its row gives
 revision A, and revision B's setup and utilization follow it.
+R26 rebuilt release 1.1 from a clean clone of fcfaf54 on a new machine, without sign-off; its
+row gives revision A's verdict of the routed loop's last input, and the hand-off views, clock
+report, idle power check and clock inventory ran on its final databases.
+R27 compared clock trees of release 1.2 at the clock tree stage of revision B in release 1.1's
+outline, on the working tree between fcfaf54 and c8d2fa4, and took the chosen tree to global
+route; its row gives the flow's own figures after the size recovery at the end of global route.
