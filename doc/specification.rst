@@ -1090,13 +1090,19 @@ leaf gate's clock arrives ahead of its registers' and its enable must settle
 a gate setup time before it, which the walker loop cannot give (R14). Before
 the tree is built, every leaf gate with more than 48 registers is cloned, one
 clone to each cluster of its registers by location, so that a leaf gate
-drives at most one level of leaf buffers (run R11). A leaf gate of at most
-eight registers, one cluster of the tree builder, whose registers span more
-than 250 µm (half perimeter) is cut by location as well. In R27 one
-register of a seven-register ``hclk`` gate, ``u_cdc_config.primed``, stood
-350 µm from the others, behind three levels and three repeaters, and
-arrived 0.2 ns after every ``clk_core`` sink in the scan modes. The rule
-cut that gate in five and no other.
+drives at most one level of leaf buffers (run R11). A cluster whose
+registers span more than 600 µm (half perimeter) is cut again by location,
+and so is a smaller gate whose registers span as far. On revision A's
+placement of release 1.2 a gate of 33 registers spread over 1,550 µm had
+a tree that crossed the core through ten buffers, and its last register
+arrived at 3.69 ns, 0.67 ns after the latest sink of any other branch, which
+moved every other sink later through
+the early-sink step and left an insertion delay of 3.69 ns at the tree
+stage. On revision B a seven-register ``hclk`` gate put
+``u_cdc_config.primed`` behind three levels and three repeaters, 0.2 ns
+after every ``clk_core`` sink in the scan modes (run R27). The rule gives
+94 clones in revision A and 88 in revision B, where 400 µm gave about 130
+in each.
 
 12.4 Crossings and asynchronous inputs
 --------------------------------------

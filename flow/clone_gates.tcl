@@ -8,17 +8,18 @@
 # seven levels behind a weak gate, which set the insertion delay in R11.
 # Each leaf gate with more than LEAF_GATE_MAX_FLOPS registers is cloned,
 # one clone to each cluster of its registers, cut by location along the
-# longer side. A gate small enough for one cluster of the tree builder,
-# eight registers, whose registers lie more than LEAF_GATE_MAX_SPAN apart
-# (half perimeter) is cut by location as well: in R27 one register of a
-# seven-sink hclk gate stood 350 um from the rest, behind three levels and
-# three repeaters, and arrived 0.2 ns after every clk_core sink in the scan
-# modes. Every clone shares the gate's clock, enable and test enable.
+# longer side. A cluster whose registers lie more than LEAF_GATE_MAX_SPAN
+# apart (half perimeter) is cut again by location. In R27 the tree of a
+# gate of 33 registers spread over 1,550 um crossed the core through ten
+# buffers, and its last register arrived 0.67 ns after the latest sink of
+# any other branch. A seven-register hclk gate put one register behind
+# three levels and three repeaters, 0.2 ns after every clk_core sink in
+# the scan modes. Every clone shares the gate's clock, enable and test
+# enable.
 set block      [ord::get_db_block]
 set gate_cell  [[ord::get_db] findMaster sg13g2_slgcp_1]
 set max_sinks  $::env(LEAF_GATE_MAX_FLOPS)
 set max_span   [expr {round($::env(LEAF_GATE_MAX_SPAN) * [$block getDbUnitsPerMicron])}]
-set cluster_sinks 8
 
 # Register clock pins split into parts clusters
 proc split_sinks {sinks parts} {
@@ -106,13 +107,11 @@ foreach gate $leaf_gates {
       lappend sinks $pin
     }
   }
-  set one_cluster [expr {[llength $sinks] <= $cluster_sinks}]
-  if {[llength $sinks] <= $max_sinks && !($one_cluster && [span $sinks] > $max_span)} continue
+  if {[llength $sinks] <= $max_sinks && [span $sinks] <= $max_span} continue
 
-  if {$one_cluster} {
-    set groups [split_by_span $sinks $max_span]
-  } else {
-    set groups [split_sinks $sinks [expr {([llength $sinks] + $max_sinks - 1) / $max_sinks}]]
+  set groups {}
+  foreach group [split_sinks $sinks [expr {([llength $sinks] + $max_sinks - 1) / $max_sinks}]] {
+    lappend groups {*}[split_by_span $group $max_span]
   }
   set parts [llength $groups]
 

@@ -145,11 +145,12 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 # A leaf gate drives at most six leaf buffers of eight registers, one
 # level of tree. Larger leaf gates are cloned by placement. With 48 the
 # insertion delay fell from 3.94 to 3.20 ns in trials of the tree builder
-# on R11's placement, where 64 and 96 gave 3.39 and 3.45 ns. A leaf gate
-# whose registers span more than 250 um is cloned as well, so that no
-# register waits behind a long leaf wire and its repeaters.
+# on R11's placement, where 64 and 96 gave 3.39 and 3.45 ns. A cluster of
+# registers spanning more than 600 um is cut again, so that no register
+# waits behind a tree that crosses the core. At 600 um the two revisions
+# take 94 and 88 clones, at 400 um about 130 (R27).
 export LEAF_GATE_MAX_FLOPS    = 48
-export LEAF_GATE_MAX_SPAN     = 250
+export LEAF_GATE_MAX_SPAN     = 600
 
 # Long nets are buffered below the slew and capacitance limits, because
 # extraction read long nets heavier than global routing did (0.66 ns of

@@ -107,7 +107,8 @@ sink to another ``hclk`` register, and the second run stopped at 0.726 ns.
 
 Matching the means of the two clocks' registers pushed the late end of the
 ``hclk`` registers 0.54 ns past the ``clk_core`` mean. The third run buffered
-the early ``hclk`` registers as well and chose the chain by the spread.
+the early ``hclk`` registers as well and chose the chain by the spread. At
+that point the span rule cut only gates of at most eight registers.
 
 .. code-block:: text
 
@@ -130,19 +131,19 @@ of release 1.2's tree on the same placement. The clock group's power is the
 stage's estimate at the typical corner with default activity, in which every
 clock net toggles.
 
-======================================  ===============  ===============
-Item                                    Release 1.1 (v0) Release 1.2
-======================================  ===============  ===============
-Clock buffers                           2,212            2,187
-Clock buffer area                       100,336 µm²      43,014 µm²
-Balancing chain, early, test buffers    55, 0, 3         63, 37, 3
-Clock group estimate                    18.6 mW          10.2 mW
-Spread, func, slow, fall / rise         0.367 / 0.340    0.394 / 0.444
-Spread, scan modes, slow, fall / rise   0.559 / 0.500    0.519 / 0.465
-Latest sink, func, slow, fall           2.906 ns         3.046 ns
-Hold cells after the stage              469              483
-Walker loop after the stage             +0.234 ns        +0.039 ns
-======================================  ===============  ===============
+======================================  =================  =================
+Item                                    Release 1.1 (v0)   Release 1.2
+======================================  =================  =================
+Clock buffers                           2,212              2,187
+Clock buffer area                       100,336 µm²        43,014 µm²
+Balancing chain, early, test buffers    55, 0, 3           63, 37, 3
+Clock group estimate                    18.6 mW            10.2 mW
+Spread, func, slow, fall / rise         0.367 / 0.340      0.394 / 0.444
+Spread, scan modes, slow, fall / rise   0.559 / 0.500      0.519 / 0.465
+Latest sink, func, slow, fall           2.906 ns           3.046 ns
+Hold cells after the stage              469                483
+Walker loop after the stage             +0.234 ns          +0.039 ns
+======================================  =================  =================
 
 Of release 1.2's clock buffers, 984 are ``sg13g2_buf_2``, 196
 ``sg13g2_buf_4``, 663 ``sg13g2_buf_8`` and 344 ``sg13g2_buf_16``. Its latest
@@ -164,7 +165,43 @@ scripts/outline.py gives 290 rows by 3,489 sites, a die of 1,735.20 x
    standard cells          710702 um2   36017 instances
    outline: 290 rows by 3489 sites, die 1735.20 x 1156.68 um, projected utilization 52.70%
 
-6. Not checked
+6. Revision A and the span rule
+===============================
+
+Revision A's first tree stage in release 1.2's outline passed every bound
+but ended with an insertion delay of 3.69 ns at the slow corner. Its
+control branch spanned 2.649 to 3.688 ns, and the latest sink,
+``u_status_counters.regions[15]``, hung on the tree of a leaf gate of 33
+registers spread over 1,550 µm, which crossed the core through ten buffers.
+The early-sink step then lifted 1,662 nets towards it.
+
+.. code-block:: text
+
+   Early clk_core sink pass 1: 955 nets buffered
+   Early clk_core sink pass 6: 2 nets buffered
+   Early sink buffers inserted: 1662, none more than 0.45 ns early
+   Clock spread functional slow  rise 0.450 ns, 3.238 at u_readout.line[99]$_DFFE_PP_/CLK to 3.688 at u_status_counters.regions[15]$_DFFE_PN0P_/CLK
+
+The span rule now cuts every cluster of a leaf gate that spans more than
+600 µm, whatever its size. On the same placements it gave 94 clones in
+revision A and 88 in revision B (400 µm gave about 130 in each), and the
+tree stage read as follows.
+
+=====================================  ===============  ===============
+Item, slow corner                      Revision A       Revision B
+=====================================  ===============  ===============
+Latest sink, func                      3.111 ns         2.998 ns
+Spread, func, fall / rise              0.450 / 0.450    0.450 / 0.450
+Spread, scan modes, fall / rise        0.487 / 0.450    0.461 / 0.539
+Early-sink buffers                     228              283
+Test clock chain buffers               0                0
+=====================================  ===============  ===============
+
+Revision B's trial (run R28) had started from the second rule, with gates of
+at most eight registers cut, and went on with it; its tree stage read a
+latest sink of 3.097 ns and a scan-mode spread of 0.537 ns.
+
+7. Not checked
 ==============
 
 The variants were compared at the tree stage only. Their slew, insertion

@@ -86,7 +86,8 @@ build/flow-revb), checks the committed feed points against each final database's
 (`ir-sources-check`) and runs `signoff run` on each, builds the hand-off views of both
 (`handoff`, with the abstract check `abstract-check`), runs the project's own checks on each
 final database (`scan-shift`, `four-state`, `utilization`, `clock-report` on the views' clock
-arcs, `idle-power`) and the pin comparison (`pin-compare`), and ends with a line
+arcs, `idle-power`, `clock-inventory` on the idle check's activity windows) and the pin
+comparison (`pin-compare`), and ends with a line
 `signoff: N passed, N failed`. It took 3 hours 11 minutes on 15 cores in R25.
 `make release` then runs sign-off of both revisions with the release bars on the same
 databases; under those bars no item may stand in the pending list.
