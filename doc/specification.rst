@@ -1790,6 +1790,16 @@ so the outline was fixed (run R21). In release 1.1's signed-off run revision B g
 by 3,696 µm² from the size recovery at global route to its final database
 and ended at 52.87%, and revision A at 51.99% (run R25).
 
+Release 1.2 sizes the clock tree to its loads (section 12.3), which leaves
+revision B with 710,702 µm² at global route in release 1.1's outline (run
+R27). With release 1.1's growth of 3,696 µm², the only one measured, the
+outline script gives 290 rows by 3,489 sites, a die of 1,735.20 x 1,156.68
+µm (2,007,071 µm²), with a projection of 52.70%. That growth was measured on
+release 1.1's tree and loop, so release 1.2's outline is accepted only on
+the final database of a trial of revision B through the routed repair
+loop, between 52.3% and 53.0%, and is derived once more from the growth
+measured there otherwise (run R28).
+
 Release 1.0's outline was derived the same way at RTL freeze, from revision
 A's area at global route on a provisional outline (runs R11 and R12). Closure
 then lowered the area, and revision B's final database reached 51.35%

@@ -182,7 +182,15 @@ foreach {check kind} {-max_slew slew -max_capacitance load} {
 # Setup repair removes no buffer here. It would time the merged net without
 # its wire, the hazard of the weak drivers above, and could take back an
 # earlier round's drive or slew buffer or a hold cell at an SRAM input.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+#
+# In R28 the rebuffering of the setup repair stopped on a net whose global
+# route it could not rebuild ([ERROR RSZ-0074] found route to 1 pins,
+# expected 2). Such a round repairs setup again without buffering, and says
+# so in its log; the next round times what it did.
+if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal} message]} {
+  puts "Setup repair stopped ($message), repeated without buffering"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_buffering
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 clock_nets_dont_touch 0
 
