@@ -165,6 +165,14 @@ scripts/outline.py gives 290 rows by 3,489 sites, a die of 1,735.20 x
    standard cells          710702 um2   36017 instances
    outline: 290 rows by 3489 sites, die 1735.20 x 1156.68 um, projected utilization 52.70%
 
+The early-sink step was also run once on the chosen tree with a bound it
+cannot meet, 0.02 ns, and stopped the stage after its sixth pass.
+
+.. code-block:: text
+
+   Early clk_core sink pass 6: 1187 nets buffered
+   [ERROR FLW-0958] 1187 clk_core nets still carry sinks more than 0.02 ns early after 6 passes
+
 6. Revision A and the span rule
 ===============================
 

@@ -18,6 +18,11 @@ tie cells and area recovery. Both revisions of release 1.1 pass sign-off with it
 1571b03 in run R25. The table below gives release 1.1's figures, from R25; release 1.0's are in
 runs/r19-signoff-and-release.rst, and runs/r25-release-1.1.rst compares the two.
 
+Release 1.2, in development on main, sizes the clock tree to its loads in a re-derived outline
+of 1,735.20 x 1,156.68 um. It is not signed off: its flow is in place and a trial of revision B
+in the new outline is recorded, and its `make signoff` and `make release` have not run. Main no
+longer builds release 1.1; the section on releases names the commits that do.
+
 ## Targets and measured results, release 1.1
 
 | Target (specification) | Revision A | Revision B | State |
@@ -50,6 +55,48 @@ hand-off timing models at each corner (the larger of the two edges) and agrees w
 timing of the final database within 0.005 ns. In the scan modes the hclk registers run on
 clk_core behind the test clock multiplexer; the report records that spread without a limit,
 0.468 ns in revision A and 0.648 ns in revision B at the slow corner.
+
+## Release 1.2, in development
+
+Release 1.2 keeps the RTL, the testbench, the test cases, the constraints of the sign-off modes
+and every target, and changes the clock tree, the repairs and the outline. Its flow is on main
+from commit c8d2fa4; it has not been signed off. The changes so far are these.
+
+- The clock networks of both clocks, gated nets included, are traced from the ports and held
+  out of every repair from placement on (87 nets at placement in revision B).
+- Placement's repair and the clock tree stage hold every data net to 0.75 ns of slew
+  (specification, section 12.7), against the kit's 2.5 ns.
+- The tree builder builds with sg13g2_buf_8 and a sg13g2_buf_16 root; each cluster buffer then
+  takes the smallest cell that keeps 100 ps of slew at the typical corner, and the balancing
+  chains, early-sink buffers and test clock chain start from sg13g2_buf_2. Leaf gate clusters
+  that span more than 600 um are cloned. The hclk registers' early sinks are buffered too, and
+  the test clock chain is chosen by the scan modes' spread.
+- The clock tree stage measures every latency on both edges at three corners and stops on a
+  sink more than 0.45 ns early (FLW 958, seen failing on a bound of 0.02 ns) or a clk_core
+  spread above 0.6 ns in func or the scan modes (FLW 959, seen failing at 0.640 and 0.726 ns).
+  The clock report holds the scan modes' spread to 0.6 ns and fails release 1.1's revision B
+  at 0.648 ns.
+- Every extraction sets the kit's cut and via resistances. The via definitions already carried
+  them, so release 1.1's arcs rebuilt this way equal R25's (R26); the databases' 2 ohm reach
+  only the estimates before routing.
+- `make clock-inventory` lists every clock cell of both clocks by role with count, area, input
+  capacitance and power on the idle check's workload and idle windows.
+- The outline is 290 rows by 3,489 sites, 1,735.20 x 1,156.68 um (2,007,071 um2), derived from
+  revision B's 710,702 um2 at global route with release 1.1's growth (R27); the feed points
+  follow it.
+
+The following table compares release 1.1 (R25, rebuilt as R26) with what release 1.2 has
+measured so far. Figures marked "tree stage" are the flow's estimates at the slow corner and
+are not the ones the targets are judged on.
+
+| Item | Release 1.1, A / B | Release 1.2 so far | Target |
+|---|---|---|---|
+| Clock tree cells of clk_core and hclk | 2,320 / 2,380 cells, 102,452 / 104,941 um2 (R26) | B: clock buffers 43,014 um2 at the tree stage (R27) | at most 51,226 / 52,470 um2 |
+| Clock group, workload window | 24.056 / 25.019 mW (idle check, R26); sign-off's figure 23.76 / 24.72 mW | B tree stage estimate 10.2 mW against 18.6 mW for release 1.1's tree, default activity (R27) | at most 14.26 / 14.83 mW (sign-off's) |
+| Idle standard-cell power | 2.479 / 2.585 mW (R26) | not measured | below release 1.1's, share at most 15% |
+| clk_core insertion, slow, on the models' arcs | 2.606 / 2.737 ns | tree stage latest sink A 3.111, B 2.998 ns (R27) | at most 3.0 ns at every corner |
+| clk_core spread in the scan modes, slow | 0.468 / 0.648 ns | tree stage A 0.487, B 0.539 ns (R27) | at most 0.6 ns at every corner |
+| Utilization of revision B | 52.87% | 49.64% at global route in release 1.1's outline (R27) | 52.3% to 53.0% |
 
 ## Repository
 
@@ -105,6 +152,7 @@ signoff-function` and `make signoff-early`.
 |---|---|---|---|---|
 | 1.0 | 1,820.16 x 1,213.38 um, 305 rows | 2daefff (tag release-1.0) | R19, repeated by R20 | SIGNOFF PASS in both revisions with the release bars |
 | 1.1 | 1,769.28 x 1,179.36 um, 296 rows | 1571b03 | R25 (R21 trial, R22 to R24 on the way) | SIGNOFF PASS in both revisions with the release bars |
+| 1.2 | 1,735.20 x 1,156.68 um, 290 rows | main from c8d2fa4, not yet released | R26 baseline, R27 tree stage, R28 trial of revision B | in development, not signed off |
 
 Release 1.0 consists of both revisions as built by `make signoff` from commit 2daefff, whose
 stages up to the routed databases are those of commit b52c231 (run R19). `make release` ran
@@ -118,8 +166,9 @@ integration notes describe them.
 Release 1.1 keeps the RTL, the testbench, the test cases and every target of release 1.0 and
 changes the flow and the outline. It consists of both revisions as built by `make signoff` from
 commit 1571b03 in run R25, and `make release` on those databases ended in SIGNOFF PASS for both
-(runs/r25-release-1.1.rst). To build it again, check out 1571b03 or a later commit that changes
-no flow file and run `make signoff` and then `make release`. It differs from release 1.0 as
+(runs/r25-release-1.1.rst). To build it again, check out 1571b03 (tag release-1.1) or fcfaf54,
+the last commit before release 1.2's flow, and run `make signoff` and then `make release`; R26
+rebuilt it from fcfaf54 with the same routed verdicts. It differs from release 1.0 as
 follows.
 
 - One tie cell serves up to eight nearby reset pins of flip-flops without a reset (the kit's
@@ -155,7 +204,32 @@ on revision A's placement (R24).
 
 ## Open items
 
-Both releases are signed off and signoff/pending is empty. The following weaknesses remain.
+Releases 1.0 and 1.1 are signed off and signoff/pending is empty. Release 1.2 is open: its
+trial of revision B (R28) has not reached a final database on the committed flow, its
+`make signoff RECORD=--record` and `make release` have not run, and none of its targets is
+yet measured where the specification judges it. What release 1.2 has shown so far:
+
+- The data net slew rule did not give the setup margin it was meant to give. Revision B's
+  first routed and extracted input in R28 missed setup by 0.746 ns; its worst path holds a
+  sg13g2_nor2_2 driving 0.107 pF at 0.697 ns of slew, inside the 0.75 ns limit, and
+  placement's sg13g2_buf_1 buffers on loaded nets. The aim of +0.15 ns at the slow corner is
+  not reached on any database yet.
+- On that path the launching bank register sits behind an early-sink buffer and its clock
+  arrives 0.30 ns after the capturing walker register's, so the balancing costs the walker
+  loop. The walker loop's slack at the tree stage fell from +0.234 ns with release 1.1's tree
+  to +0.039 to +0.180 ns with release 1.2's (R27, R28).
+- The latest sink at the tree stage is 3.111 ns in revision A and 2.998 to 3.097 ns in
+  revision B (slow corner, estimated wires), against 2.841 to 2.906 ns for release 1.1's tree
+  on the same placement. The insertion limit of 3.0 ns is judged on the models' arcs of a final
+  database, which release 1.2 does not have yet.
+- The early-sink step now buffers 150 to 283 nets in a revision (37 in the first trial),
+  because every sink within 0.45 ns of the latest is lifted to it.
+- The routed loop's setup repair stopped once on a net whose global route the resizer could
+  not rebuild (RSZ-0074, R28); such a round now repeats the setup repair without buffering.
+- The first outline rests on release 1.1's growth from global route to the final database;
+  R28's final database is to measure release 1.2's.
+
+The following weaknesses of the signed-off releases remain.
 
 - The root gates' enables are not observable in scan test (design review, G4).
 - The region-cycle check of the bench compares with figures recorded from the present RTL.
@@ -163,25 +237,23 @@ Both releases are signed off and signoff/pending is empty. The following weaknes
 - Five mutants survive in each revision: an unreachable FIFO entry bit (21), the bank gate's
   test enable (27, 28), a constant in the sequencer's clear state (102) and the record FIFO's
   push (103).
-- The size recovery at the end of global routing took back 691 um2 in revision A and 978 um2
-  in revision B (R25), because the netlist is already mapped for area. The clock tree's 2,300
-  or so buffers, most of them sg13g2_buf_16, take about 102,000 um2, 14% of the standard-cell
-  area, and are not part of the recovery.
-- Revision B's hclk tree spreads by 0.533 ns at the slow corner on its own arcs; sign-off's
-  hclk port register skew passes at 0.151 ns. The latest sink, u_cdc_config.primed, lies 350 um
-  from its leaf gate's tree behind three sg13g2_buf_8 that the repair at placement put on the
-  gated clock net before the tree was built; clock nets are held out of repair only from the
-  tree on (R25 record, section 8). In the
-  scan modes two of its hclk registers arrive after the latest clk_core sink, the later by
-  0.228 ns, which the scan-mode spread records (0.648 ns, no limit).
+- The clock tree of release 1.1, 2,320 cells and 102,452 um2 in revision A, most of them
+  sg13g2_buf_16, draws 24.1 of revision A's 43.4 mW of standard-cell power on the workload
+  window (R26), which release 1.2 addresses.
+- Revision B of release 1.1 spreads 0.648 ns in the scan modes at the slow corner, which the
+  clock report of release 1.2 fails. Its latest sink, u_cdc_config.primed, lies behind three
+  sg13g2_buf_8 repeaters (wire18734 to wire18736) that the clock tree stage put on its leaf
+  gate's long branch; the placed database carries none (R26), so the earlier reading that
+  placement's repair put them there was wrong.
 - Revision B of release 1.1 leaves the least margins: clock slew 124 ps against 150 ps,
   utilization 52.87% against 53.0%, setup +0.056 ns.
-- The repair loop extracts with the via resistance stored in the flow's databases (2 ohms a
-  cut on Via1 to Via4, against the kit's 20); its verdicts agreed with sign-off's in R17 to R25.
+- Every extraction of releases 1.0 and 1.1 already used the kit's via resistance from the via
+  definitions; the 2 ohm a cut that the platform stores on the cut layers reach only the
+  estimates before routing (R26).
 - In release 1.0 the routed repair's repair_design put a sg13g2_buf_8 on the clk_core input
   net, ahead of the clock tree's root buffer, and its own clock report read 0.2 to 0.5 ns below
   the hand-off models' arcs; release 1.1 mends both. Release 1.0's least clock margins are the
   hclk port register skew of revision A (0.457 ns against 0.5 ns) and revision B's clk_core
   port register skew in the scan modes (0.586 ns against 0.6 ns).
-- R25 is a single run of release 1.1; it was not repeated from a second clone as R20 repeated
-  R19.
+- R25 is a single `make signoff` of release 1.1; R26 repeated its flows from a clean clone
+  with the same routed verdicts and views, without sign-off.
