@@ -993,7 +993,10 @@ The slew target of step 4 lies 50 ps below sign-off's clock slew limit of
 the limit is first read on extracted wires at sign-off, because the
 constraints set no clock transition and every repair after the tree leaves
 the clock nets alone. The margin is checked on the routed and extracted
-database of revision B's trial. The levels above the clusters are not
+database of revision B's trial, where sign-off read 106 ps (run R28). On the
+same database the spreads of step 8 grew by about 0.13 ns from the tree
+stage to the hand-off models' arcs, so the tree stage's bound of 0.6 ns
+left the scan modes' spread at 0.652 ns at the slow corner. The levels above the clusters are not
 sized by slew alone, because in a trial on revision B's placement they then
 took ``sg13g2_buf_2`` on wires of 40 fF, at 0.28 ns a stage at the slow
 corner, and the latest sink moved from 2.8 ns to 4.3 ns (run R27). The

@@ -37,6 +37,7 @@ R24  1571b03   clock tree (A)  +0.196    n/a       n/a        n/a       not run 
 R25  1571b03   release         +0.082    0.000     +0.051     0         0         744,358 µm², 51.99%; rev. B +0.056, 52.87%
 R26  fcfaf54   routed loop     +0.082    0.000     +0.051     0         not run   rebuild of R25; rev. B +0.056, views on kit vias
 R27  working   global route    -0.075    n/a       +0.048     0         not run   rev. B 710,702 µm², 49.64%; tree stage compared
+R28  6da3e31   routed loop     -0.174    n/a       +0.053     0         not run   rev. B 714,003 µm², 52.67%; sign-off setup +0.020
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
@@ -74,3 +75,9 @@ report, idle power check and clock inventory ran on its final databases.
 R27 compared clock trees of release 1.2 at the clock tree stage of revision B in release 1.1's
 outline, on the working tree between fcfaf54 and c8d2fa4, and took the chosen tree to global
 route; its row gives the flow's own figures after the size recovery at the end of global route.
+R28 is the trial of revision B in release 1.2's outline, started at commit c8d2fa4 and restarted
+from its routed database at 6da3e31 after its loop stopped on RSZ-0074. Its row gives the
+flow's verdict of the fifth round's input; the loop reached no met verdict in five rounds. The
+area and utilization are those of round 4's output taken through the final stage by hand, on
+which sign-off's clock and timing checks passed with setup +0.020 ns.
+

@@ -19,9 +19,11 @@ tie cells and area recovery. Both revisions of release 1.1 pass sign-off with it
 runs/r19-signoff-and-release.rst, and runs/r25-release-1.1.rst compares the two.
 
 Release 1.2, in development on main, sizes the clock tree to its loads in a re-derived outline
-of 1,735.20 x 1,156.68 um. It is not signed off: its flow is in place and a trial of revision B
-in the new outline is recorded, and its `make signoff` and `make release` have not run. Main no
-longer builds release 1.1; the section on releases names the commits that do.
+of 1,735.20 x 1,156.68 um. It is not signed off: its flow is in place, and a trial of revision B
+in the new outline (R28) halved the clock tree's area and cut its workload power by 43%, but its
+routed loop reached no met verdict and its scan-mode spread misses 0.6 ns. Its `make signoff`
+and `make release` have not run. Main no longer builds release 1.1; the section on releases
+names the commits that do. The figures of release 1.2 come from commit 6da3e31.
 
 ## Targets and measured results, release 1.1
 
@@ -85,18 +87,24 @@ from commit c8d2fa4; it has not been signed off. The changes so far are these.
   revision B's 710,702 um2 at global route with release 1.1's growth (R27); the feed points
   follow it.
 
-The following table compares release 1.1 (R25, rebuilt as R26) with what release 1.2 has
-measured so far. Figures marked "tree stage" are the flow's estimates at the slow corner and
-are not the ones the targets are judged on.
+The following table compares release 1.1 (R25, rebuilt as R26) with the trial of revision B
+in release 1.2's outline (R28). The trial's loop reached no met verdict, so its figures come
+from the output of its fourth routed round taken through the final stage by hand; revision A
+has not reached a final database.
 
-| Item | Release 1.1, A / B | Release 1.2 so far | Target |
-|---|---|---|---|
-| Clock tree cells of clk_core and hclk | 2,320 / 2,380 cells, 102,452 / 104,941 um2 (R26) | B: clock buffers 43,014 um2 at the tree stage (R27) | at most 51,226 / 52,470 um2 |
-| Clock group, workload window | 24.056 / 25.019 mW (idle check, R26); sign-off's figure 23.76 / 24.72 mW | B tree stage estimate 10.2 mW against 18.6 mW for release 1.1's tree, default activity (R27) | at most 14.26 / 14.83 mW (sign-off's) |
-| Idle standard-cell power | 2.479 / 2.585 mW (R26) | not measured | below release 1.1's, share at most 15% |
-| clk_core insertion, slow, on the models' arcs | 2.606 / 2.737 ns | tree stage latest sink A 3.111, B 2.998 ns (R27) | at most 3.0 ns at every corner |
-| clk_core spread in the scan modes, slow | 0.468 / 0.648 ns | tree stage A 0.487, B 0.539 ns (R27) | at most 0.6 ns at every corner |
-| Utilization of revision B | 52.87% | 49.64% at global route in release 1.1's outline (R27) | 52.3% to 53.0% |
+| Item | Release 1.1, revision B | Release 1.2 trial, revision B (R28) | Target | State |
+|---|---|---|---|---|
+| Clock tree cells of clk_core and hclk | 2,380 cells, 104,941 um2 | 2,583 cells, 50,335 um2 | at most 52,470 um2 | met on the trial |
+| Clock group on the workload (sign-off's figure) | 24.72 mW | 14.12 mW | at most 14.83 mW | met on the trial |
+| Idle standard-cell power (idle check) | 2.585 mW of 44.567 mW, 5.8% | 2.053 mW of 33.830 mW, 6.1% | below 2.585 mW, share at most 15% | met on the trial |
+| clk_core insertion and skew, slow, models' arcs | 2.737 ns, 0.420 ns | 2.961 ns, 0.587 ns | at most 3.0 ns and 0.6 ns | met with 0.039 and 0.013 ns to spare |
+| clk_core spread in the scan modes, slow | 0.648 ns | 0.652 ns | at most 0.6 ns | missed |
+| Clock slew, typical | 124 ps | 106 ps | at most 150 ps | met on the trial |
+| Setup, func, slow (sign-off) | +0.056 ns | +0.020 ns | met, aim +0.15 ns | met, aim missed; the loop's own verdict -0.174 ns |
+| Hold, every mode (sign-off) | +0.051 ns | +0.043 ns | met | met on the trial |
+| Utilization of revision B | 52.87% | 52.67% (growth from global route 719 um2) | 52.3% to 53.0% | met, outline kept |
+| Die | 1,769.28 x 1,179.36 um | 1,735.20 x 1,156.68 um, 2,007,071 um2 | 3:2, no larger than 1.1's | met |
+| SIGNOFF PASS, both revisions | yes | not run | yes | open |
 
 ## Repository
 
@@ -205,29 +213,27 @@ on revision A's placement (R24).
 ## Open items
 
 Releases 1.0 and 1.1 are signed off and signoff/pending is empty. Release 1.2 is open: its
-trial of revision B (R28) has not reached a final database on the committed flow, its
-`make signoff RECORD=--record` and `make release` have not run, and none of its targets is
-yet measured where the specification judges it. What release 1.2 has shown so far:
+`make signoff RECORD=--record` and `make release` have not run, and its trial (R28) shows the
+following.
 
-- The data net slew rule did not give the setup margin it was meant to give. Revision B's
-  first routed and extracted input in R28 missed setup by 0.746 ns; its worst path holds a
-  sg13g2_nor2_2 driving 0.107 pF at 0.697 ns of slew, inside the 0.75 ns limit, and
-  placement's sg13g2_buf_1 buffers on loaded nets. The aim of +0.15 ns at the slow corner is
-  not reached on any database yet.
+- The routed loop reached no met verdict in five rounds in revision B (-0.746, then -0.165 to
+  -0.177 ns) and none in four in revision A (-0.429, then -0.075 to -0.081 ns). From the second
+  round on, its setup repair stopped on nets in the second row from the core's north edge whose
+  global route the resizer could not rebuild (RSZ-0074) and fell back to repair without
+  buffering. Sign-off's timing of the sign-off modes met setup (+0.020 ns) on the database whose
+  flow-mode verdict read -0.174 ns, so the loop's own mode now judges harder than sign-off.
+- The scan modes' spread at the slow corner reads 0.652 ns on the trial's arcs against 0.6 ns;
+  the tree stage read 0.537 ns. Insertion and skew pass with 0.039 and 0.013 ns to spare.
+  Spreads grew about 0.13 ns from the tree stage to the extracted wires.
+- The data net slew rule did not give the setup margin it was meant to give: the first routed
+  input missed setup by 0.746 ns, and the worst path holds a sg13g2_nor2_2 driving 0.107 pF at
+  0.697 ns of slew, inside the 0.75 ns limit, and placement's sg13g2_buf_1 on loaded nets. The
+  aim of +0.15 ns is not reached.
 - On that path the launching bank register sits behind an early-sink buffer and its clock
-  arrives 0.30 ns after the capturing walker register's, so the balancing costs the walker
-  loop. The walker loop's slack at the tree stage fell from +0.234 ns with release 1.1's tree
-  to +0.039 to +0.180 ns with release 1.2's (R27, R28).
-- The latest sink at the tree stage is 3.111 ns in revision A and 2.998 to 3.097 ns in
-  revision B (slow corner, estimated wires), against 2.841 to 2.906 ns for release 1.1's tree
-  on the same placement. The insertion limit of 3.0 ns is judged on the models' arcs of a final
-  database, which release 1.2 does not have yet.
-- The early-sink step now buffers 150 to 283 nets in a revision (37 in the first trial),
-  because every sink within 0.45 ns of the latest is lifted to it.
-- The routed loop's setup repair stopped once on a net whose global route the resizer could
-  not rebuild (RSZ-0074, R28); such a round now repeats the setup repair without buffering.
-- The first outline rests on release 1.1's growth from global route to the final database;
-  R28's final database is to measure release 1.2's.
+  arrives 0.30 ns after the capturing walker register's. The walker loop's slack at the tree
+  stage fell from +0.234 ns with release 1.1's tree to +0.039 to +0.180 ns.
+- The early-sink step buffers 150 to 283 nets in a revision, and the tree builder's 126 delay
+  buffers inside the branches are still sg13g2_buf_16.
 
 The following weaknesses of the signed-off releases remain.
 
