@@ -134,6 +134,12 @@ flow, which hands on only a met verdict.
    standard cells          714003 um2   36274 instances
    utilization pass 52.67% against a limit of 53%
 
+The picture below shows this database in the 290-row outline.
+
+.. image:: r28-trial-routed.png
+   :width: 640
+   :alt: Revision B of release 1.2's trial, round 4's output taken to the final stage, run R28
+
 The growth from global route to this database is 719 µm² (release 1.1:
 3,696 µm² in R25), and the utilization of 52.67% lies inside the band of
 52.3% to 53.0%, so the outline of 290 rows is kept.
