@@ -241,3 +241,14 @@ if {$mode eq "flow"} {
   set_max_delay 16.0 -ignore_clock_latency -from $hreset_input -to $bypass_registers
   set_max_delay 16.0 -ignore_clock_latency -from [concat $scan_enable $test_mode_input]
 }
+
+# With test_mode free, the hclk registers also take clk_core through the test
+# clock mux, so the flow timed the bus inputs, which count from hclk, into
+# them under the 8 ns crossing bound. No mode has that path: in func the
+# registers take hclk, and in the scan modes the tester drives the bus within
+# its 20 ns cycle from clk_core's reference. The flow therefore bounds it by
+# the tester's cycle. In R28 it held the routed loop at -0.174 ns while
+# sign-off's modes met.
+if {$mode eq "flow"} {
+  set_max_delay 16.0 -ignore_clock_latency -from $ahb_inputs -to [get_clocks clk_core]
+}

@@ -10,10 +10,11 @@
 # Each branch is measured by its sinks' clock latencies, and every branch
 # whose middle latency lies more than half a buffer delay ahead of the
 # latest branch's gets a chain of clock buffers right after its root gate,
-# so that the balance holds at the other corners too. Behind the gate, the
-# chain stops with its branch when the gate closes. Latencies are read on
-# both edges at every corner, and each step compares the later edge at the
-# slow corner.
+# so that the balance holds at the other corners too. No chain takes its
+# branch's latest sink past the latest sink of the tree as built. Behind the
+# gate, the chain stops with its branch when the gate closes. Latencies are
+# read on both edges at every corner, and each step compares the later edge
+# at the slow corner.
 set block        [ord::get_db_block]
 set dbu          [$block getDbUnitsPerMicron]
 set delay_cell   [lindex $::env(CLOCK_BUFFER_CELLS) 0]
@@ -212,6 +213,7 @@ dict for {branch span} $spans {
   puts [format "%-26s %9.3f %9.3f" $branch {*}$span]
 }
 set target [tcl::mathfunc::max {*}[lmap span [dict values $spans] {middle $span}]]
+set latest [tcl::mathfunc::max {*}[lmap span [dict values $spans] {lindex $span 1}]]
 
 # ----------------------------------------------------------------------------
 # Delay chains
@@ -219,13 +221,19 @@ set target [tcl::mathfunc::max {*}[lmap span [dict values $spans] {middle $span}
 
 # Each branch takes the smallest clock buffer that keeps the slew target,
 # one at a time, until it lies within half of its last buffer's delay.
+# A branch much wider than the rest stops where its latest sink meets the
+# tree's, and the early-sink step below takes up its early sinks. Balanced
+# by its middle, R28's scan branch (0.61 ns wide) set the insertion 0.18 ns
+# above the tree's latest sink.
 set inserted 0
 foreach gate $root_gates {
-  set branch    [$gate getName]
-  set early     [middle [dict get $spans $branch]]
-  set half_step 0.05
+  set branch        [$gate getName]
+  set span          [dict get $spans $branch]
+  set early         [middle $span]
+  set branch_target [expr {min($target, $early + $latest - [lindex $span 1])}]
+  set half_step     0.05
   lassign [$gate getLocation] x y
-  while {$target - $early > $half_step} {
+  while {$branch_target - $early > $half_step} {
     incr inserted
     set clock_net [[$gate findITerm GCLK] getNet]
     insert_buffer -buffer_cell $delay_cell -net [get_nets [$clock_net getName]] \
@@ -255,23 +263,38 @@ foreach gate $root_gates {
 # after the last pass stops the stage. The hclk registers go through the
 # same step, because in the scan modes they join the clk_core sinks and
 # their own spread counts there.
-proc buffer_early_sinks {wanted clock} {
-  set early_limit  $::env(CLOCK_EARLY_LIMIT)
-  set early_passes 6
-  set inserted     {}
-  for {set pass 1} {$pass <= $early_passes + 1} {incr pass} {
-    set latencies [sink_latencies $wanted $clock]
-    set latest    [dict create]
-    dict for {pin keyed} $latencies {
-      dict for {key latency} $keyed {
-        if {![dict exists $latest $key] || [dict get $latest $key] < $latency} {
-          dict set latest $key $latency
-        }
+#
+# The latest sink is read once, before the first pass, and a buffer that
+# takes its sinks past it, or past the ceiling given, is raised to the next
+# larger cell. In a trial of revision B a sg13g2_buf_2 ahead of an SRAM
+# clock pin added 0.38 ns and became the latest sink, and the next pass then
+# buffered 357 nets. Only the sinks of the dictionary movable take buffers
+# when it is given.
+proc latest_by_key {latencies} {
+  set latest [dict create]
+  dict for {pin keyed} $latencies {
+    dict for {key latency} $keyed {
+      if {![dict exists $latest $key] || [dict get $latest $key] < $latency} {
+        dict set latest $key $latency
       }
     }
+  }
+  return $latest
+}
 
+proc buffer_early_sinks {wanted clock {ceiling {}} {movable {}}} {
+  set early_limit  $::env(CLOCK_EARLY_LIMIT)
+  set early_passes 6
+  set latencies    [sink_latencies $wanted $clock]
+  set latest       [latest_by_key $latencies]
+  if {[dict size $ceiling] == 0} {
+    set ceiling $latest
+  }
+
+  for {set pass 1} {$pass <= $early_passes + 1} {incr pass} {
     set early_by_net [dict create]
     dict for {pin keyed} $latencies {
+      if {[dict size $movable] > 0 && ![dict exists $movable [get_full_name [get_cells -of_objects $pin]]]} continue
       dict for {key latency} $keyed {
         if {$latency < [dict get $latest $key] - $early_limit} {
           dict lappend early_by_net [get_full_name [get_nets -of_objects $pin]] $pin
@@ -284,7 +307,7 @@ proc buffer_early_sinks {wanted clock} {
       utl::error FLW 958 "[dict size $early_by_net] $clock nets still carry sinks more than $early_limit ns early after $early_passes passes"
     }
 
-    set sink_nets {}
+    set buffered [dict create]
     dict for {net pins} $early_by_net {
       set sum_x 0.0
       set sum_y 0.0
@@ -297,14 +320,47 @@ proc buffer_early_sinks {wanted clock} {
       insert_buffer -buffer_cell $::delay_cell -load_pins $pins \
         -location [list [expr {$sum_x / [llength $pins] / $::dbu}] [expr {$sum_y / [llength $pins] / $::dbu}]] \
         -buffer_name clock_early_$::early_buffers -net_name clock_early_net_$::early_buffers
-      lappend sink_nets [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+      set sink_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+      dict set buffered [[$sink_net getFirstOutput] getInst] $pins
     }
     estimate_parasitics -placement
-    foreach sink_net $sink_nets {
-      size_clock_buffer [[$sink_net getFirstOutput] getInst]
+    dict for {buffer pins} $buffered {
+      size_clock_buffer $buffer
     }
     estimate_parasitics -placement
-    puts "Early $clock sink pass $pass: [dict size $early_by_net] nets buffered"
+    set latencies [sink_latencies $wanted $clock]
+
+    # Late buffers one cell larger at a time
+    set raised 0
+    for {set step 1} {$step < [llength $::clock_buffer_cells]} {incr step} {
+      set late {}
+      dict for {buffer pins} $buffered {
+        set cell [[$buffer getMaster] getName]
+        if {$cell eq [lindex $::clock_buffer_cells end]} continue
+        foreach pin $pins {
+          set past 0
+          dict for {key latency} [dict get $latencies $pin] {
+            if {$latency > [dict get $ceiling $key]} {
+              set past 1
+              break
+            }
+          }
+          if {$past} {
+            lappend late $buffer
+            break
+          }
+        }
+      }
+      if {[llength $late] == 0} break
+      foreach buffer $late {
+        set cell [[$buffer getMaster] getName]
+        use_cell $buffer [lindex $::clock_buffer_cells [expr {[lsearch $::clock_buffer_cells $cell] + 1}]]
+        incr raised
+      }
+      estimate_parasitics -placement
+      set latencies [sink_latencies $wanted $clock]
+    }
+    puts "Early $clock sink pass $pass: [dict size $early_by_net] nets buffered, $raised buffers raised"
   }
 }
 
@@ -368,6 +424,7 @@ foreach name [dict keys $hclk_registers] {
 }
 lassign [$test_mux getLocation] x y
 
+set functional_latest [latest_by_key [sink_latencies $::branch_of]]
 set_case_analysis 1 [get_ports test_mode]
 set spread [widest_spread $scan_sinks]
 puts [format "Test mode before the chain: means clk_core %.3f, hclk registers %.3f ns, spread %.3f ns" \
@@ -396,6 +453,14 @@ while {true} {
 }
 puts [format "Test mode after %d buffers: means clk_core %.3f, hclk registers %.3f ns, spread %.3f ns" \
   $test_delays [mean_latency $::branch_of] [mean_latency $hclk_registers] $spread]
+
+# The chain only delays the hclk registers. Where their tree makes them the
+# latest sinks in the scan modes, as in revision A's trial, the clk_core
+# sinks early against them take buffers, no later than the functional
+# latest sink, so that the insertion delay in func stays as it is.
+set scan_early_before $::early_buffers
+buffer_early_sinks $scan_sinks clk_core $functional_latest $::branch_of
+puts "Early sink buffers for the scan modes: [expr {$::early_buffers - $scan_early_before}]"
 
 # ----------------------------------------------------------------------------
 # Spread by corner and edge
