@@ -148,7 +148,7 @@ revb_rtl      = $(CURDIR)/build/revb/src/rtl
 final_a       = $(abspath $(FLOW_WORK))/results/ihp-sg13g2/dormer/eco
 final_b       = $(abspath $(REVB_WORK))/results/ihp-sg13g2/dormer/eco
 
-.PHONY: signoff-flows signoff-flow-a signoff-flow-b signoff-run-a signoff-run-b signoff-own-a signoff-own-b
+.PHONY: signoff-flows signoff-flow-a signoff-flow-b signoff-run-a signoff-run-b signoff-handoff-a signoff-handoff-b signoff-own-a signoff-own-b
 
 signoff-flows:
 	$(MAKE) --no-print-directory revb-sources
@@ -182,17 +182,22 @@ signoff-own-b:
 	STEPS_LABEL=own-b STEPS_LOG_DIR=build/signoff/own-b scripts/ci_steps.sh \
 	    $(foreach check,$(own_checks),"$(check)=$(MAKE) --no-print-directory $(check) FLOW_WORK=$(REVB_WORK) FINAL_RESULTS=$(final_b) CHECK_WORK=build/checks-b CLOCK_MODELS=build/handoff-revb")
 
+signoff-handoff-a:
+	$(MAKE) --no-print-directory handoff FLOW_WORK=$(FLOW_WORK) HANDOFF=build/handoff
+
+signoff-handoff-b:
+	$(MAKE) --no-print-directory handoff FLOW_WORK=$(REVB_WORK) HANDOFF=build/handoff-revb
+
 # Every step runs even when an earlier one fails, and the last line counts
 # them. The hand-off views come before the own checks, whose clock report
-# judges the limits on the views' clock arcs.
+# judges the limits on the views' clock arcs. The two revisions' views and
+# own checks run side by side.
 signoff:
 	STEPS_LABEL=signoff STEPS_LOG_DIR=build/signoff/steps scripts/ci_steps.sh \
 	    "flows=$(MAKE) --no-print-directory signoff-flows" \
 	    "signoff=$(MAKE) --no-print-directory -j2 signoff-run-a signoff-run-b" \
-	    "handoff_a=$(MAKE) --no-print-directory handoff FLOW_WORK=$(FLOW_WORK) HANDOFF=build/handoff" \
-	    "handoff_b=$(MAKE) --no-print-directory handoff FLOW_WORK=$(REVB_WORK) HANDOFF=build/handoff-revb" \
-	    "own_a=$(MAKE) --no-print-directory signoff-own-a" \
-	    "own_b=$(MAKE) --no-print-directory signoff-own-b" \
+	    "handoff=$(MAKE) --no-print-directory -k -j2 signoff-handoff-a signoff-handoff-b" \
+	    "own=$(MAKE) --no-print-directory -k -j2 signoff-own-a signoff-own-b" \
 	    "pins=$(MAKE) --no-print-directory pin-compare LEF_A=build/handoff/dormer.lef LEF_B=build/handoff-revb/dormer.lef"
 
 # ----------------------------------------------------------------------------

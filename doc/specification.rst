@@ -956,25 +956,36 @@ built in the following steps.
    smallest of ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and
    ``sg13g2_buf_16`` that keeps the slew at every pin it drives within
    0.100 ns at the typical corner (``CLOCK_SLEW_TARGET``). The levels
-   above the clusters keep the tree buffer.
+   above the clusters take the tree buffer, and so do the tree builder's
+   delay buffers inside the branches, which it had made ``sg13g2_buf_16``.
+   Sized by slew, those delay buffers took ``sg13g2_buf_2`` and moved the
+   latest sink of revision A 0.21 ns later at the tree stage.
 5. Each branch is measured from its sinks' latencies. Every branch whose
    middle latency lies ahead of the latest branch's gets a chain of clock
    buffers right after its root gate, until it lies within half a buffer
-   delay of it. Behind the gate the chain stops with its branch.
+   delay of it. No chain takes its branch's latest sink past the latest
+   sink of the tree as built, so a branch much wider than the rest stops
+   short, and step 6 takes up its early sinks. Behind the gate the chain
+   stops with its branch.
 6. Every sink that arrives more than 0.45 ns (``CLOCK_EARLY_LIMIT``) ahead
    of the latest sink of its clock, on either edge at any corner, gets a
    buffer shared by the early sinks of its net. Most of these sinks hang on
    inner nets of their branch. The ``clk_core`` sinks and the ``hclk``
    registers go through the step in turn, because in the scan modes the
    ``hclk`` registers join the ``clk_core`` sinks and their own spread
-   counts there. The step runs at most six passes for each clock, and a
-   sink still outside the bound after the sixth stops the stage (error
-   FLW 958).
+   counts there. The latest sink is read once, before the first pass, and
+   a buffer that takes its sinks past it is raised to the next larger cell.
+   The step runs at most six passes for each clock, and a sink still
+   outside the bound after the sixth stops the stage (error FLW 958).
 7. The test clock multiplexer's ``clk_core`` input gets a chain of clock
    buffers. Buffers are added one at a time while each narrows the spread
    of the scan modes, with the ``hclk`` registers measured in test mode,
    and the buffer that widens it is taken out again. In ``func`` the
    multiplexer selects ``hclk``, so the chain delays no functional clock.
+   Where the ``hclk`` registers are the latest sinks of the scan modes,
+   the chain cannot help, and the ``clk_core`` sinks that lie more than
+   0.45 ns ahead of them in test mode take buffers as in step 6, none of
+   them later than the latest ``clk_core`` sink in ``func``.
 8. The spread of the ``clk_core`` sinks is measured on each edge at each
    corner, in ``func`` and, with ``test_mode`` held at 1, in the scan modes
    with the ``hclk`` registers included. A spread above 0.6 ns
@@ -1172,7 +1183,13 @@ are free. It holds the functional paths and the shift and capture paths
 together, with the paths between the two domains timed as in capture, so one
 hold repair covers the three modes of section 12.1. The paths that only
 test mode has are bounded by the tester's cycle, as section 12.4 bounds the
-crossings.
+crossings. One of them runs from the bus inputs, which count from ``hclk``,
+into the ``hclk`` registers clocked by ``clk_core`` through the test clock
+multiplexer. No sign-off mode has it, since in ``func`` those registers
+take ``hclk`` and in the scan modes the bus counts from ``clk_core``'s
+reference. Timed under the 8 ns crossing bound, it held revision B's
+rounds in R28 at -0.174 ns while the sign-off modes met on the same
+database.
 
 12.6 Area recovery
 ------------------

@@ -12,8 +12,12 @@
 # repair_clock_nets put on long clock wires included, which it had made
 # sg13g2_buf_1 at up to 0.26 ns of slew. Sized by slew alone, the levels
 # above took sg13g2_buf_2 on wires of 40 fF, at 0.28 ns a stage at the slow
-# corner, and the latest sink moved from 2.8 to 4.3 ns. The flow sources
-# this file inside a procedure, so what the procedures share is global.
+# corner, and the latest sink moved from 2.8 to 4.3 ns. The tree builder's
+# delay buffers (delaybuf_) drive one buffer each and take the tree buffer
+# too, where it had given them sg13g2_buf_16. Sized by slew like cluster
+# buffers, they took sg13g2_buf_2 and moved the latest sink 0.21 ns later
+# in revision A's trial. The flow sources this file inside a procedure, so
+# what the procedures share is global.
 set ::clock_buffer_cells $::env(CLOCK_BUFFER_CELLS)
 set ::typical_scene      [lsearch -inline -glob [sta::scenes] typ*]
 if {$::typical_scene eq ""} {
@@ -114,16 +118,20 @@ clock_cell_census "before sizing" $clock_buffers
 set tree_master [[ord::get_db] findMaster $::env(CLOCK_TREE_BUFFER)]
 set tree_area   [expr {[$tree_master getWidth] * [$tree_master getHeight]}]
 set clusters 0
+set delays   0
 foreach inst $clock_buffers {
   if {[is_cluster_buffer $inst]} {
     size_clock_buffer $inst
     incr clusters
+  } elseif {[string match delaybuf_* [$inst getName]]} {
+    use_cell $inst $::env(CLOCK_TREE_BUFFER)
+    incr delays
   } elseif {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] < $tree_area} {
     use_cell $inst $::env(CLOCK_TREE_BUFFER)
   }
 }
 estimate_parasitics -placement
-clock_cell_census "after sizing $clusters cluster buffers" $clock_buffers
+clock_cell_census "after sizing $clusters cluster buffers and setting $delays delay buffers" $clock_buffers
 
 set worst 0.0
 foreach inst $clock_buffers {
