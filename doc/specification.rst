@@ -975,8 +975,11 @@ built in the following steps.
    ``hclk`` registers join the ``clk_core`` sinks and their own spread
    counts there. The latest sink is read once, before the first pass, and
    a buffer that takes its sinks past it is raised to the next larger cell.
-   The step runs at most six passes for each clock, and a sink still
-   outside the bound after the sixth stops the stage (error FLW 958).
+   A buffer that is still late as ``sg13g2_buf_16`` is taken out again,
+   and its sinks stay early, since a later sink would widen the spread and
+   raise the insertion delay. The step runs at most six passes for each
+   clock, and any other sink still outside the bound after the sixth stops
+   the stage (error FLW 958).
 7. The test clock multiplexer's ``clk_core`` input gets a chain of clock
    buffers. Buffers are added one at a time while each narrows the spread
    of the scan modes, with the ``hclk`` registers measured in test mode,

@@ -224,7 +224,9 @@ set latest [tcl::mathfunc::max {*}[lmap span [dict values $spans] {lindex $span 
 # A branch much wider than the rest stops where its latest sink meets the
 # tree's, and the early-sink step below takes up its early sinks. Balanced
 # by its middle, R28's scan branch (0.61 ns wide) set the insertion 0.18 ns
-# above the tree's latest sink.
+# above the tree's latest sink. A buffer that takes the branch past the
+# tree's latest sink is taken out again, since the last step of a chain can
+# overshoot its target by half a buffer delay.
 set inserted 0
 foreach gate $root_gates {
   set branch        [$gate getName]
@@ -240,9 +242,17 @@ foreach gate $root_gates {
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clock_delay_$inserted -net_name clock_delay_net_$inserted
     estimate_parasitics -placement
-    size_clock_buffer [sole_load [[$gate findITerm GCLK] getNet]]
+    set buffer [sole_load [[$gate findITerm GCLK] getNet]]
+    size_clock_buffer $buffer
     estimate_parasitics -placement
-    set later [middle [dict get [branch_spans [list $branch]] $branch]]
+    set branch_span [dict get [branch_spans [list $branch]] $branch]
+    if {[lindex $branch_span 1] > $latest} {
+      remove_buffers [$buffer getName]
+      estimate_parasitics -placement
+      incr inserted -1
+      break
+    }
+    set later [middle $branch_span]
     if {$later - $early <= 0.0} {
       utl::error FLW 954 "Delay buffer before $branch added no delay"
     }
@@ -268,8 +278,11 @@ foreach gate $root_gates {
 # takes its sinks past it, or past the ceiling given, is raised to the next
 # larger cell. In a trial of revision B a sg13g2_buf_2 ahead of an SRAM
 # clock pin added 0.38 ns and became the latest sink, and the next pass then
-# buffered 357 nets. Only the sinks of the dictionary movable take buffers
-# when it is given.
+# buffered 357 nets. A buffer still late as the largest cell is taken out
+# again, and its sinks stay early: in R30's revision B a sg13g2_buf_16
+# after a weak cluster buffer put an SRAM clock pin 0.23 ns after every
+# other sink. Only the sinks of the dictionary movable take buffers when it
+# is given.
 proc latest_by_key {latencies} {
   set latest [dict create]
   dict for {pin keyed} $latencies {
@@ -282,6 +295,18 @@ proc latest_by_key {latencies} {
   return $latest
 }
 
+# Whether any of the pins arrives after the ceiling on some edge and corner
+proc past_ceiling {pins latencies ceiling} {
+  foreach pin $pins {
+    dict for {key latency} [dict get $latencies $pin] {
+      if {$latency > [dict get $ceiling $key]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc buffer_early_sinks {wanted clock {ceiling {}} {movable {}}} {
   set early_limit  $::env(CLOCK_EARLY_LIMIT)
   set early_passes 6
@@ -290,10 +315,12 @@ proc buffer_early_sinks {wanted clock {ceiling {}} {movable {}}} {
   if {[dict size $ceiling] == 0} {
     set ceiling $latest
   }
+  set held [dict create]
 
   for {set pass 1} {$pass <= $early_passes + 1} {incr pass} {
     set early_by_net [dict create]
     dict for {pin keyed} $latencies {
+      if {[dict exists $held $pin]} continue
       if {[dict size $movable] > 0 && ![dict exists $movable [get_full_name [get_cells -of_objects $pin]]]} continue
       dict for {key latency} $keyed {
         if {$latency < [dict get $latest $key] - $early_limit} {
@@ -330,29 +357,22 @@ proc buffer_early_sinks {wanted clock {ceiling {}} {movable {}}} {
     estimate_parasitics -placement
     set latencies [sink_latencies $wanted $clock]
 
-    # Late buffers one cell larger at a time
+    # Late buffers one cell larger at a time, and out again when the largest
+    # cell is still late
     set raised 0
-    for {set step 1} {$step < [llength $::clock_buffer_cells]} {incr step} {
+    while {true} {
       set late {}
       dict for {buffer pins} $buffered {
-        set cell [[$buffer getMaster] getName]
-        if {$cell eq [lindex $::clock_buffer_cells end]} continue
-        foreach pin $pins {
-          set past 0
-          dict for {key latency} [dict get $latencies $pin] {
-            if {$latency > [dict get $ceiling $key]} {
-              set past 1
-              break
-            }
-          }
-          if {$past} {
-            lappend late $buffer
-            break
-          }
+        if {[past_ceiling $pins $latencies $ceiling]} {
+          lappend late $buffer
         }
       }
-      if {[llength $late] == 0} break
-      foreach buffer $late {
+      set raisable [lmap buffer $late {
+        if {[[$buffer getMaster] getName] eq [lindex $::clock_buffer_cells end]} continue
+        set buffer
+      }]
+      if {[llength $raisable] == 0} break
+      foreach buffer $raisable {
         set cell [[$buffer getMaster] getName]
         use_cell $buffer [lindex $::clock_buffer_cells [expr {[lsearch $::clock_buffer_cells $cell] + 1}]]
         incr raised
@@ -360,7 +380,22 @@ proc buffer_early_sinks {wanted clock {ceiling {}} {movable {}}} {
       estimate_parasitics -placement
       set latencies [sink_latencies $wanted $clock]
     }
-    puts "Early $clock sink pass $pass: [dict size $early_by_net] nets buffered, $raised buffers raised"
+    set removed {}
+    foreach buffer $late {
+      foreach pin [dict get $buffered $buffer] {
+        dict set held $pin 1
+      }
+      lappend removed [$buffer getName]
+    }
+    if {[llength $removed] > 0} {
+      remove_buffers {*}$removed
+      estimate_parasitics -placement
+      set latencies [sink_latencies $wanted $clock]
+    }
+    puts "Early $clock sink pass $pass: [dict size $early_by_net] nets buffered, $raised buffers raised, [llength $removed] taken out again"
+  }
+  if {[dict size $held] > 0} {
+    puts "Early $clock sinks left without a buffer, since none fits below the latest: [dict size $held]"
   }
 }
 
@@ -371,7 +406,7 @@ foreach name [clocked_instances [[[$block findInst u_hclk_mux.u_cell] findITerm 
   dict set hclk_registers $name 1
 }
 buffer_early_sinks $hclk_registers hclk
-puts "Early sink buffers inserted: $::early_buffers, none more than $::env(CLOCK_EARLY_LIMIT) ns early"
+puts "Early sink buffers inserted: $::early_buffers"
 
 # ----------------------------------------------------------------------------
 # Test clock path
