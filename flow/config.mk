@@ -188,4 +188,8 @@ export GRT_ANTENNA_ITERATIONS       = 5
 
 export ECO_SETUP_MARGIN       = 0.05
 export ECO_HOLD_MARGIN        = 0.05
+
+# Clock pin slew on the extracted wires, typical corner, 10 ps inside
+# sign-off's clock slew limit of 150 ps
+export ECO_CLOCK_SLEW_MAX     = 0.140
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

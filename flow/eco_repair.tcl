@@ -64,11 +64,34 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
 set slew_misses [sta::max_slew_violation_count]
 set load_misses [sta::max_capacitance_violation_count]
-set verdict [format "setup %.3f ns, hold %.3f ns, slew %d, capacitance %d" \
-  $setup_slack $hold_slack $slew_misses $load_misses]
+
+# The constraints set no clock transition, so sign-off's clock slew limit
+# is read here at the register and SRAM clock pins, typical corner. In R30
+# a leaf net of revision A's tree reached one far register at 157 ps on its
+# extracted wire, where the tree stage had estimated at most 100 ps.
+set typical_scene   [lsearch -inline -glob [sta::scenes] typ*]
+set late_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge [sta::find_scenes $typical_scene] max 0 4])}]
+    }
+  }
+  if {$worst > $::env(ECO_CLOCK_SLEW_MAX)} {
+    dict lappend late_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set clock_misses 0
+dict for {name pins} $late_clock_pins {
+  incr clock_misses [llength $pins]
+}
+
+set verdict [format "setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, clock slew %d" \
+  $setup_slack $hold_slack $slew_misses $load_misses $clock_misses]
 
 set status [open $::env(ECO_STATUS) w]
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $slew_misses + $load_misses == 0} {
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $slew_misses + $load_misses + $clock_misses == 0} {
   puts $status "met $verdict"
   close $status
   puts "ECO input met: $verdict"
@@ -139,6 +162,33 @@ dict for {name net} $weak_nets {
   buffer_beside_driver $net drive
 }
 puts "Buffers beside weak drivers: [dict size $weak_nets]"
+
+# ----------------------------------------------------------------------------
+# Clock pins over the slew limit
+# ----------------------------------------------------------------------------
+
+# The slew there comes from the wire more than from its driver, so the
+# clock pins over the limit on one net get a buffer of the tree among them,
+# which then drives only their short wires. Their clock arrives one buffer
+# later, which the next round times.
+clock_nets_dont_touch 0
+set clock_buffers 0
+dict for {name pins} $late_clock_pins {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set microns [expr {double([$block getDbUnitsPerMicron])}]
+  incr clock_buffers
+  insert_buffer -buffer_cell $::env(CLOCK_TREE_BUFFER) -load_pins $pins \
+    -location [list [expr {$sum_x / [llength $pins] / $microns}] [expr {$sum_y / [llength $pins] / $microns}]] \
+    -buffer_name eco${round}_clock_$clock_buffers -net_name eco${round}_clock_net_$clock_buffers
+}
+clock_nets_dont_touch 1
+puts "Buffers among clock pins over the slew limit: $clock_buffers"
 
 # ----------------------------------------------------------------------------
 # Electrical repair

@@ -98,10 +98,51 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # ----------------------------------------------------------------------------
 
 # Flip-flops without a reset in the RTL have their reset pin on a tie cell.
-# Each chain ends on a flip-flop with a reset of its own, the one of its
-# chain nearest to the chain's last flip-flop, so that scan_out is known
-# from reset on in functional mode.
-proc has_reset {inst} {
+# Each chain ends on a clk_core flip-flop with a reset of its own, the one of
+# its chain nearest to the chain's last flip-flop, so that scan_out is known
+# from reset on in functional mode. The scan outputs are timed on clk_core,
+# so an hclk register at a chain's end is a crossing into an output port:
+# in R30 revision A's chain 6 ended on u_cdc_status.destination_data[11],
+# and sign-off's crossing check failed on it.
+proc clocked_behind {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found $inst
+      }
+      continue
+    }
+    if {![string match sg13g2_*lgcp* $master] && ![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[clocked_behind [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+set test_clock_mux [$block findInst u_hclk_mux.u_cell]
+if {$test_clock_mux eq "NULL"} {
+  utl::error FLW 933 "Test clock multiplexer u_hclk_mux.u_cell not found"
+}
+set ::hclk_flops [dict create]
+foreach inst [clocked_behind [[$test_clock_mux findITerm X] getNet]] {
+  dict set ::hclk_flops $inst 1
+}
+if {[dict size $::hclk_flops] == 0} {
+  utl::error FLW 934 "No flip-flop found behind the test clock multiplexer"
+}
+puts "Scan chain ends: [dict size $::hclk_flops] hclk flip-flops left out"
+
+proc can_end_chain {inst} {
+  if {[dict exists $::hclk_flops $inst]} {
+    return 0
+  }
   set net [[$inst findITerm RESET_B] getNet]
   if {$net eq "NULL"} {
     return 0
@@ -118,12 +159,12 @@ set paired [concat [dict keys $second_of] [dict values $second_of]]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lindex $chain_flops $chain]
   set last [lindex $members end]
-  if {[has_reset $last]} continue
+  if {[can_end_chain $last]} continue
 
   lassign [$last getLocation] last_x last_y
   set nearest ""
   foreach inst $members {
-    if {$inst in $paired || ![has_reset $inst]} continue
+    if {$inst in $paired || ![can_end_chain $inst]} continue
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
@@ -137,14 +178,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     continue
   }
 
-  # A chain over a part of the core that holds only flip-flops without a
-  # reset trades a single flip-flop near its end for the nearest one with a
+  # A chain over a part of the core that holds no flip-flop that can end it
+  # trades a single flip-flop near its end for the nearest one with a
   # reset from another chain, which then ends it. Both chains keep their
   # lengths, and no synchronizer pair is split.
   for {set other 0} {$other < $chains} {incr other} {
     if {$other == $chain} continue
     foreach inst [lrange [lindex $chain_flops $other] 0 end-1] {
-      if {$inst in $paired || ![has_reset $inst]} continue
+      if {$inst in $paired || ![can_end_chain $inst]} continue
       lassign [$inst getLocation] x y
       set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
       if {$nearest eq "" || $distance < $nearest_distance} {
@@ -162,7 +203,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
   if {$nearest eq "" || $traded eq ""} {
-    utl::error FLW 932 "No flip-flop with a reset can end scan chain $chain"
+    utl::error FLW 932 "No clk_core flip-flop with a reset can end scan chain $chain"
   }
   set other_members [lindex $chain_flops $nearest_chain]
   lset other_members [lsearch -exact $other_members $nearest] $traded
