@@ -406,8 +406,9 @@ flow runs by their stage, and timing modes by their name in the constraints.
        database, and the outline is fixed on the growth measured there. It
        is derived once more if that database lies outside 52.3% to 53.0%.
        The specification, section 15.6.
-     - R28: the utilization script on revision B's trial, with the growth
-       recorded. Release run: the script on both final databases.
+     - R28: the utilization script on revision B's trial, 52.67% with a
+       growth of 719 µm², outline kept. R30: 52.47% in revision B (growth
+       1,335 µm²) and 51.75% in revision A on their final databases.
    * - U2
      - Clock slew would have been chosen on estimates that no later step
        can mend. The buffers sized at the tree stage are held out of every
@@ -421,8 +422,11 @@ flow runs by their stage, and timing modes by their name in the constraints.
        sizes are judged on the trial's routed and extracted database, where
        the gap between the tree-stage estimate and the extracted slew sets
        the margin. The specification, section 12.3.
-     - R28: sign-off's clock checks on the trial's routed database. Release
-       run: the same checks in both final sign-offs.
+     - R28: sign-off read 106 ps on the trial. R30: 143 ps in revision B
+       and 157 ps at one pin of revision A, which failed. The routed loop
+       now reads every clock pin at the typical corner against 140 ps and
+       buffers the far pins of a net over it (commit 3acd95a, seen to find
+       that pin on one routed round); a full run with it is open.
    * - U3
      - Insertion delay and skew would have been judged where their judge
        cannot run, and on one edge. The clock report needs a routed
@@ -436,8 +440,10 @@ flow runs by their stage, and timing modes by their name in the constraints.
        database with the models of three corners, and every step of the
        tree stage measures both edges at three corners. The specification,
        section 12.3.
-     - R28 and the release run: the clock report on the trial and on both
-       final databases, with the rise and fall arcs listed.
+     - R28, and R30 on both final databases: the clock report with the
+       rise and fall arcs of three corners listed in R30's record. R30:
+       insertion 2.862 and 2.662 ns, skew 0.484 and 0.442 ns at the slow
+       corner, scan-mode spread 0.561 and 0.584 ns.
    * - U4
      - Idle power was neither measured nor aimed at. The plan argued from
        default activity, in which every subtree toggles, while in idle only
@@ -451,8 +457,10 @@ flow runs by their stage, and timing modes by their name in the constraints.
        by one script on the same bench windows. Idle power in mW is a
        target beside the share, and the parts that run in idle are sized in
        the same pass as the rest. The specification, section 12.3.
-     - R26 and release 1.2: the idle power check and the clock inventory on
-       release 1.1 rebuilt and on release 1.2.
+     - R26 and R30: the idle power check and the clock inventory on
+       release 1.1 rebuilt and on release 1.2. R30's revision A draws
+       2.748 mW in idle against 2.479 mW, the ``hclk`` tree's share having
+       grown from 0.566 to 0.849 mW, which stays open.
    * - U5
      - Revision B's routed loop had one round to spare. In R25 it met in
        round 4 of 5, after round 3 fell back from -0.133 ns to -0.811 ns,
@@ -460,7 +468,9 @@ flow runs by their stage, and timing modes by their name in the constraints.
      - minor
      - The round counts are recorded, and a trial that needs the loop's last
        round is mended before the release run.
-     - R28 and the release run: the round log.
+     - R28: no met verdict, traced to a path that only the flow's mode
+       had (R29). R30: met in round 3 of 5 in revision A and in round 2
+       in revision B.
    * - U6
      - The extraction change might not have reached the views that judge
        the clock. The hand-off views and the clock report extracted with
@@ -475,17 +485,21 @@ flow runs by their stage, and timing modes by their name in the constraints.
        carried the kit's values, so the rebuilt arcs equal R25's and the
        2 ohm of the cut layers reached only the estimates before routing.
        The specification, sections 12.3 and 12.5.
-     - R26 and release 1.2: the clock report within its 0.005 ns tolerance
-       on views built with the kit's cut resistances, for release 1.1
-       rebuilt and for release 1.2.
+     - R26 and R30: the clock report within its 0.005 ns tolerance on
+       views built with the kit's cut resistances, for release 1.1 rebuilt
+       and for release 1.2.
    * - U7
      - The early-sink step stopped without a check after four passes, while
        the specification said that it ran until no early sink was left,
        and with a smaller buffer each pass adds less delay.
      - minor
      - The step runs at most six passes, and a sink still more than 0.45 ns
-       early on either edge at any corner stops the stage. The
+       early on either edge at any corner stops the stage, unless no
+       buffer fits below the latest sink, in which case the sink stays
+       early and the stage's spread bound of 0.6 ns judges it. The
        specification, section 12.3.
      - The tree-stage log of both revisions with no sink more than 0.45 ns
-       early. R27: the step seen to fail once on a bound that it cannot
-       meet.
+       early (R30), except the sinks whose buffer, still late as
+       ``sg13g2_buf_16``, was taken out again (33 in revision B), which
+       the spread bound of the stage judges. R27: the step seen to fail
+       once on a bound that it cannot meet.

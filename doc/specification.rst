@@ -803,12 +803,15 @@ stage of a synchronizer. Scan shift runs at 50 MHz on ``clk_core``. The scan
 ports stand in the RTL with the outputs tied low and are listed as inserted by
 the flow.
 
-Each chain ends on a flip-flop with a reset, so that its scan output is
-known from reset on in functional mode. The stitcher moves the member with
-a reset nearest the chain's last flip-flop to its end. A chain that covers a
-part of the core holding only flip-flops without a reset instead gives its
-last flip-flop outside a synchronizer pair to another chain, in exchange for
-that chain's flip-flop with a reset nearest its own end, which then ends
+Each chain ends on a ``clk_core`` flip-flop with a reset, so that its scan
+output is known from reset on in functional mode and, like the scan ports'
+budgets, belongs to ``clk_core``. An ``hclk`` register at a chain's end
+would be a crossing into an output port, which sign-off's crossing check
+failed in revision A of run R30. The stitcher moves the member that can end
+the chain nearest the chain's last flip-flop to its end. A chain that covers
+a part of the core holding no such flip-flop instead gives its last
+flip-flop outside a synchronizer pair to another chain, in exchange for
+that chain's flip-flop nearest its own end that can end it, which then ends
 it. Both chains keep their lengths. Without
 a flip-flop to trade, the stitcher stops with an error. In revision B's
 trial in the outline of release 1.1, chain 2 ended on
@@ -1010,7 +1013,13 @@ the clock nets alone. The margin is checked on the routed and extracted
 database of revision B's trial, where sign-off read 106 ps (run R28). On the
 same database the spreads of step 8 grew by about 0.13 ns from the tree
 stage to the hand-off models' arcs, so the tree stage's bound of 0.6 ns
-left the scan modes' spread at 0.652 ns at the slow corner. The levels above the clusters are not
+left the scan modes' spread at 0.652 ns at the slow corner. With the rules
+of steps 5 to 7, which hold the tree stage's spreads near 0.45 ns, the
+release run read 0.561 and 0.584 ns in the scan modes and 0.484 and
+0.442 ns of skew, and the insertion delay fell by 0.18 and 0.10 ns from
+the stage to the arcs (run R30). The same run read 157 ps at one clock pin
+of revision A, on a leaf net whose wire took the driver's 85 ps to 157 ps,
+so the routed repair of section 12.5 also holds the clock pins to 140 ps. The levels above the clusters are not
 sized by slew alone, because in a trial on revision B's placement they then
 took ``sg13g2_buf_2`` on wires of 40 fF, at 0.28 ns a stage at the slow
 corner, and the latest sink moved from 2.8 ns to 4.3 ns (run R27). The
@@ -1154,6 +1163,14 @@ next one. The clock nets are held out of every repair of a round, as in the
 stages from placement on (section 12.6). The setup repair removes no buffer,
 because it would time the merged net without its wire and could take back an
 earlier round's drive or slew buffer or a hold cell at an SRAM input.
+
+A round's input also meets only when every register and SRAM clock pin
+lies within 140 ps of slew at the typical corner, 10 ps inside sign-off's
+clock slew limit, which the constraints do not carry. Where a clock net has
+pins over that slew, the round puts a tree buffer among those pins, since
+the slew comes from the net's wire more than from its driver, and the
+buffer's delay reaches only those pins. Only this step changes a clock net
+on the routed database.
 
 The loop ends only on a round whose input meets, and that input stands as
 the routed database, so a repaired database is never handed on untimed. A
@@ -1377,18 +1394,20 @@ at the SoC. The measured drop is given in the run records.
 14.1 Outline and pins
 ---------------------
 
-The outline of release 1.1 is a 3:2 rectangle of 1,769.28 µm by
-1,179.36 µm (2,086,618 µm²), with the core 30.24 µm inside it on every side.
+The outline of release 1.2 is a 3:2 rectangle of 1,735.20 µm by
+1,156.68 µm (2,007,071 µm²), with the core 30.24 µm inside it on every side.
 The margin is 63 sites of 0.48 µm and 8 rows of 3.78 µm, so the core is
-3,560 sites by 296 rows, or 1,708.80 µm by 1,118.88 µm. The outline is the
-same for both revisions. It was derived from revision B's trial so that
-revision B's final database stays at or below 53% utilization, as section
-15.6 shows, and revision A is built in the same outline at a lower
+3,489 sites by 290 rows, or 1,674.72 µm by 1,096.20 µm. The outline is the
+same for both revisions. It was derived from revision B's area so that
+revision B's final database stays between 52.3% and 53% utilization, as
+section 15.6 shows, and revision A is built in the same outline at a lower
 utilization.
 
-Release 1.1 is a derivative offered beside release 1.0, which keeps the
-outline fixed at RTL freeze, 1,820.16 µm by 1,213.38 µm on 305 rows by
-3,666 sites, and stays buildable from its release commit 2daefff.
+Release 1.2 is a derivative offered beside releases 1.0 and 1.1, which
+keep their outlines and stay buildable from their release commits. Release
+1.0 has the outline fixed at RTL freeze, 1,820.16 µm by 1,213.38 µm on 305
+rows by 3,666 sites (commit 2daefff), and release 1.1 one of 1,769.28 µm
+by 1,179.36 µm on 296 rows by 3,560 sites (commit 1571b03).
 
 The first runs used a trial die of 1,620 µm by 1,080 µm with the core 30 µm
 inside it. Its placed utilization was 60.1% (run R03), far above the figure
@@ -1822,6 +1841,12 @@ release 1.1's tree and loop, so release 1.2's outline is accepted only on
 the final database of a trial of revision B through the routed repair
 loop, between 52.3% and 53.0%, and is derived once more from the growth
 measured there otherwise (run R28).
+
+R28's trial of revision B ended at 52.67% with a growth of 719 µm², inside
+the band, so the outline was kept. In release 1.2's release run revision B
+measured 709,962 µm² at global route and 711,297 µm² on its final database,
+a growth of 1,335 µm² and a utilization of 52.47%, and revision A 700,449
+and 701,596 µm², 51.75% (run R30).
 
 Release 1.0's outline was derived the same way at RTL freeze, from revision
 A's area at global route on a provisional outline (runs R11 and R12). Closure

@@ -38,6 +38,8 @@ R25  1571b03   release         +0.082    0.000     +0.051     0         0       
 R26  fcfaf54   routed loop     +0.082    0.000     +0.051     0         not run   rebuild of R25; rev. B +0.056, views on kit vias
 R27  working   global route    -0.075    n/a       +0.048     0         not run   rev. B 710,702 µm², 49.64%; tree stage compared
 R28  6da3e31   routed loop     -0.174    n/a       +0.053     0         not run   rev. B 714,003 µm², 52.67%; sign-off setup +0.020
+R29  working   clock tree      n/a       n/a       n/a        n/a       not run   tree rules; R28's loop inputs met in flow mode
+R30  0c07f4c   sign-off        +0.059    0.000     +0.039     0         0         701,596 µm², 51.75%; rev. B +0.020, 52.47%, PASS
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
@@ -80,4 +82,8 @@ from its routed database at 6da3e31 after its loop stopped on RSZ-0074. Its row 
 flow's verdict of the fifth round's input; the loop reached no met verdict in five rounds. The
 area and utilization are those of round 4's output taken through the final stage by hand, on
 which sign-off's clock and timing checks passed with setup +0.020 ns.
-
+R29 re-timed R28's routed loop inputs with the flow mode's new bound and compared tree-stage
+variants of both revisions between commits 50bf642 and 0c07f4c; its figures are in its record.
+R30 is ``make signoff`` of both revisions of release 1.2 from a clean clone of 0c07f4c; its
+figures are sign-off's, its row gives revision A, which failed the crossing and clock slew
+items, and revision B's setup and utilization follow it; revision B passed sign-off.

@@ -19,11 +19,13 @@ tie cells and area recovery. Both revisions of release 1.1 pass sign-off with it
 runs/r19-signoff-and-release.rst, and runs/r25-release-1.1.rst compares the two.
 
 Release 1.2, in development on main, sizes the clock tree to its loads in a re-derived outline
-of 1,735.20 x 1,156.68 um. It is not signed off: its flow is in place, and a trial of revision B
-in the new outline (R28) halved the clock tree's area and cut its workload power by 43%, but its
-routed loop reached no met verdict and its scan-mode spread misses 0.6 ns. Its `make signoff`
-and `make release` have not run. Main no longer builds release 1.1; the section on releases
-names the commits that do. The figures of release 1.2 come from commit 6da3e31.
+of 1,735.20 x 1,156.68 um. It is not signed off. Its first `make signoff` from a clean clone of
+commit 0c07f4c (R30) passed sign-off in revision B (SIGNOFF PASS) and every own check in both
+revisions, and failed revision A on two items: a scan chain that ended on an hclk register, and
+one clock pin at 157 ps of slew against 150 ps. Commit 3acd95a mends both in the flow, and
+release 1.2 needs one more `make signoff` and `make release` from it. Main no longer builds
+release 1.1; the section on releases names the commits that do. The figures of release 1.2 come
+from R30 at commit 0c07f4c.
 
 ## Targets and measured results, release 1.1
 
@@ -62,49 +64,55 @@ clk_core behind the test clock multiplexer; the report records that spread witho
 
 Release 1.2 keeps the RTL, the testbench, the test cases, the constraints of the sign-off modes
 and every target, and changes the clock tree, the repairs and the outline. Its flow is on main
-from commit c8d2fa4; it has not been signed off. The changes so far are these.
+from commit c8d2fa4; it has not been signed off. The changes are these.
 
 - The clock networks of both clocks, gated nets included, are traced from the ports and held
-  out of every repair from placement on (87 nets at placement in revision B).
-- Placement's repair and the clock tree stage hold every data net to 0.75 ns of slew
-  (specification, section 12.7), against the kit's 2.5 ns.
-- The tree builder builds with sg13g2_buf_8 and a sg13g2_buf_16 root; each cluster buffer then
-  takes the smallest cell that keeps 100 ps of slew at the typical corner, and the balancing
-  chains, early-sink buffers and test clock chain start from sg13g2_buf_2. Leaf gate clusters
-  that span more than 600 um are cloned. The hclk registers' early sinks are buffered too, and
-  the test clock chain is chosen by the scan modes' spread.
-- The clock tree stage measures every latency on both edges at three corners and stops on a
-  sink more than 0.45 ns early (FLW 958, seen failing on a bound of 0.02 ns) or a clk_core
-  spread above 0.6 ns in func or the scan modes (FLW 959, seen failing at 0.640 and 0.726 ns).
-  The clock report holds the scan modes' spread to 0.6 ns and fails release 1.1's revision B
-  at 0.648 ns.
-- Every extraction sets the kit's cut and via resistances. The via definitions already carried
-  them, so release 1.1's arcs rebuilt this way equal R25's (R26); the databases' 2 ohm reach
-  only the estimates before routing.
-- `make clock-inventory` lists every clock cell of both clocks by role with count, area, input
-  capacitance and power on the idle check's workload and idle windows.
+  out of every repair from placement on. Placement's repair and the clock tree stage hold every
+  data net to 0.75 ns of slew (specification, section 12.7), against the kit's 2.5 ns.
+- The tree builder builds with sg13g2_buf_8 and a sg13g2_buf_16 root. Each cluster buffer then
+  takes the smallest cell that keeps 100 ps of slew at the typical corner, the tree builder's
+  delay buffers take sg13g2_buf_8, and the balancing chains, early-sink buffers and test clock
+  chain start from sg13g2_buf_2. Leaf gate clusters that span more than 600 um are cloned.
+- Balancing chains stop at the tree's latest sink. The early-sink step holds its reference
+  latest sink, raises a buffer that overshoots it, takes out one still late as sg13g2_buf_16,
+  and runs once more in test mode against the hclk registers. The stage measures every latency
+  on both edges at three corners and stops on a sink more than 0.45 ns early (FLW 958) or a
+  clk_core spread above 0.6 ns in func or the scan modes (FLW 959).
+- The flow's own mode bounds the bus inputs into the hclk registers over clk_core by the
+  tester's cycle; that test-mode-only path had held R28's routed loop at -0.174 ns while the
+  sign-off modes met.
+- The routed loop reads every clock pin at the typical corner against 140 ps and buffers the
+  far pins of a net over it (commit 3acd95a). Scan chains end on clk_core flip-flops (3acd95a).
+- Every extraction sets the kit's cut and via resistances. `make clock-inventory` lists every
+  clock cell of both clocks by role with count, area, input capacitance and power on the idle
+  check's windows. The clock report holds the scan modes' spread to 0.6 ns.
 - The outline is 290 rows by 3,489 sites, 1,735.20 x 1,156.68 um (2,007,071 um2), derived from
-  revision B's 710,702 um2 at global route with release 1.1's growth (R27); the feed points
-  follow it.
+  revision B's area at global route (R27) and kept on R28's trial; the feed points follow it.
+- `make signoff` runs the two revisions' hand-off views and own checks side by side, and took
+  2 hours 3 minutes in R30.
 
-The following table compares release 1.1 (R25, rebuilt as R26) with the trial of revision B
-in release 1.2's outline (R28). The trial's loop reached no met verdict, so its figures come
-from the output of its fourth routed round taken through the final stage by hand; revision A
-has not reached a final database.
+The following table gives release 1.2's figures from R30 beside release 1.1's (R25, rebuilt
+as R26), for both revisions. Clock power, slack, clock slew and drop are sign-off's.
 
-| Item | Release 1.1, revision B | Release 1.2 trial, revision B (R28) | Target | State |
-|---|---|---|---|---|
-| Clock tree cells of clk_core and hclk | 2,380 cells, 104,941 um2 | 2,583 cells, 50,335 um2 | at most 52,470 um2 | met on the trial |
-| Clock group on the workload (sign-off's figure) | 24.72 mW | 14.12 mW | at most 14.83 mW | met on the trial |
-| Idle standard-cell power (idle check) | 2.585 mW of 44.567 mW, 5.8% | 2.053 mW of 33.830 mW, 6.1% | below 2.585 mW, share at most 15% | met on the trial |
-| clk_core insertion and skew, slow, models' arcs | 2.737 ns, 0.420 ns | 2.961 ns, 0.587 ns | at most 3.0 ns and 0.6 ns | met with 0.039 and 0.013 ns to spare |
-| clk_core spread in the scan modes, slow | 0.648 ns | 0.652 ns | at most 0.6 ns | missed |
-| Clock slew, typical | 124 ps | 106 ps | at most 150 ps | met on the trial |
-| Setup, func, slow (sign-off) | +0.056 ns | +0.020 ns | met, aim +0.15 ns | met, aim missed; the loop's own verdict -0.174 ns |
-| Hold, every mode (sign-off) | +0.051 ns | +0.043 ns | met | met on the trial |
-| Utilization of revision B | 52.87% | 52.67% (growth from global route 719 um2) | 52.3% to 53.0% | met, outline kept |
-| Die | 1,769.28 x 1,179.36 um | 1,735.20 x 1,156.68 um, 2,007,071 um2 | 3:2, no larger than 1.1's | met |
-| SIGNOFF PASS, both revisions | yes | not run | yes | open |
+| Item | 1.1 A | 1.1 B | 1.2 A (R30) | 1.2 B (R30) | Target | State |
+|---|---|---|---|---|---|---|
+| Clock tree cells, both clocks | 102,452 um2 | 104,941 um2 | 50,382 um2 | 51,309 um2 | A 51,226, B 52,470 um2 | met |
+| Clock group on the workload | 23.76 mW | 24.72 mW | 14.10 mW | 13.81 mW | A 14.26, B 14.83 mW | met |
+| Idle standard-cell power, idle check | 2.479 mW, 5.7% | 2.585 mW, 5.8% | 2.748 mW, 8.2% | 1.792 mW, 5.4% | below 1.1's, at most 15% | A missed, B met |
+| clk_core insertion and skew, slow, later edge | 2.606, 0.468 ns | 2.737, 0.420 ns | 2.862, 0.484 ns | 2.662, 0.442 ns | 3.0 and 0.6 ns every corner | met |
+| clk_core spread in the scan modes, slow | 0.468 ns | 0.648 ns | 0.561 ns | 0.584 ns | 0.6 ns every corner | met |
+| Clock slew, typical | 94 ps | 124 ps | 157 ps | 143 ps | 150 ps | A missed, B met |
+| Port register skew | 0.202 ns | 0.173 ns | 0.352 ns | 0.212 ns | 0.5 ns func, 0.6 ns scan | met |
+| Setup, func, slow | +0.082 ns | +0.056 ns | +0.059 ns | +0.020 ns | met, aim +0.15 ns | met, aim missed |
+| Hold, every mode and corner | +0.051 ns | +0.051 ns | +0.039 ns | +0.042 ns | met | met |
+| Utilization | 51.99% | 52.87% | 51.75% | 52.47% | B 52.3% to 53.0% | met |
+| Die | 2,086,618 um2 | same | 2,007,071 um2 | same | 3:2, no larger than 1.1's | met |
+| Static drop, worst rail | 0.053% | 0.059% | 0.053% | 0.051% | 3% | met |
+| Sign-off | PASS | PASS | FAIL (crossings, clocks) | PASS | PASS both | open |
+
+The records are runs/r29-loop-verdict-and-tree-rules.rst and runs/r30-release-1.2.rst, with the
+routed picture runs/r30-routed.png; R30's record has the before-and-after table with the rise
+and fall arcs of each corner, the clock inventory by role and the five worst setup paths.
 
 ## Repository
 
@@ -143,7 +151,8 @@ build/flow-revb), checks the committed feed points against each final database's
 final database (`scan-shift`, `four-state`, `utilization`, `clock-report` on the views' clock
 arcs, `idle-power`, `clock-inventory` on the idle check's activity windows) and the pin
 comparison (`pin-compare`), and ends with a line
-`signoff: N passed, N failed`. It took 3 hours 11 minutes on 15 cores in R25.
+`signoff: N passed, N failed`. The two revisions' views and own checks run side by side. It
+took 3 hours 11 minutes on 15 cores in R25 and 2 hours 3 minutes in R30.
 `make release` then runs sign-off of both revisions with the release bars on the same
 databases; under those bars no item may stand in the pending list.
 
@@ -160,7 +169,7 @@ signoff-function` and `make signoff-early`.
 |---|---|---|---|---|
 | 1.0 | 1,820.16 x 1,213.38 um, 305 rows | 2daefff (tag release-1.0) | R19, repeated by R20 | SIGNOFF PASS in both revisions with the release bars |
 | 1.1 | 1,769.28 x 1,179.36 um, 296 rows | 1571b03 | R25 (R21 trial, R22 to R24 on the way) | SIGNOFF PASS in both revisions with the release bars |
-| 1.2 | 1,735.20 x 1,156.68 um, 290 rows | main from c8d2fa4, not yet released | R26 baseline, R27 tree stage, R28 trial of revision B | in development, not signed off |
+| 1.2 | 1,735.20 x 1,156.68 um, 290 rows | main from 3acd95a, not yet released | R26 baseline, R27 tree stage, R28 trial of revision B, R29 tree rules, R30 first `make signoff` | in development; R30 passed revision B and failed revision A on two items |
 
 Release 1.0 consists of both revisions as built by `make signoff` from commit 2daefff, whose
 stages up to the routed databases are those of commit b52c231 (run R19). `make release` ran
@@ -212,28 +221,29 @@ on revision A's placement (R24).
 
 ## Open items
 
-Releases 1.0 and 1.1 are signed off and signoff/pending is empty. Release 1.2 is open: its
-`make signoff RECORD=--record` and `make release` have not run, and its trial (R28) shows the
-following.
+Releases 1.0 and 1.1 are signed off and signoff/pending is empty. Release 1.2 is open. Its
+`make signoff RECORD=--record` and `make release` from commit 3acd95a or later have not run, and
+R30 at 0c07f4c leaves the following.
 
-- The routed loop reached no met verdict in five rounds in revision B (-0.746, then -0.165 to
-  -0.177 ns) and none in four in revision A (-0.429, then -0.075 to -0.081 ns). From the second
-  round on, its setup repair stopped on nets in the second row from the core's north edge whose
-  global route the resizer could not rebuild (RSZ-0074) and fell back to repair without
-  buffering. Sign-off's timing of the sign-off modes met setup (+0.020 ns) on the database whose
-  flow-mode verdict read -0.174 ns, so the loop's own mode now judges harder than sign-off.
-- The scan modes' spread at the slow corner reads 0.652 ns on the trial's arcs against 0.6 ns;
-  the tree stage read 0.537 ns. Insertion and skew pass with 0.039 and 0.013 ns to spare.
-  Spreads grew about 0.13 ns from the tree stage to the extracted wires.
-- The data net slew rule did not give the setup margin it was meant to give: the first routed
-  input missed setup by 0.746 ns, and the worst path holds a sg13g2_nor2_2 driving 0.107 pF at
-  0.697 ns of slew, inside the 0.75 ns limit, and placement's sg13g2_buf_1 on loaded nets. The
-  aim of +0.15 ns is not reached.
-- On that path the launching bank register sits behind an early-sink buffer and its clock
-  arrives 0.30 ns after the capturing walker register's. The walker loop's slack at the tree
-  stage fell from +0.234 ns with release 1.1's tree to +0.039 to +0.180 ns.
-- The early-sink step buffers 150 to 283 nets in a revision, and the tree builder's 126 delay
-  buffers inside the branches are still sg13g2_buf_16.
+- Revision A failed sign-off's crossing check on scan chain 6, which ended on the hclk register
+  u_cdc_status.destination_data[11] ahead of scan_out[6], and its clock slew at one pin,
+  157 ps at the typical corner on a long leaf wire. Commit 3acd95a ends every chain on a
+  clk_core flip-flop (checked by stitching R30's floorplan again) and has the routed loop buffer
+  clock pins over 140 ps (checked on one routed round of R30's database); neither has run in a
+  full build.
+- Revision A's idle power, 2.748 mW, misses release 1.1's 2.479 mW. Its clk_core tree draws
+  what release 1.1's did in idle, but the hclk tree, which runs in idle, grew from 54 to 76
+  buffers and from 0.566 to 0.849 mW with the smaller tree buffer. Revision B meets its target.
+- The setup aim of +0.15 ns is missed: +0.059 ns in revision A, where the early-sink buffers
+  delay the launching bank registers of the worst paths, and +0.020 ns in revision B, on a
+  35-stage path of the scan unit with a sg13g2_buf_2 fanout buffer at 0.47 ns of slew. The data
+  net slew rule of 0.75 ns is the one attempt so far; the routed loop stops at its first met
+  verdict.
+- The scan modes' spread leaves 0.039 ns (A) and 0.016 ns (B) to its limit at the slow corner,
+  and spreads still grow by about 0.1 ns from the tree stage to the arcs.
+- The integration notes describe release 1.1 and take release 1.2's outline, pins, supply
+  stripes and clock latency with its release run. R30's views gave identical pins in the two
+  revisions, 245 pins with 299 shapes (56 TopMetal1 stripes).
 
 The following weaknesses of the signed-off releases remain.
 
