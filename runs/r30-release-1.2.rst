@@ -128,7 +128,14 @@ wires. The routed loop did not read clock slew, because the constraints set
 no clock transition. Commit 3acd95a makes the loop read every register and
 SRAM clock pin at the typical corner against 140 ps and put a tree buffer
 among the pins of a net over it. Run on the input of R30's met round of
-revision A, the loop's first round found that one pin and buffered it.
+revision A, the loop's first round found that one pin and buffered it, and
+the second round's input met.
+
+.. code-block:: text
+
+   round 1: repaired setup 0.059 ns, hold 0.052 ns, slew 0, capacitance 0, clock slew 1
+   round 2: met setup 0.055 ns, hold 0.052 ns, slew 0, capacitance 0, clock slew 0
+
 Revision B's worst clock pin read 143 ps, inside the limit.
 
 5. Figures

@@ -229,8 +229,8 @@ R30 at 0c07f4c leaves the following.
   u_cdc_status.destination_data[11] ahead of scan_out[6], and its clock slew at one pin,
   157 ps at the typical corner on a long leaf wire. Commit 3acd95a ends every chain on a
   clk_core flip-flop (checked by stitching R30's floorplan again) and has the routed loop buffer
-  clock pins over 140 ps (checked on one routed round of R30's database); neither has run in a
-  full build.
+  clock pins over 140 ps (on R30's routed database one round buffered the pin and the next
+  input met with setup +0.055 ns); neither has run in a full build.
 - Revision A's idle power, 2.748 mW, misses release 1.1's 2.479 mW. Its clk_core tree draws
   what release 1.1's did in idle, but the hclk tree, which runs in idle, grew from 54 to 76
   buffers and from 0.566 to 0.849 mW with the smaller tree buffer. Revision B meets its target.
