@@ -127,8 +127,15 @@ proc buffer_beside_driver {net kind} {
   set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
   if {$driver eq ""} return
   set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  if {[[$driver_inst getMaster] isBlock]} return
   lassign [$driver_inst getLocation] x y
+
+  # An SRAM output pin's buffer goes beside the pin, not the macro's origin.
+  # In R31 revision A an SRAM data output over its 0.064 pF limit stayed
+  # through four rounds while macro drivers were passed over.
+  if {[[$driver_inst getMaster] isBlock]} {
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    if {!$found} return
+  }
   set microns [expr {double([$block getDbUnitsPerMicron])}]
   incr buffers_beside
   insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
