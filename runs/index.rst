@@ -40,6 +40,7 @@ R27  working   global route    -0.075    n/a       +0.048     0         not run 
 R28  6da3e31   routed loop     -0.174    n/a       +0.053     0         not run   rev. B 714,003 µm², 52.67%; sign-off setup +0.020
 R29  working   clock tree      n/a       n/a       n/a        n/a       not run   tree rules; R28's loop inputs met in flow mode
 R30  0c07f4c   sign-off        +0.059    0.000     +0.039     0         0         701,596 µm², 51.75%; rev. B +0.020, 52.47%, PASS
+R31  3acd95a   routed loop     +0.019    n/a       +0.054     0         not run   rev. A loop failed (SRAM output load); rev. B met
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
@@ -87,3 +88,6 @@ variants of both revisions between commits 50bf642 and 0c07f4c; its figures are 
 R30 is ``make signoff`` of both revisions of release 1.2 from a clean clone of 0c07f4c; its
 figures are sign-off's, its row gives revision A, which failed the crossing and clock slew
 items, and revision B's setup and utilization follow it; revision B passed sign-off.
+R31 is the second ``make signoff`` of release 1.2, from a clean clone of 3acd95a, stopped after
+revision A's routed loop failed on an SRAM output's load; its row gives revision A's fifth
+round input from the flow's own verdict.

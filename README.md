@@ -22,8 +22,10 @@ Release 1.2, in development on main, sizes the clock tree to its loads in a re-d
 of 1,735.20 x 1,156.68 um. It is not signed off. Its first `make signoff` from a clean clone of
 commit 0c07f4c (R30) passed sign-off in revision B (SIGNOFF PASS) and every own check in both
 revisions, and failed revision A on two items: a scan chain that ended on an hclk register, and
-one clock pin at 157 ps of slew against 150 ps. Commit 3acd95a mends both in the flow, and
-release 1.2 needs one more `make signoff` and `make release` from it. Main no longer builds
+one clock pin at 157 ps of slew against 150 ps. Commit 3acd95a mends both in the flow. Its
+`make signoff` (R31) ended chains and clock slew as intended, but revision A's routed loop then
+failed on an SRAM output over its load limit, which commit 35ca6b3 mends, so release 1.2 needs
+one more `make signoff` and `make release` from 35ca6b3 or later. Main no longer builds
 release 1.1; the section on releases names the commits that do. The figures of release 1.2 come
 from R30 at commit 0c07f4c.
 
@@ -82,7 +84,8 @@ from commit c8d2fa4; it has not been signed off. The changes are these.
   tester's cycle; that test-mode-only path had held R28's routed loop at -0.174 ns while the
   sign-off modes met.
 - The routed loop reads every clock pin at the typical corner against 140 ps and buffers the
-  far pins of a net over it (commit 3acd95a). Scan chains end on clk_core flip-flops (3acd95a).
+  far pins of a net over it (commit 3acd95a), and buffers a macro driver's net over its limit
+  at the driver pin (35ca6b3). Scan chains end on clk_core flip-flops (3acd95a).
 - Every extraction sets the kit's cut and via resistances. `make clock-inventory` lists every
   clock cell of both clocks by role with count, area, input capacitance and power on the idle
   check's windows. The clock report holds the scan modes' spread to 0.6 ns.
@@ -110,7 +113,8 @@ as R26), for both revisions. Clock power, slack, clock slew and drop are sign-of
 | Static drop, worst rail | 0.053% | 0.059% | 0.053% | 0.051% | 3% | met |
 | Sign-off | PASS | PASS | FAIL (crossings, clocks) | PASS | PASS both | open |
 
-The records are runs/r29-loop-verdict-and-tree-rules.rst and runs/r30-release-1.2.rst, with the
+The records are runs/r29-loop-verdict-and-tree-rules.rst, runs/r30-release-1.2.rst and
+runs/r31-release-1.2-second-run.rst, with the
 routed picture runs/r30-routed.png; R30's record has the before-and-after table with the rise
 and fall arcs of each corner, the clock inventory by role and the five worst setup paths.
 
@@ -169,7 +173,7 @@ signoff-function` and `make signoff-early`.
 |---|---|---|---|---|
 | 1.0 | 1,820.16 x 1,213.38 um, 305 rows | 2daefff (tag release-1.0) | R19, repeated by R20 | SIGNOFF PASS in both revisions with the release bars |
 | 1.1 | 1,769.28 x 1,179.36 um, 296 rows | 1571b03 | R25 (R21 trial, R22 to R24 on the way) | SIGNOFF PASS in both revisions with the release bars |
-| 1.2 | 1,735.20 x 1,156.68 um, 290 rows | main from 3acd95a, not yet released | R26 baseline, R27 tree stage, R28 trial of revision B, R29 tree rules, R30 first `make signoff` | in development; R30 passed revision B and failed revision A on two items |
+| 1.2 | 1,735.20 x 1,156.68 um, 290 rows | main from 35ca6b3, not yet released | R26 baseline, R27 tree stage, R28 trial of revision B, R29 tree rules, R30 and R31 `make signoff` | in development; R30 passed revision B and failed revision A on two items |
 
 Release 1.0 consists of both revisions as built by `make signoff` from commit 2daefff, whose
 stages up to the routed databases are those of commit b52c231 (run R19). `make release` ran
@@ -222,15 +226,20 @@ on revision A's placement (R24).
 ## Open items
 
 Releases 1.0 and 1.1 are signed off and signoff/pending is empty. Release 1.2 is open. Its
-`make signoff RECORD=--record` and `make release` from commit 3acd95a or later have not run, and
-R30 at 0c07f4c leaves the following.
+`make signoff RECORD=--record` and `make release` from commit 35ca6b3 or later have not run. R30
+at 0c07f4c and R31 at 3acd95a leave the following.
 
 - Revision A failed sign-off's crossing check on scan chain 6, which ended on the hclk register
   u_cdc_status.destination_data[11] ahead of scan_out[6], and its clock slew at one pin,
   157 ps at the typical corner on a long leaf wire. Commit 3acd95a ends every chain on a
   clk_core flip-flop (checked by stitching R30's floorplan again) and has the routed loop buffer
   clock pins over 140 ps (on R30's routed database one round buffered the pin and the next
-  input met with setup +0.055 ns); neither has run in a full build.
+  input met with setup +0.055 ns). R31 ran both in a full build: every chain ended on a clk_core
+  flip-flop, and no routed input after the first had a clock pin over 140 ps. Its revision A
+  then reached no met verdict in five rounds, on an SRAM data output at 0.067 pF against
+  0.064 pF that the loop passed over because it placed drivers' buffers at the instance origin;
+  commit 35ca6b3 places them at a macro's pin, and one round on R31's fifth input met (setup
+  +0.024 ns). R31 stopped before its sign-off ended.
 - Revision A's idle power, 2.748 mW, misses release 1.1's 2.479 mW. Its clk_core tree draws
   what release 1.1's did in idle, but the hclk tree, which runs in idle, grew from 54 to 76
   buffers and from 0.566 to 0.849 mW with the smaller tree buffer. Revision B meets its target.
