@@ -1157,8 +1157,9 @@ path. The round then repairs slew and capacitance with the kit's limits of
 all three corners, not the tighter slew limit of the earlier stages (section
 12.7), puts a strong buffer beside the driver of each net still over the
 slew or capacitance limit, at the pin where the driver is an SRAM output,
-repairs setup by sizing and buffering without removing any buffer, repairs hold with a margin of 0.05 ns, and routes again only the
-nets that it touched. What a round inserts is extracted and timed in the
+repairs setup by sizing and buffering without removing any buffer,
+repairs hold with a margin of 0.05 ns, and routes again only the nets that
+it touched. What a round inserts is extracted and timed in the
 next one. The clock nets are held out of every repair of a round, as in the
 stages from placement on (section 12.6). The setup repair removes no buffer,
 because it would time the merged net without its wire and could take back an
