@@ -6,6 +6,7 @@
     "rtl/cdc_handshake.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/crossing_reset.sv",
     "rtl/descent.sv",
     "rtl/descent_chain.sv",
     "rtl/descent_classify.sv",

@@ -291,17 +291,46 @@ has missed information that only a pass in the other direction can bring it.
 A descending pixel counts as not PENDING, so only plateau pixels and
 descending pixels with an equal neighbour can raise AGAIN.
 
-5.3 Pass limit
---------------
+5.3 Number of passes
+--------------------
 
 After pass 0 the sequencer starts another pass only when the last pass raised
-AGAIN, up to ``MAX_PASSES`` = 8 passes in all. When the eighth pass still
-raises AGAIN, the pass-limit counter in ``ERRORS`` increments, the
-``PASS_LIMIT`` interrupt bit is set and the passes end with the records as
-they stand. The plateau that was still being resolved is then labeled in
-parts, since each PENDING remainder is read out as a minimum.
-A plateau needs many passes only when it winds back and forth in raster order
-with its exit at the far end.
+AGAIN. A pass carries a candidate or a drain along every path of equal pixels
+whose pixels follow each other in that pass's order, so a plateau whose paths
+turn back against the order needs about one pass for each turn. Serpentine
+plateaus need many passes, and so do the flat parts of low-noise images,
+whose plateaus wind in the same way.
+
+The number of passes is bounded as follows. Take a plateau pixel p and a
+shortest path of equal pixels to it, from the pixel that holds the lowest
+address of a plateau without an exit, or from the nearest exit of a plateau
+with one. Two pixels of a shortest path are neighbours only when they follow
+each other on it. The four pixels of a quad are neighbours of each other, so
+the path holds at most two pixels of each of the 512 quads, which makes at
+most 1,024 pixels and 1,023 steps. The path therefore splits into at most
+1,023 runs, each of which follows one pass order, and pass k has carried the
+information to the end of run k at the latest. Every record is final after
+the 1,024th pass, and a pass after which every record is final raises no
+AGAIN, because every pair of equal neighbours is then either PENDING with
+one candidate or not PENDING (section 5.4). No region needs more than 1,024
+passes.
+
+``MAX_PASSES`` is 1,024, and the sequencer counts passes in ten bits. Should
+the 1,024th pass still raise AGAIN, the passes would end with the records as
+they stand, the pass-limit counter in ``ERRORS`` would increment and the
+``PASS_LIMIT`` interrupt bit would be set. By the bound above no region
+reaches the limit, so no plateau is labeled in parts.
+
+A later pass takes at most 1,042 cycles, which are 16 processed or reloaded
+quad rows of 32 cycles, 512 stall cycles for written quads and the fill of 18
+cycles (section 5.6). The passes of a region therefore end within
+530 + 1,023 × 1,042 = 1,066,496 cycles, or 8.9 ms at 120 MHz. The slowest
+region that has been constructed is a plateau of 714 pixels that zigzags
+through pairs of rows. The reference model gives it 302 passes and 96,944
+region cycles with four walkers. The serpentine corridor of the directed case,
+1,007 pixels on 16 rows, takes 16 passes and 7,704 cycles in the model.
+Section 15.5 gives the region cycles of the testbench images and of
+low-noise images.
 
 5.4 Properties
 --------------

@@ -78,7 +78,7 @@ diff -ruN a/rtl/descent_classify.sv b/rtl/descent_classify.sv
 diff -ruN a/rtl/dormer.sv b/rtl/dormer.sv
 --- a/rtl/dormer.sv
 +++ b/rtl/dormer.sv
-@@ -178,6 +178,7 @@
+@@ -179,6 +179,7 @@
    // ==========================================================================
  
    logic        control_enable_core;
@@ -86,7 +86,7 @@ diff -ruN a/rtl/dormer.sv b/rtl/dormer.sv
    logic        store_write;
    logic        store_write_buffer;
    logic [7:0]  store_write_address;
-@@ -252,6 +253,7 @@
+@@ -253,6 +254,7 @@
      .start             (descent_start),
      .first             (descent_first),
      .forward           (descent_forward),
@@ -94,7 +94,7 @@ diff -ruN a/rtl/dormer.sv b/rtl/dormer.sv
      .busy              (),
      .done              (descent_done),
      .again             (descent_again),
-@@ -513,6 +515,7 @@
+@@ -514,6 +516,7 @@
    // ==========================================================================
  
    logic                    control_enable;
@@ -102,7 +102,7 @@ diff -ruN a/rtl/dormer.sv b/rtl/dormer.sv
    logic [STATUS_WIDTH-1:0] status_core;
    logic [STATUS_WIDTH-1:0] status_hclk;
    logic                    core_ready;
-@@ -520,14 +523,14 @@
+@@ -521,14 +524,14 @@
    logic [EVENTS-1:0]       event_hclk;
  
    cdc_handshake #(
@@ -120,7 +120,7 @@ diff -ruN a/rtl/dormer.sv b/rtl/dormer.sv
      .destination_valid ()
    );
  
-@@ -582,6 +585,7 @@
+@@ -583,6 +586,7 @@
      .hreadyout          (s_ahb_hreadyout),
      .hresp              (s_ahb_hresp),
      .control_enable     (control_enable),

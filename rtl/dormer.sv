@@ -86,18 +86,19 @@ module dormer
     .rst_n_out (core_reset_n)
   );
 
-  // Either reset clears both halves of every crossing, and each half leaves
-  // reset on its own clock, so no toggle or handshake is left out of step.
+  // Either reset clears both halves of every crossing. Each half enters and
+  // leaves reset on its own clock, so no output of one domain changes between
+  // the other domain's edges, and no toggle or handshake is left out of step.
   assign crossing_reset_n = core_rst_n & hresetn;
 
-  reset_synchronizer u_core_crossing_reset (
+  crossing_reset u_core_crossing_reset (
     .clk       (control_clock),
     .rst_n_in  (crossing_reset_n),
     .test_mode (test_mode),
     .rst_n_out (core_crossing_reset_n)
   );
 
-  reset_synchronizer u_hclk_crossing_reset (
+  crossing_reset u_hclk_crossing_reset (
     .clk       (hclk_domain),
     .rst_n_in  (crossing_reset_n),
     .test_mode (test_mode),

@@ -22,7 +22,10 @@ package dormer_pkg;
   localparam int STACK_DEPTH          = 256;
   localparam int STACK_ADDRESS_WIDTH  = 8;
   localparam int DISPATCH_DEPTH       = 8;
-  localparam int MAX_PASSES           = 8;
+  // A plateau never needs more passes than this, so the limit is a guard
+  // that no region reaches
+  localparam int MAX_PASSES           = 1024;
+  localparam int PASS_COUNT_WIDTH     = $clog2(MAX_PASSES);
   localparam int WALK_READ_LIMIT      = 2047;
 
   // ==========================================================================

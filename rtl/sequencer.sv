@@ -64,12 +64,12 @@ module sequencer
     FREE
   } phase_t;
 
-  phase_t     phase;
-  logic [1:0] loaded;
-  logic [2:0] pass_count;
-  logic       walking;
-  logic       walk_finished;
-  logic       pass_finished;
+  phase_t                      phase;
+  logic [1:0]                  loaded;
+  logic [PASS_COUNT_WIDTH-1:0] pass_count;
+  logic                        walking;
+  logic                        walk_finished;
+  logic                        pass_finished;
 
   // ==========================================================================
   // Region phases
@@ -131,7 +131,7 @@ module sequencer
             if (!descent_again) begin
               phase          <= WALK;
               passes_running <= 1'b0;
-            end else if (pass_count == 3'(MAX_PASSES - 1)) begin
+            end else if (pass_count == PASS_COUNT_WIDTH'(MAX_PASSES - 1)) begin
               phase          <= WALK;
               passes_running <= 1'b0;
               pass_limit     <= 1'b1;

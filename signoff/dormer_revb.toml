@@ -147,15 +147,15 @@ reason = "held words, captured only when the synchronized request toggles and st
 scheme = "reset"
 modes  = ["func"]
 from   = ["core_rst_n"]
-to     = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_core_crossing_reset.first_stage", "u_core_crossing_reset.second_stage", "u_hclk_crossing_reset.first_stage", "u_hclk_crossing_reset.second_stage"]
-reason = "the core reset reaches its own and both crossing reset synchronizers only"
+to     = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_core_crossing_reset.first_stage", "u_hclk_crossing_reset.first_stage"]
+reason = "the core reset clears its own reset synchronizer and enters both crossing reset synchronizers as data, so each crossing half enters and leaves reset on its own clock"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["hresetn"]
-to     = ["u_core_crossing_reset.first_stage", "u_core_crossing_reset.second_stage"]
-reason = "the AHB reset asserts the core-side crossing reset, which is released on clk_core"
+to     = ["u_core_crossing_reset.first_stage"]
+reason = "the AHB reset enters the core-side crossing reset synchronizer as data, so the core half enters and leaves reset on clk_core"
 
 [[crossing]]
 scheme = "other"

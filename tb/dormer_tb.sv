@@ -516,9 +516,9 @@ module dormer_tb;
     end
   end
 
-  // hresetn alone clears the core's copy of CONTROL at once, so the
-  // registered tready is low from the first clk_core edge of the reset on.
-  // An edge in the same time step as the assertion is not counted.
+  // hresetn alone clears the core's copy of CONTROL at the second clk_core
+  // edge of the reset, so the registered tready is low from the third edge
+  // on. An edge in the same time step as the assertion is not counted.
   initial begin : ahb_reset_edge_monitor
     realtime asserted;
     forever begin
@@ -528,6 +528,7 @@ module dormer_tb;
         @(posedge clk_core);
         if ($realtime == asserted)
           @(posedge clk_core);
+        repeat (2) @(posedge clk_core);
         @(negedge clk_core);
         while (hresetn === 1'b0 && core_rst_n === 1'b1) begin
           if (grad_tready !== 1'b0)
@@ -1319,10 +1320,15 @@ module dormer_tb;
     release_time = $realtime + RESET_NS;
     flush_streams();
     irq_quiet = 1'b1;
+
+    // CORE_READY falls at the second hclk edge of the reset, so the access
+    // that must see ERROR takes its address phase at the third
+    hclk_cycles(2);
     queue_error(AHB_READ, during, SIZE_WORD);
     ahb_execute(1'b1);
 
-    #(release_time - $realtime);
+    if (release_time > $realtime)
+      #(release_time - $realtime);
     core_rst_n = 1'b1;
     if (first_is_status) begin
       queue_read(ADDR_STATUS, 32'h0);
