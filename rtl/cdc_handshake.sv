@@ -37,13 +37,19 @@ module cdc_handshake #(
 
   always_ff @(posedge source_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
-      held_data <= '0;
-      request   <= 1'b0;
-      primed    <= 1'b0;
+      request <= 1'b0;
+      primed  <= 1'b0;
     end else if (send) begin
+      request <= ~request;
+      primed  <= 1'b1;
+    end
+  end
+
+  // The held word has no clear. The source half can enter reset while the
+  // destination takes the word, which would then mix old and cleared bits.
+  always_ff @(posedge source_clk) begin
+    if (send) begin
       held_data <= source_data;
-      request   <= ~request;
-      primed    <= 1'b1;
     end
   end
 
