@@ -74,12 +74,13 @@
       "+test=backpressure +seed=1",
       "+test=ahb",
       "+test=directed",
+      "+test=plateaus",
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
+      "+test=reset_edges +seed=3",
       "+test=idle_wake",
-      "+test=revision",
       "+test=test_mode"
     ]
   },

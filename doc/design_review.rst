@@ -118,7 +118,7 @@ flow runs by their stage, and timing modes by their name in the constraints.
      - The compare is g_p − g_n > delta in 9 bits. A walk that needs more than
        2,047 reads ends with a walk error and an interrupt. The specification,
        sections 7.2 and 16.
-     - ``revision``: gradients 0, 15, 240 and 255 side by side with delta
+     - ``ahb``, revision cases: gradients 0, 15, 240 and 255 side by side with delta
        0 and 15, and delta changed between regions.
    * - R8
      - A root-gated unit could lose the handshake that woke it. A beat that
@@ -197,7 +197,7 @@ flow runs by their stage, and timing modes by their name in the constraints.
      - serious
      - Fixed by the descent passes, which decide equality from the
        gradients. The specification, sections 5 and 17.1.
-     - ``directed``: a pair of 5s in 9s. ``revision``: a pair of 10s beside
+     - ``directed``: a pair of 5s in 9s. ``ahb``, revision cases: a pair of 10s beside
        a pair of 9s with delta 3.
    * - S2
      - Hold on the clock-domain crossings was never timed in scan capture.
@@ -215,10 +215,10 @@ flow runs by their stage, and timing modes by their name in the constraints.
        reset, and a release could fall in the recovery window of the other
        clock.
      - serious
-     - One combined crossing reset per domain, asserted asynchronously by
-       either reset and released through a two-stage synchronizer on that
-       domain's clock. Its release is included in the minimum reset length.
-       The specification, section 9.1.
+     - One combined crossing reset per domain, asserted by either reset and
+       released through a two-stage synchronizer on that domain's clock,
+       which since V2 asserts it too. Its release is included in the minimum
+       reset length. The specification, section 9.1.
      - ``resets``: each reset and both at the minimum length, from a random
        start state and in each cycle of a crossing transfer. ``func``
        timing: recovery and removal of the crossing resets.
@@ -245,7 +245,7 @@ flow runs by their stage, and timing modes by their name in the constraints.
        region, which A2 changed. The specification, sections 5 and 17.1.
      - ``directed``: R1's cases, a plateau that needs more than eight
        passes, and a pointer across a quad boundary in a backward pass.
-       ``revision``: S1's cases. ``workload``: region cycles. Absence of
+       ``ahb``, revision cases: S1's cases. ``workload``: region cycles. Absence of
        cycles is checked on every region.
    * - A2
      - The region-cycle budget was missed. The reference model counted

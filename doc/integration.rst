@@ -403,8 +403,9 @@ brings the ``hclk`` registers to the mean ``clk_core`` arrival in test mode.
 
 Each clock domain has its own reset, as the following table gives. Both are
 active low and are asserted asynchronously. The minimum low time of each reset
-is given in the specification, section 9.1, and counts edges of both clocks,
-so both clocks must run while a reset is low.
+is derived in the specification, section 9.1. Each half of the block's
+crossings enters and leaves reset only at edges of its own clock, so both
+clocks must run while a reset is low.
 
 .. list-table:: Resets at the boundary
    :header-rows: 1
@@ -415,14 +416,16 @@ so both clocks must run while a reset is low.
      - Release
      - Inside the block
    * - ``core_rst_n``
-     - 40 ns
+     - 40 ns and three cycles of the slower clock
      - at any time, asynchronously to both clocks
-     - released through a two-stage reset synchronizer on ``clk_core``
+     - released through a two-stage reset synchronizer on ``clk_core``, and
+       taken by each half of the crossings at its own clock's edges
    * - ``hresetn``
-     - 40 ns
+     - 40 ns and three cycles of the slower clock
      - synchronously to ``hclk``, by the fabric, within the AHB-Lite input
        budget of section 5
-     - used directly by the AHB-Lite slave and the configuration registers
+     - used directly by the AHB-Lite slave and the configuration registers,
+       and taken by each half of the crossings at its own clock's edges
 
 At power-up, or to return the whole block to its reset state, the SoC proceeds
 as follows.

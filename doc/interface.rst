@@ -212,8 +212,8 @@ may leave gaps in tvalid of any length.
 
 The loader takes each accepted beat into one input register and writes it
 from there into the store buffer that it is filling. ``s_axis_grad_tready``
-comes from a flip-flop and is high in a cycle only when all of the following
-hold.
+comes from a flip-flop and is high in a cycle exactly when all of the
+following hold.
 
 * The core is out of reset.
 * The core's copy of ``CONTROL.ENABLE`` was 1 in the cycle before.
@@ -226,8 +226,11 @@ accepted beat is stored. No beat is taken while the core is in reset.
 
 When the other store buffer is taken, the beat that follows the last beat of
 a region can still be accepted in the next cycle. It waits in the input
-register, with tready low, until a store buffer is freed. Both buffers are
-taken while one region is processed and the next one is loaded
+register, with tready low, until a store buffer is freed, and is written into
+that buffer at the third ``clk_core`` edge after the edge that accepted the
+last label beat of the region that held it. Every other beat is written into
+the store at the edge after the edge that accepted it. Both buffers are taken
+while one region is processed and the next one is loaded
 (``STATUS.INPUT_FULL``).
 
 2.3 tlast
@@ -236,9 +239,10 @@ taken while one region is processed and the next one is loaded
 The loader counts 256 beats a region whatever ``s_axis_grad_tlast`` says, and
 each beat lands where its count puts it. tlast must be high on beat 255 and
 low on every other beat. Each beat on which it is wrong increments
-``ERRORS.TLAST_ERRORS`` and sets ``IRQ_STATUS.TLAST_ERROR``. A source that has
-dropped or added a beat stays out of step with the count, so the following
-regions report tlast errors too. A core reset brings the count back to beat 0.
+``ERRORS.TLAST_ERRORS`` and sets ``IRQ_STATUS.TLAST_ERROR``. A beat is counted
+when the loader writes it into the store. A source that has dropped or added a
+beat stays out of step with the count, so the following regions report tlast
+errors too. A core reset brings the count back to beat 0.
 
 ===============
 3. Label stream
@@ -338,7 +342,8 @@ alike.
 * A word access whose ``s_ahb_haddr[1:0]`` is not 0.
 * An offset outside the register map, from 0x020 to 0xFFF.
 * An access to ``REGIONS``, ``LAST_CYCLES`` or ``ERRORS`` while
-  ``STATUS.CORE_READY`` is 0, which includes the whole of a core reset.
+  ``STATUS.CORE_READY`` is 0, which covers a core reset from the second or
+  third rising edge of ``hclk`` after its assertion (section 6).
 
 The response is decided in the address phase. A write that gets an ERROR
 changes no register.
@@ -430,39 +435,62 @@ The fields have the meaning given in the following table.
      - 1 lets the loader accept gradient beats. Regions already loaded are
        processed and read out whatever its value.
    * - ``CONTROL.DELTA``
-     - noise threshold, 0 to 15, sampled at the start of each region. In
-       revision A it reads 0 and ignores writes.
+     - noise threshold, 0 to 15. Each region takes the value of the core's
+       copy at the ``clk_core`` edge at which its pass 0 starts (the
+       specification, section 6). In revision A it reads 0 and ignores
+       writes.
    * - ``STATUS.BUSY``
-     - a region is in its passes, its walk phase or its readout
+     - a region is in its passes, its walk phase or its readout. The core's
+       value rises two ``clk_core`` edges before pass 0 starts and falls at
+       the second edge after the edge that accepted the region's last label
+       beat. When the next region is already loaded it is 0 for that one
+       cycle only, which the status crossing may not carry.
    * - ``STATUS.INPUT_FULL``
      - both store buffers hold a complete region
    * - ``STATUS.CORE_READY``
      - the core is out of reset and the status crossing has delivered its
-       first word set. While it is 0, BUSY and INPUT_FULL read 0.
+       first word set since the crossings left reset. It falls at the second
+       or third rising edge of ``hclk`` after either reset is asserted
+       (section 6). While it is 0, BUSY and INPUT_FULL read 0.
    * - ``IRQ_STATUS`` bits
-     - set by their event, cleared by writing 1, unchanged by writing 0
+     - set by their event, cleared by writing 1, unchanged by writing 0. The
+       core raises each event at a ``clk_core`` edge, at which the matching
+       counter also changes, and the event sets its bit within the status
+       and event crossing bound of the specification, section 9.2, except
+       around a reset (section 6).
    * - ``IRQ_STATUS.REGION_DONE``
-     - the last beat of a region was accepted on the label stream
+     - the last beat of a region was accepted on the label stream. The core
+       raises the event at the third ``clk_core`` edge after the edge that
+       accepted that beat.
    * - ``IRQ_STATUS.WALK_ERROR``
      - a walk needed more record reads than the bound of the specification,
-       section 7.2
+       section 7.2. The core raises the event at the ``clk_core`` edge after
+       the walker ends that walk.
    * - ``IRQ_STATUS.PASS_LIMIT``
-     - the last allowed descent pass still raised AGAIN
+     - the last allowed descent pass still raised AGAIN. The core would raise
+       the event at the ``clk_core`` edge after that pass ends, but no region
+       reaches the limit (the specification, section 5.3). The passes of a
+       region end within 1,066,496 ``clk_core`` cycles, which a watchdog in
+       firmware must allow.
    * - ``IRQ_STATUS.TLAST_ERROR``
-     - a gradient beat had tlast in the wrong place (section 2.3)
+     - a gradient beat had tlast in the wrong place (section 2.3). The core
+       raises the event at the ``clk_core`` edge that writes the beat into the
+       store.
    * - ``IRQ_ENABLE`` bits
      - a bit set to 1 lets the matching ``IRQ_STATUS`` bit drive ``irq``
    * - ``REGIONS``
      - regions whose last beat was accepted on the label stream since the
        core reset, wrapping at 2\ :sup:`32`
    * - ``LAST_CYCLES``
-     - ``clk_core`` cycles between the accepted last beats of the last two
-       regions, saturating at 65,535. It reads 0 until two regions have ended
-       since the core reset.
+     - the difference of the ``clk_core`` cycle numbers of the edges that
+       accepted the last beats of the last two regions on the label stream,
+       saturating at 65,535. It changes with ``REGIONS`` and reads 0 until
+       two regions have ended since the core reset.
    * - ``ERRORS.TLAST_ERRORS``
      - beats with tlast in the wrong place, saturating at 255
    * - ``ERRORS.PASS_LIMIT``
-     - regions that reached the pass limit, saturating at 255
+     - regions that reached the pass limit, saturating at 255. No region
+       reaches it (the specification, section 5.3).
    * - ``ERRORS.WALK_ERRORS``
      - walks that ended with a walk error, saturating at 255
 
@@ -498,28 +526,43 @@ specification.
      - tvalid low at once. A region cut short is not completed, and its
        remaining beats are never sent.
      - ``CONTROL``, ``IRQ_ENABLE``, ``IRQ_STATUS`` and ``irq`` keep their
-       values. ``CORE_READY`` is 0 from the assertion until the release
-       sequence ends. Core-side registers restart at 0, and no event is
-       raised.
+       values. ``CORE_READY`` falls at the second or third rising edge of
+       ``hclk`` after the assertion (the specification, section 9.1) and
+       stays 0 until the release sequence ends. Until it falls, core-side
+       registers are read with OKAY from the ``hclk`` copy. Core-side
+       registers restart at 0, and no event is raised.
    * - ``hresetn`` alone
-     - tready is low from the first ``clk_core`` edge after the assertion,
-       because the core's copy of ``CONTROL`` is cleared by the crossing
-       reset. A partly loaded region keeps its beats and
-       its count and resumes when ``ENABLE`` is set again.
+     - The core's copy of ``CONTROL`` goes to 0 at the second or third
+       rising edge of ``clk_core`` after the assertion (the specification,
+       section 9.1), and tready is low from the next edge on. Beats can be
+       accepted until then. A partly loaded region keeps its beats and its
+       count and resumes when ``ENABLE`` is set again.
      - Loaded regions are processed and read out as usual.
-     - All ``hclk`` registers return to their reset values and ``irq`` falls.
-       Core-side registers keep their values. Events raised while the
-       crossings are in reset do not set ``IRQ_STATUS`` but are counted.
+     - All ``hclk`` registers return to their reset values at once and
+       ``irq`` falls. Core-side registers keep their values. Events are
+       counted, and set ``IRQ_STATUS`` only as given below.
    * - both
      - as for ``core_rst_n``, with ``ENABLE`` at 0 after the release
      - as for ``core_rst_n``
      - every register at its reset value
 
+An event sets its ``IRQ_STATUS`` bit only when the core raises it, at the
+edge that section 5.2 gives, while ``hresetn`` is high and the core half of
+the crossings is out of reset. That half leaves reset at the second or third
+rising edge of ``clk_core`` after both resets are high. An event raised at
+the fourth edge or later therefore sets its bit, one raised at the third
+edge may or may not, and one raised earlier does not. An event that has not
+yet set its bit when ``hresetn`` is asserted is lost. When ``core_rst_n`` is
+asserted alone, an event that has not yet set its bit either sets it or is
+lost.
+
 After ``hresetn`` rises, a transfer in the first ``hclk`` cycle is taken.
 After ``core_rst_n`` rises, a transfer in the first cycle is also taken, and
 it gets an ERROR if it addresses a core-side register before ``CORE_READY``
 is 1. The loader accepts no beat until the core's copy of ``CONTROL.ENABLE``
-is 1, which takes the crossing bound of the specification, section 9.2.
+is 1, which takes up to the configuration crossing bound of the
+specification, section 9.2, after both halves of the crossings have left
+reset.
 
 ======================
 7. Concurrent requests
@@ -570,38 +613,48 @@ the only register that both the bus and the core change.
        cycle count as two.
    * - An event and the counter that counts it
      - They cross separately, and the order in which ``IRQ_STATUS`` and the
-       counter change is free. Both change within the crossing bound.
+       counter change is free. Both change within the status and event
+       crossing bound of the specification, section 9.2.
    * - A read in the cycle after a write to the same register
      - The read returns the written value. For ``IRQ_STATUS`` it returns the
        value after the clear, with any bit that an event has set since.
    * - A write to ``CONTROL.DELTA`` during a region
-     - The region keeps the delta that it sampled at the start of its first
-       pass. A region that starts after the core's copy has changed uses the
-       new value, and one that starts within the crossing bound may use
-       either.
+     - The region keeps the delta that it took when its pass 0 started
+       (section 5.2). A region whose pass 0 starts more than the
+       configuration crossing bound of the specification, section 9.2, after
+       the end of the write's data phase uses the new value, and one that
+       starts within the bound may use either.
    * - ``CONTROL.ENABLE`` cleared during a region
      - Once the core's copy is 0, tready falls and no beat is accepted.
        Beats accepted before are kept. The region in process, and a complete
        region waiting in the other buffer, are processed and read out.
    * - ``CONTROL`` written during a core reset
-     - The write takes effect in ``CONTROL`` at once and reaches the core
-       after the release.
-   * - An access to a core-side register during a core reset
+     - The write takes effect in ``CONTROL`` at the end of its data phase,
+       and the core's copy takes it within the configuration crossing bound
+       after both halves of the crossings have left reset.
+   * - An access to a core-side register while ``STATUS.CORE_READY`` is 0
      - ERROR. ``STATUS`` reads with OKAY and all bits 0.
-   * - A core reset that asserts between the address phase of a read of a
-       core-side register, taken while ``STATUS.CORE_READY`` was 1, and the
-       end of its data phase
-     - The read completes with OKAY and zero data, because the core reset
-       clears the ``hclk`` copy of the status words at once. A read of
-       ``STATUS`` in the same case returns 0.
+   * - A core reset that asserts before the end of the data phase of a
+       read of a core-side register whose address phase was taken while
+       ``STATUS.CORE_READY`` was 1
+     - The read completes with OKAY. Its data are either the value before
+       the reset or 0, the reset value of the ``hclk`` copy, and stay
+       unchanged through the data phase, because the copy is cleared only
+       at the rising edge of ``hclk`` at which ``CORE_READY`` falls. A read of
+       ``STATUS`` in the same case returns either its value before the reset
+       or 0.
    * - An ``hresetn`` during an AHB-Lite transfer
      - The transfer is abandoned, and the register it addresses holds its
        reset value after the release.
    * - A reset during a transfer between the clocks, alone or both
-     - Both halves of every crossing are cleared together. A ``CONTROL``
-       word in flight is sent again after the release, a status word set in
-       flight is replaced by the first one after the release, and an event
-       in flight is lost.
+     - Each half of every crossing enters reset at the second or third
+       rising edge of its own clock, and a reset of the minimum length holds
+       both halves in reset together (the specification, section 9.1). A
+       ``CONTROL`` word in flight is sent again after the release, and a
+       status word set in flight is replaced by the first one after the
+       release. An event in flight is lost when ``hresetn`` is asserted, and
+       either sets its bit or is lost when ``core_rst_n`` is asserted
+       alone.
    * - A gradient beat at the edge at which ``core_rst_n`` asserts
      - Either taken or not. It is dropped with the partial region in both
        cases.

@@ -25,7 +25,10 @@ block, named ``dormer_revb``.
 
 The engine is built from the units below, one module per file. The number of
 walkers is the parameter ``WALKERS`` of the top module. It is planned at 4 and
-may be set from 2 to 4, and walking time scales inversely with it.
+may be set from 2 to 4. It sets how many walks run at once, which changes
+only the length of the walk phase, and the walks run alongside the later
+descent passes. On the testbench images a region takes 3% more cycles with
+three walkers and 11% more with two than with four (section 15.5).
 
 .. list-table:: Units
    :header-rows: 1
@@ -323,12 +326,16 @@ reaches the limit, so no plateau is labeled in parts.
 
 A later pass takes at most 1,042 cycles, which are 16 processed or reloaded
 quad rows of 32 cycles, 512 stall cycles for written quads and the fill of 18
-cycles (section 5.6). The passes of a region therefore end within
-530 + 1,023 × 1,042 = 1,066,496 cycles, or 8.9 ms at 120 MHz. The slowest
-region that has been constructed is a plateau of 714 pixels that zigzags
-through pairs of rows. The reference model gives it 302 passes and 96,944
-region cycles with four walkers. The serpentine corridor of the directed case,
-1,007 pixels on 16 rows, takes 16 passes and 7,704 cycles in the model.
+cycles (section 5.6). A reload between processed rows of a pass takes up to
+about 10 cycles more than section 5.6 gives, which the bound absorbs, because
+a pass with reloads writes the quads of fewer rows. The passes of a region
+therefore end within 530 + 1,023 × 1,042 = 1,066,496 cycles, or 8.9 ms at
+120 MHz. The slowest region constructed so far is the ``zigzag`` case, a
+plateau of 714 pixels in eleven two-row zigzags joined at alternate ends,
+whose every step turns against the pass order. The reference model gives it
+662 passes and 279,157 region cycles with four walkers. The serpentine
+corridor of the ``serpentine`` case, 1,007 pixels on 16 rows, takes 16
+passes and 7,704 cycles in the model.
 Section 15.5 gives the region cycles of the testbench images and of
 low-noise images.
 
@@ -450,14 +457,20 @@ pixels of one row of one tile. The interface specification, section 2.2,
 gives when a beat is accepted. The descent reads the words it needs for its
 window with a latency of two cycles.
 
-A region starts when a store buffer holds a complete region. The sequencer
-samples delta and runs pass 0. The walk phase begins when pass 0 ends and runs
-alongside the later passes, which follow one another as long as the last pass
-raised AGAIN. The walk phase ends when the passes have ended, the pending
-bitmap and the dispatch queue are empty and every walker is idle. The readout
-then runs until its last beat has been accepted, and the sequencer frees the
-store buffer for the loader. The phases are listed below with their bank
-traffic and their length.
+A region starts when a store buffer holds a complete region and the banks
+are free. The descent starts pass 0, and samples delta, at the third rising
+edge of ``clk_core`` after the later of two edges. One is the edge at which
+the loader writes the region's last beat into the store, which is the edge
+after the one that accepted that beat. The other, when a previous region is
+still in process, is the edge at which the sequencer frees its store buffer,
+which is the second edge after the one that accepted its last label beat.
+
+The walk phase begins when pass 0 ends and runs alongside the later passes,
+which follow one another as long as the last pass raised AGAIN. The walk phase
+ends when the passes have ended, the pending bitmap and the dispatch queue are
+empty and every walker is idle. The readout then runs until its last beat has
+been accepted, and the sequencer frees the store buffer for the loader. The
+phases are listed below with their bank traffic and their length.
 
 .. list-table:: Region phases
    :header-rows: 1
@@ -634,7 +647,8 @@ specification.
 ----------
 
 Each clock domain has its own reset, and each domain's half of the crossings
-has a combined reset of its own. The resets are listed below.
+has a combined reset of its own, which is asserted by either reset. The resets
+are listed below.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -655,8 +669,10 @@ has a combined reset of its own. The resets are listed below.
      - the AHB-Lite slave, ``CONTROL``, ``IRQ_ENABLE``, ``IRQ_STATUS`` and
        ``irq``
    * - crossing reset, one per domain
-     - asynchronous, by either reset
-     - through a two-stage reset synchronizer on that domain's clock
+     - at the second rising edge of that domain's clock after either reset
+       falls
+     - at the second rising edge of that domain's clock after both resets
+       are high
      - that domain's half of every crossing, the core's copy of ``CONTROL``
        and the ``hclk`` copy of the status words
 
@@ -664,13 +680,28 @@ has a combined reset of its own. The resets are listed below.
 after its release is taken. Its recovery and removal are timed against
 ``hclk`` at the AHB input budget.
 
-Each reset must be held low for at least 40 ns, which is four cycles of
-``hclk``, the slower clock. Every flip-flop that a reset clears has an
-asynchronous clear, so the clear itself needs no clock edge. The minimum
-length lets the reset reach every flip-flop through its buffer tree with the
-clear pulse width to spare, and it spans at least two edges of each clock, so
-every synchronizer and handshake flip-flop is held clear across edges of its
-own clock before its release begins.
+Each crossing reset passes the combined reset through a two-stage reset
+synchronizer whose stages have no clear, so that it is asserted as well as
+released at an edge of its own clock. The logic of one domain therefore sees
+the other domain's reset only at its own clock edges. When a reset changes
+within the setup window of the first stage, that stage can take it one edge
+later, and the crossing reset then follows at the third edge. Test mode
+bypasses every reset synchronizer.
+
+Each reset must be held low for at least 40 ns and for at least three cycles
+of the slower of the two clocks, at the frequencies at which they run. The
+core logic, the AHB-Lite slave and the reset synchronizer of the core clear
+asynchronously, and 40 ns lets the reset reach every flip-flop through its
+buffer tree with the clear pulse width to spare. Both halves of every crossing
+must be in reset together before either leaves it, so that no toggle or
+handshake is left out of step. A half enters reset within three cycles of its
+clock after the fall, and the other half leaves reset no sooner than one cycle
+of its own clock after the rise, so a reset of three cycles of the slower
+clock always suffices. A shorter reset at a low clock frequency can leave one
+half running while the other restarts, and the crossing can then set an
+``IRQ_STATUS`` bit for an event that was never raised. At the rated
+frequencies 40 ns is the longer of the two lengths. Both clocks must run while
+a reset is low.
 
 9.2 Crossings
 -------------
@@ -697,9 +728,34 @@ after the synchronized request has arrived.
      - ``clk_core`` to ``hclk``
      - one toggle per event kind, synchronized and edge-detected on ``hclk``
 
-The core's copy of ``CONTROL`` takes the value of the last write within 24
-cycles of ``hclk`` after the end of that write's data phase. The ``hclk`` copy
-of the status words lags the core's values by no more than the same bound.
+A transfer passes two synchronizer stages and a capture edge in the receiving
+clock, and its acknowledge returns through two stages in the sending clock. A
+change that comes while the previous transfer waits for its acknowledge is
+sent after it, and each synchronizer takes one edge more when its input
+changes within the setup window of its first stage. The crossing bounds that
+follow from these counts are given in the following table. They are stated in
+cycles of both clocks, because either clock may run below its rated
+frequency.
+
+.. list-table:: Crossing bounds
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Crossing
+     - Bound
+     - At the rated frequencies
+   * - configuration
+     - The core's copy of ``CONTROL`` takes the value of the last write
+       within 4 cycles of ``hclk`` plus 8 cycles of ``clk_core`` after the
+       end of that write's data phase.
+     - 107 ns
+   * - status and events
+     - Every value of the ``hclk`` copy of the status words is one that the
+       core's words held within the last 8 cycles of ``hclk`` plus 4 cycles
+       of ``clk_core``. An event sets its ``IRQ_STATUS`` bit within the same
+       bound after the core raises it.
+     - 114 ns
+
 After its crossing reset ends, the ``hclk`` half sends the current ``CONTROL``
 word and the core half sends its status words, so both copies are valid again
 without a write. ``CORE_READY`` is formed on ``hclk`` and is 1 once the
@@ -708,7 +764,7 @@ arrived.
 
 An event and the counter that counts it travel through different crossings,
 so the order in which ``IRQ_STATUS`` and the counters change is free. Both
-change within the bound above.
+change within the status and event bound.
 
 9.3 Each reset alone
 --------------------
@@ -716,25 +772,30 @@ change within the bound above.
 A reset of the core alone clears the region in flight. The store, the passes,
 the walkers and the readout restart empty, the partly loaded region is
 dropped, and the next region starts with the first beat accepted after the
-release. Both crossing resets assert with it, so ``CORE_READY`` falls at
-once and no toggle is left out of step. The ``hclk`` registers keep their
-values, no event is raised, and the core takes ``CONTROL`` again through the
-configuration crossing after the release.
+release. Both crossing resets assert with it, each at its own clock's edge as
+section 9.1 gives, so ``CORE_READY`` falls at the second or third rising edge
+of ``hclk`` after ``core_rst_n`` falls. Until then the ``hclk`` copy of the
+status words answers reads of the core-side registers with OKAY, and
+``s_ahb_hrdata``, ``s_ahb_hreadyout``, ``s_ahb_hresp`` and ``irq`` change only
+at ``hclk`` edges. The ``hclk`` registers keep their values, no event is
+raised, and the core takes ``CONTROL`` again through the configuration
+crossing after the release.
 
 A reset of ``hresetn`` alone clears the AHB-Lite side and the configuration.
-``CONTROL`` returns to 0, and the core's copy goes to 0 at once with the core
-half of the crossings, so the loader stops accepting beats. A region that is
-already loaded finishes its passes, walk and readout, and a partly loaded
-region keeps its beats and its beat count until ``ENABLE`` is set again. Events
-raised while the crossings are in reset are counted by the core but do not
-reach ``IRQ_STATUS``.
+``CONTROL`` returns to 0 at once. The core's copy goes to 0 with the core half
+of the crossings at the second or third rising edge of ``clk_core`` after
+``hresetn`` falls, and the loader accepts no beat after the next edge. A region
+that is already loaded finishes its passes, walk and readout, and a partly
+loaded region keeps its beats and its beat count until ``ENABLE`` is set
+again. Events that the core raises around the reset are counted but reach
+``IRQ_STATUS`` only as the interface specification, section 6, gives.
 
 Both resets together return the whole block to its reset state.
 
-While the core is in reset, the loader holds ``s_axis_grad_tready`` low, the
-readout holds ``m_axis_label_tvalid`` low, and an AHB-Lite access to a
-core-side register gets an ERROR response. The release of each reset proceeds
-as the following table gives.
+While the core is in reset, the loader holds ``s_axis_grad_tready`` low and
+the readout holds ``m_axis_label_tvalid`` low. An AHB-Lite access to a
+core-side register gets an ERROR response while ``CORE_READY`` is 0. The
+release of each reset proceeds as the following table gives.
 
 .. list-table:: Release sequence
    :header-rows: 1
@@ -747,9 +808,11 @@ as the following table gives.
    * - core logic leaves reset
      - second rising edge of ``clk_core`` after ``core_rst_n`` rises
    * - each half of the crossings leaves reset
-     - second rising edge of its own clock after both resets are high
+     - second or third rising edge of its own clock after both resets are
+       high
    * - ``CORE_READY`` rises, core copy of ``CONTROL`` valid
-     - within the crossing bound of section 9.2 after that
+     - within the crossing bounds of section 9.2 after both halves have left
+       reset
 
 =================================
 10. Clock gating and idle power
@@ -1745,6 +1808,13 @@ region. The target is a mean of at most 2,400 cycles a region on the
 testbench images with four walkers, which gives 50,000 regions/s, or
 93 Mpixel/s net, 24% above the camera's rate.
 
+The testbench images are the 30 regions of the workload case of the test
+cases, cut with an overlap of two pixels from a scene of 374 by 152 pixels
+that shows a shaded belt with nine flat parts and three areas saturated at 0
+or 255, taken with Gaussian noise of sigma 2 through a Sobel filter scaled by
+1/4, so that 8 regions lie 85% to 100% in the flat saturated areas, 3 of
+them entirely, and 15 regions hold no saturated pixel.
+
 Pass 0 and the readout take 512 cycles each plus their fills, which leaves
 about 1,300 cycles a region between the end of pass 0 and the start of the
 readout, for the later passes and the walks that run alongside them.
@@ -1760,9 +1830,9 @@ mean number of ``clk_core`` cycles between the last beats of consecutive
 regions on the label stream, over at least 16 regions, with the DMA always
 ready. The figure is printed as ``FIGURE region_cycles N``.
 
-The region cycles of the present schedule for each accepted walker count are
+The region cycles of the testbench images for each accepted walker count are
 given in the following table, from the reference model and from the workload
-run of run R05.
+run on the present RTL with ``WALKERS`` set to that count.
 
 .. list-table:: Region cycles by walker count
    :header-rows: 1
@@ -1773,21 +1843,47 @@ run of run R05.
      - Workload run
    * - 2
      - 2,296
-     - not run
+     - 2,473
    * - 3
      - 2,192
-     - not run
+     - 2,304
    * - 4
      - 2,158
      - 2,231
 
-Every count meets the target. Two walkers take only 6% more cycles than four,
-because the walks run alongside the later passes. The model also limits the
-descent's reads to the banks that they need, which the RTL does not do yet,
-so its figure for four walkers is lower than the bench's.
+Three and four walkers meet the target, and two walkers miss it. The
+reference model counts fewer cycles than the workload run at every count, and
+more so with fewer walkers. It limits the descent's reads to the banks that
+they need, which the RTL does not do, and it estimates cycles without
+following the RTL cycle by cycle, so its figures do not decide whether a
+count meets the target.
 
-The reference model estimates cycles but does not follow the RTL cycle by
-cycle. So that a change of the schedule cannot pass unseen, the workload and
+The target holds for the testbench images, and the region cycles depend
+strongly on the content. The following table gives the mean region cycles
+that the workload run measured with four walkers on other scenes, beside the
+target.
+
+.. list-table:: Region cycles on other content, four walkers
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Content
+     - Region cycles
+   * - target, on the testbench images
+     - at most 2,400
+   * - scenes of the same kind without saturated areas, 6 to 15 flat
+       objects on a shaded background, noise of sigma 2
+     - 2,520 to 2,640
+   * - low-noise scenes, 6 to 15 flat objects on a shaded background, some
+       at the black or white level, noise of sigma 1, eight scenes of which
+       one is the low-noise case of the test cases
+     - 2,645 to 3,062
+
+Neither kind meets the target. The slowest of the low-noise scenes is the
+low-noise case, whose plateaus of gradient 0 need up to 12 descent passes
+(section 5.3), and it also falls short of the camera's rate.
+
+So that a change of the schedule cannot pass unseen, the workload and
 directed runs also compare each region's cycles, from its first gradient
 beat to its last label beat, with the figures recorded for that case in the
 test cases. The figures are a record of the present RTL, not a limit, and a
@@ -1822,8 +1918,8 @@ and the placed counts from the flow on the outline of section 14.1 (run R06).
      - not run
      - 38,376
 
-``WALKERS`` stays at 4, although fewer walkers would be smaller and still
-meet the throughput target, because the specification's ten SRAMs include the
+``WALKERS`` stays at 4, although three walkers would be smaller and still
+meet the throughput target (section 15.5), because the specification's ten SRAMs include the
 four walker stacks. The specification's plan of about 31,000 placed cells is
 therefore exceeded, by 14% after placement and by 24% at global route. The
 figure is corrected here to the measured counts, and no logic is removed to
@@ -1894,10 +1990,11 @@ g_p − g_n > delta in 9 bits. Delta is programmed from 0 to 15 in
 nor equal, so a pixel whose only lower neighbours are within delta becomes a
 plateau pixel or a single minimum. Delta = 0 gives revision A exactly.
 
-Delta is sampled from the core's copy of ``CONTROL.DELTA`` when pass 0 of a
-region starts and stays fixed for the whole region. A 9-bit compare is
-needed, because an 8-bit threshold g − delta wraps (with delta 15, gradients
-3 and 4 side by side would each count the other as lower).
+Delta is sampled from the core's copy of ``CONTROL.DELTA`` at the edge at
+which pass 0 of a region starts (section 6) and stays fixed for the whole
+region. A 9-bit compare is needed, because an 8-bit threshold g − delta wraps
+(with delta 15, gradients 3 and 4 side by side would each count the other as
+lower).
 
 The compare is pipelined in two stages after the window registers, and the
 subtraction sits in the first stage, where revision A compares with a
@@ -1944,7 +2041,8 @@ In the first schedule every later pass ran over all quad rows, and the walk
 phase followed the passes. The first count of the reference model gave
 4,051 cycles a region with four walkers on the testbench images, of which
 the passes took 1,893, the walk phase 1,642 and the readout 516, against the
-target of section 15.5. Two properties of the testbench images caused it.
+target of section 15.5, which also defines the images. Two properties of the
+testbench images caused it.
 About 41% of their pixels are plateau pixels, because sensor noise leaves
 gradients of 0 to 6 over the flat parts of an image, so that several later
 passes ran over every quad row. And a pixel whose target follows it in quad

@@ -57,8 +57,9 @@ QUAD_READ_ROOM = 4
 DISPATCH_DELAY = 1
 POP_DELAY      = 1
 
-# A walk phase that runs this long has lost a start or a walker, so the
-# estimate stops with an error instead of looping.
+# A walk phase that runs this long after the later passes have ended has
+# lost a start or a walker, so the estimate stops with an error instead of
+# looping.
 WALK_CYCLE_LIMIT = 100000
 
 
@@ -582,7 +583,7 @@ def walk_cycles(records, walkers, slots=()):
         walking = bitmap or row_bits or in_flight or queue or busy
         if not walking and cycle >= passes_end:
             break
-        if cycle >= WALK_CYCLE_LIMIT:
+        if cycle >= passes_end + WALK_CYCLE_LIMIT:
             raise AssertionError("walk phase did not end")
 
     return {

@@ -18,14 +18,22 @@ module dormer_tb;
   logic core_rst_n = 1'b0;
   logic hresetn    = 1'b0;
 
-  real  core_period_ns = 8.333;
-  real  hclk_phase_ns  = 1.7;
+  real     core_period_ns = 8.333;
+  real     hclk_phase_ns  = 1.7;
+  realtime core_rise_ns   = 0.0;
+  realtime hclk_rise_ns   = 0.0;
 
+  // Each clock process notes its own rising edges, so that the time is
+  // current before any process that the edge wakes reads it.
   initial begin : core_clock
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns))
       core_period_ns = period_ns;
-    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period_ns / 2.0) clk_core = ~clk_core;
+      if (clk_core)
+        core_rise_ns = $realtime;
+    end
   end
 
   // The test mode run leaves hclk stopped, since the hclk domain then runs
@@ -38,7 +46,11 @@ module dormer_tb;
     if ($value$plusargs("seed=%d", phase_seed))
       hclk_phase_ns = 0.3 + (phase_seed % 17) * 0.55;
     #(hclk_phase_ns);
-    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+    forever begin
+      #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+      if (hclk)
+        hclk_rise_ns = $realtime;
+    end
   end
 
   // ==========================================================================
@@ -383,10 +395,10 @@ module dormer_tb;
 
   // A region's cycles run from its first accepted gradient beat to its last
   // accepted label beat. The case files record them for the workload run,
-  // which streams its regions back to back, and for the directed run, which
-  // streams one region at a time, both without gaps and with the DMA always
-  // ready. The labels alone would not show a change in dispatch or walker
-  // timing. After a deliberate change of the schedule the cycles are
+  // which streams its regions back to back, and for the directed and plateaus
+  // runs, which stream one region at a time, all without gaps and with the
+  // DMA always ready. The labels alone would not show a change in dispatch or
+  // walker timing. After a deliberate change of the schedule the cycles are
   // recorded again with tests/cases/record_cycles.py.
   task automatic check_region_cycles(input int region, input longint end_cycle);
     longint cycles;
@@ -407,6 +419,50 @@ module dormer_tb;
     end
   endtask
 
+  // A region whose labels differ fails once, at its first differing beat.
+  // Its end then gives the count and the minimum labels (flags 11) that only
+  // one of the two streams holds, where a plateau labeled in parts shows as
+  // extra minimum labels.
+  int region_mismatches = 0;
+  bit minima_read     [int];
+  bit minima_expected [int];
+
+  function automatic void note_minima(input logic [63:0] expected, input logic [63:0] actual);
+    for (int record = 0; record < 4; record++) begin
+      if (expected[16 * record + 11 +: 2] === 2'b11)
+        minima_expected[int'(expected[16 * record +: 11])] = 1'b1;
+      if (actual[16 * record + 11 +: 2] === 2'b11)
+        minima_read[int'(actual[16 * record +: 11])] = 1'b1;
+    end
+  endfunction
+
+  function automatic string minima_missing(ref bit present [int], ref bit absent [int]);
+    string text;
+    int    listed;
+    text   = "";
+    listed = 0;
+    foreach (present[label])
+      if (!absent.exists(label)) begin
+        if (listed < 8)
+          text = {text, $sformatf(" %0d", label)};
+        listed++;
+      end
+    if (listed > 8)
+      text = {text, $sformatf(" and %0d more", listed - 8)};
+    return (listed == 0) ? " none" : text;
+  endfunction
+
+  task automatic close_region_labels(input int region);
+    if (region_mismatches > 0)
+      $display("case %s region %0d: %0d of %0d label beats differ, minimum labels read but not expected:%s, expected but not read:%s",
+               case_name, region, region_mismatches, LABEL_BEATS,
+               minima_missing(minima_read, minima_expected),
+               minima_missing(minima_expected, minima_read));
+    region_mismatches = 0;
+    minima_read.delete();
+    minima_expected.delete();
+  endtask
+
   task automatic take_label_beat();
     int          region;
     logic [63:0] expected;
@@ -419,8 +475,12 @@ module dormer_tb;
 
     region   = int'(sink_expect[0]);
     expected = label_mem[region * LABEL_BEATS + sink_beat];
-    if (label_tdata !== expected)
-      fail(beat_mismatch(region, sink_beat, expected, label_tdata));
+    note_minima(expected, label_tdata);
+    if (label_tdata !== expected) begin
+      region_mismatches++;
+      if (region_mismatches == 1)
+        fail(beat_mismatch(region, sink_beat, expected, label_tdata));
+    end
     if (label_tlast !== (sink_beat == LABEL_BEATS - 1))
       fail($sformatf("case %s region %0d beat %0d: tlast %b", case_name, region, sink_beat, label_tlast));
 
@@ -432,6 +492,7 @@ module dormer_tb;
       regions_out++;
       region_end_cycle.push_back(cycle + 1);
       region_end_time.push_back($realtime + core_period_ns / 2.0);
+      close_region_labels(region);
       check_region_cycles(region, cycle + 1);
     end
   endtask
@@ -465,7 +526,10 @@ module dormer_tb;
     source_abort = 1'b1;
     sink_expect.delete();
     region_first_cycle.delete();
-    sink_beat = 0;
+    sink_beat         = 0;
+    region_mismatches = 0;
+    minima_read.delete();
+    minima_expected.delete();
   endtask
 
   // ==========================================================================
@@ -516,9 +580,10 @@ module dormer_tb;
     end
   end
 
-  // hresetn alone clears the core's copy of CONTROL at the second clk_core
-  // edge of the reset, so the registered tready is low from the third edge
-  // on. An edge in the same time step as the assertion is not counted.
+  // hresetn alone clears the core's copy of CONTROL when the core half of
+  // the crossings enters its reset, so the registered tready is low from the
+  // clk_core edge after that one. An edge in the same time step as the
+  // assertion is not counted.
   initial begin : ahb_reset_edge_monitor
     realtime asserted;
     forever begin
@@ -528,15 +593,49 @@ module dormer_tb;
         @(posedge clk_core);
         if ($realtime == asserted)
           @(posedge clk_core);
-        repeat (2) @(posedge clk_core);
+        repeat (CROSSING_ENTRY_EDGES) @(posedge clk_core);
         @(negedge clk_core);
         while (hresetn === 1'b0 && core_rst_n === 1'b1) begin
           if (grad_tready !== 1'b0)
-            fail("s_axis_grad_tready high after the first clk_core edge of hresetn");
+            fail($sformatf("s_axis_grad_tready high after clk_core edge %0d of hresetn", CROSSING_ENTRY_EDGES + 1));
           @(negedge clk_core);
         end
       end
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output edges
+  // --------------------------------------------------------------------------
+
+  // While its own reset is high, an output of one domain may change only at
+  // a rising edge of that domain's clock, whatever the other reset does. The
+  // gate-level runs use cells without delay, so an output moves in the time
+  // step of its edge there too and no settling time is allowed. A settling
+  // time for delayed netlists would have to stay below the hclk period less
+  // AHB_OUTPUT_NS.
+  localparam real OUTPUT_SETTLE_NS = 0.0;
+
+  bit          bus_edges_checked  = 1'b0;
+  bit          core_edges_checked = 1'b0;
+  logic [34:0] bus_outputs        = '0;
+  logic        tready_before      = 1'b0;
+
+  always @(hrdata, hreadyout, hresp, irq) begin
+    if (bus_edges_checked && hresetn === 1'b1 && $realtime - hclk_rise_ns > OUTPUT_SETTLE_NS)
+      fail($sformatf("AHB outputs changed %0.3f ns after the rising hclk edge: hrdata %08h to %08h, hreadyout %b to %b, hresp %b to %b, irq %b to %b",
+                     $realtime - hclk_rise_ns, bus_outputs[34:3], hrdata, bus_outputs[2], hreadyout,
+                     bus_outputs[1], hresp, bus_outputs[0], irq));
+    bus_outputs = {hrdata, hreadyout, hresp, irq};
+  end
+
+  // The bench reads ports only, so the core's copy of CONTROL is judged at
+  // s_axis_grad_tready, the register that it drives.
+  always @(grad_tready) begin
+    if (core_edges_checked && core_rst_n === 1'b1 && $realtime - core_rise_ns > OUTPUT_SETTLE_NS)
+      fail($sformatf("s_axis_grad_tready changed from %b to %b %0.3f ns after the rising clk_core edge",
+                     tready_before, grad_tready, $realtime - core_rise_ns));
+    tready_before = grad_tready;
   end
 
   // ==========================================================================
@@ -1258,21 +1357,54 @@ module dormer_tb;
     check_irq(1'b0, "with only TLAST_ERROR enabled");
     reg_write(ADDR_IRQ_STATUS, IRQ_REGION_DONE);
     reg_check(ADDR_IRQ_STATUS, 32'h0);
+
+    check_revision();
   endtask
 
   // ==========================================================================
   // Run: directed
   // ==========================================================================
 
-  task automatic run_directed();
-    int          pass_limits;
-    int          walk_errors;
-    int          done;
+  // Each region of the loaded case alone, then REGIONS, and ERRORS and
+  // IRQ_STATUS against the region's counts. ERRORS is expected to grow from
+  // the value read after the region before, so that a miscounted region
+  // fails alone.
+  task automatic run_case_regions(ref int done, ref logic [31:0] errors_seen);
     logic [31:0] expected_irq;
+    logic [31:0] expected_errors;
+    logic [31:0] errors;
+    logic [31:0] irq_status;
 
-    pass_limits = 0;
-    walk_errors = 0;
+    reg_write(ADDR_CONTROL, CONTROL_ENABLE | (32'(case_delta) << 8));
+    for (int region = 0; region < region_count; region++) begin
+      run_region(region);
+      done++;
+      expected_errors = errors_word(int'(errors_seen[7:0]),
+                                    int'(errors_seen[15:8]) + info_pass_limit(region),
+                                    int'(errors_seen[23:16]) + info_walk_errors(region));
+      expected_irq    = IRQ_REGION_DONE
+                      | ((info_walk_errors(region) > 0) ? IRQ_WALK_ERROR : 32'h0)
+                      | ((info_pass_limit(region)  > 0) ? IRQ_PASS_LIMIT : 32'h0);
+
+      wait_irq($sformatf("after case %s region %0d", case_name, region));
+      wait_regions_register(done);
+      reg_read(ADDR_ERRORS, errors);
+      reg_read(ADDR_IRQ_STATUS, irq_status);
+      if (errors !== expected_errors || irq_status !== expected_irq)
+        fail($sformatf("case %s region %0d: ERRORS %08h and IRQ_STATUS %08h read, %08h and %08h expected",
+                       case_name, region, errors, irq_status, expected_errors, expected_irq));
+      errors_seen = errors;
+      reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+      check_irq(1'b0, $sformatf("after case %s region %0d was acknowledged", case_name, region));
+    end
+  endtask
+
+  task automatic run_directed();
+    int          done;
+    logic [31:0] errors_seen;
+
     done        = 0;
+    errors_seen = 32'h0;
     bring_up();
     reg_write(ADDR_IRQ_ENABLE, IRQ_ALL);
     cycles_checked = 1'b1;
@@ -1283,25 +1415,33 @@ module dormer_tb;
         $display("case %s needs delta %0d, which this revision does not implement", case_name, case_delta);
         continue;
       end
-      reg_write(ADDR_CONTROL, CONTROL_ENABLE | (32'(case_delta) << 8));
+      run_case_regions(done, errors_seen);
+    end
+  endtask
 
-      for (int region = 0; region < region_count; region++) begin
-        run_region(region);
-        done++;
-        pass_limits += info_pass_limit(region);
-        walk_errors += info_walk_errors(region);
-        expected_irq = IRQ_REGION_DONE
-                     | ((info_walk_errors(region) > 0) ? IRQ_WALK_ERROR : 32'h0)
-                     | ((info_pass_limit(region)  > 0) ? IRQ_PASS_LIMIT : 32'h0);
+  // ==========================================================================
+  // Run: plateaus
+  // ==========================================================================
 
-        wait_irq($sformatf("after case %s region %0d", case_name, region));
-        wait_regions_register(done);
-        queue_read(ADDR_ERRORS, errors_word(0, pass_limits, walk_errors));
-        queue_read(ADDR_IRQ_STATUS, expected_irq);
-        ahb_execute();
-        reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
-        check_irq(1'b0, $sformatf("after case %s region %0d was acknowledged", case_name, region));
-      end
+  // Plateaus without exit that need more than eight passes: the serpentine
+  // corridor and the winding gradient-0 plateaus of a low-noise image. Each
+  // must come out as one minimum, so no region may raise PASS_LIMIT.
+  task automatic run_plateaus();
+    int          done;
+    logic [31:0] errors_seen;
+
+    done        = 0;
+    errors_seen = 32'h0;
+    bring_up();
+    reg_write(ADDR_IRQ_ENABLE, IRQ_ALL);
+    cycles_checked = 1'b1;
+
+    for (int index = 0; index < PLATEAU_CASES; index++) begin
+      load_or_stop(plateau_case(index));
+      for (int region = 0; region < region_count; region++)
+        if (info_pass_limit(region) != 0)
+          fail($sformatf("case %s region %0d expects the pass limit", case_name, region));
+      run_case_regions(done, errors_seen);
     end
   endtask
 
@@ -1310,20 +1450,24 @@ module dormer_tb;
   // ==========================================================================
 
   // Asserts core_rst_n just after a falling hclk edge so that its release
-  // lines up with the address phase of the first access after it.
+  // lines up with the address phase of the first access after it. The access
+  // in the reset takes its address phase at the hclk edge after the one by
+  // which the hclk half of the crossings has entered its reset, so it must
+  // see ERROR. Its second response cycle would overlap a reset of the
+  // minimum length, so this reset is held two hclk cycles longer.
+  localparam real CORE_RESET_NS = RESET_NS + 2.0 * HCLK_PERIOD_NS;
+
   task automatic core_reset_with_access(input logic [11:0] during, input bit first_is_status);
     realtime release_time;
 
     @(negedge bus_clock);
     #0.1;
     core_rst_n   = 1'b0;
-    release_time = $realtime + RESET_NS;
+    release_time = $realtime + CORE_RESET_NS;
     flush_streams();
     irq_quiet = 1'b1;
 
-    // CORE_READY falls at the second hclk edge of the reset, so the access
-    // that must see ERROR takes its address phase at the third
-    hclk_cycles(2);
+    hclk_cycles(CROSSING_ENTRY_EDGES);
     queue_error(AHB_READ, during, SIZE_WORD);
     ahb_execute(1'b1);
 
@@ -1615,6 +1759,121 @@ module dormer_tb;
   endtask
 
   // ==========================================================================
+  // Run: reset_edges
+  // ==========================================================================
+
+  localparam int CORE_RESET_TRIALS  = 12;
+  localparam int AHB_RESET_TRIALS   = 8;
+  localparam int RELEASE_READS      = 6;
+
+  function automatic logic [11:0] edge_register(input int index);
+    case (index % 3)
+      0:       return ADDR_STATUS;
+      1:       return ADDR_REGIONS;
+      default: return ADDR_LAST_CYCLES;
+    endcase
+  endfunction
+
+  // Three regions, so that REGIONS and LAST_CYCLES are not 0, and their
+  // events acknowledged
+  task automatic fill_status_counters();
+    foreach (SHORT_TURNS[turn])
+      run_region(SHORT_TURNS[turn]);
+    wait_regions_register(3);
+    hclk_cycles(CROSSING_HCLK);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    check_irq(1'b0, "before the core reset");
+  endtask
+
+  // core_rst_n falls offset_ns after the address phase of a read and is held
+  // for the minimum length. The hclk half of the crossings enters its reset
+  // at the third hclk edge after the fall at the latest, so the read returns
+  // the value from before the reset, and a read at the fourth edge sees the
+  // reset.
+  task automatic core_reset_in_read(input logic [11:0] address, input real offset_ns);
+    logic [31:0] held;
+
+    reg_read(address, held);
+    $display("core_rst_n falls %0.3f ns into the data phase of a read of %s, which holds %08h",
+             offset_ns, register_name(address), held);
+    irq_quiet = 1'b1;
+    @(negedge bus_clock);
+    fork
+      begin
+        @(posedge bus_clock);
+        #(offset_ns);
+        core_rst_n = 1'b0;
+        flush_streams();
+        #(RESET_NS);
+        core_rst_n = 1'b1;
+      end
+    join_none
+    queue_read(address, held);
+    ahb_execute(1'b1);
+
+    hclk_cycles(CROSSING_ENTRY_EDGES - 1);
+    if (address == ADDR_STATUS)
+      queue_read(ADDR_STATUS, 32'h0);
+    else
+      queue_error(AHB_READ, address, SIZE_WORD);
+    for (int step = 0; step < RELEASE_READS; step++)
+      ahb_queue(AHB_READ, edge_register(step + 1), '0, SIZE_WORD, 1'b0, 1'b1, 1'b0);
+    ahb_execute(1'b1);
+
+    // no event, counters restarted
+    wait_core_ready();
+    queue_read(ADDR_REGIONS, 32'h0);
+    queue_read(ADDR_LAST_CYCLES, 32'h0);
+    queue_read(ADDR_ERRORS, 32'h0);
+    queue_read(ADDR_IRQ_STATUS, 32'h0);
+    ahb_execute();
+    check_irq(1'b0, "after a core reset alone");
+    irq_quiet = 1'b0;
+  endtask
+
+  task automatic run_reset_edges();
+    real offset_ns;
+
+    load_or_stop(SHORT_CASE);
+    bring_up();
+    reg_write(ADDR_IRQ_ENABLE, IRQ_ALL);
+    bus_edges_checked  = 1'b1;
+    core_edges_checked = 1'b1;
+
+    // core_rst_n alone in the data phase of a read, the first trial 1.962 ns
+    // before the end of a read of STATUS, every second one in the last
+    // AHB_OUTPUT_NS of the data phase
+    for (int trial = 0; trial < CORE_RESET_TRIALS; trial++) begin
+      fill_status_counters();
+      if (trial == 0)
+        offset_ns = HCLK_PERIOD_NS - 1.962;
+      else if (trial % 2 == 0)
+        offset_ns = HCLK_PERIOD_NS - AHB_OUTPUT_NS + real'(1 + random_below(4499)) / 1000.0;
+      else
+        offset_ns = real'(1 + random_below(9998)) / 1000.0;
+      core_reset_in_read(edge_register(trial), offset_ns);
+    end
+
+    // hresetn alone at instants spread over the clk_core cycle, with ENABLE
+    // set and both store buffers free, so that tready falls with the core's
+    // copy of CONTROL
+    for (int trial = 0; trial < AHB_RESET_TRIALS; trial++) begin
+      reg_write(ADDR_CONTROL, CONTROL_ENABLE);
+      expect_tready(1'b1, CROSSING_HCLK, "ENABLE was written");
+      offset_ns = (real'(trial) + real'(1 + random_below(998)) / 1000.0) * core_period_ns / real'(AHB_RESET_TRIALS);
+      @(posedge clk_core);
+      #(offset_ns);
+      hresetn = 1'b0;
+      #(RESET_NS);
+      if (grad_tready !== 1'b0)
+        fail($sformatf("s_axis_grad_tready high at the end of an hresetn that fell %0.3f ns after a clk_core edge", offset_ns));
+      hresetn = 1'b1;
+      reg_check(ADDR_CONTROL, 32'h0);
+      hold_tready(1'b0, 40, "after hresetn alone");
+    end
+  endtask
+
+  // ==========================================================================
   // Run: idle_wake
   // ==========================================================================
 
@@ -1722,13 +1981,13 @@ module dormer_tb;
   endtask
 
   // ==========================================================================
-  // Run: revision
+  // Revision
   // ==========================================================================
 
-  task automatic run_revision();
+  // Part of the ahb run
+  task automatic check_revision();
     logic [3:0] delta;
 
-    power_on();
     queue_read(ADDR_ID, ID_VALUE);
     queue_write(ADDR_CONTROL, 32'h0000_0F01);
     queue_read(ADDR_CONTROL, 32'h0000_0F01 & CONTROL_MASK);
@@ -1888,11 +2147,12 @@ module dormer_tb;
       "backpressure": begin arm_watchdog(2000.0); run_backpressure(); end
       "ahb":          begin arm_watchdog(1000.0); run_ahb();          end
       "directed":     begin arm_watchdog(5000.0); run_directed();     end
+      "plateaus":     begin arm_watchdog(3000.0); run_plateaus();     end
       "core_reset":   begin arm_watchdog(1000.0); run_core_reset();   end
       "ahb_reset":    begin arm_watchdog(1000.0); run_ahb_reset();    end
       "resets":       begin arm_watchdog(2000.0); run_resets();       end
+      "reset_edges":  begin arm_watchdog(2000.0); run_reset_edges();  end
       "idle_wake":    begin arm_watchdog(3000.0); run_idle_wake();    end
-      "revision":     begin arm_watchdog(500.0);  run_revision();     end
       "test_mode":    begin arm_watchdog(1000.0); run_test_mode();    end
       default:        fail_stop($sformatf("unknown run '%s'", test_name));
     endcase

@@ -72,6 +72,13 @@ package dormer_tb_pkg;
   // after the two synchronizer stages
   localparam int     HANDSHAKE_EDGES = 3;
 
+  // Each half of the crossings enters its reset at the second or third
+  // rising edge of its own clock after either reset falls
+  localparam int     CROSSING_ENTRY_EDGES = 3;
+
+  // Output budget of the AHB-Lite port after the rising hclk edge
+  localparam real    AHB_OUTPUT_NS  = 4.5;
+
   // --------------------------------------------------------------------------
   // Case files
   // --------------------------------------------------------------------------
@@ -88,6 +95,7 @@ package dormer_tb_pkg;
 
   localparam int    WORKLOAD_CASES = 1;
   localparam int    DIRECTED_CASES = 4;
+  localparam int    PLATEAU_CASES  = 2;
 
   function automatic string workload_case(input int index);
     case (index)
@@ -102,6 +110,14 @@ package dormer_tb_pkg;
       1:       return "revb_d0";
       2:       return "revb_d3";
       3:       return "revb_d15";
+      default: return "";
+    endcase
+  endfunction
+
+  function automatic string plateau_case(input int index);
+    case (index)
+      0:       return "serpentine";
+      1:       return "low_noise";
       default: return "";
     endcase
   endfunction

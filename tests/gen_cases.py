@@ -26,6 +26,12 @@
 #    1  r7_wrap           3 and 4 side by side in 255
 #    2  pairs_10_9        10,10 pair beside a 9,9 pair, in 50 and in 12
 #    3..6                 workload regions 4, 9, 17 and 20
+#
+# The serpentine case is the corridor of snake_plateau without its exit, one
+# plateau of 1,007 pixels whose lowest address is 1. The low_noise case cuts
+# a camera scene with sensor noise of sigma 1 into 18 regions, three rows of
+# six. The zigzag case, which the bench does not stream, is the slowest
+# region known, a plateau of 714 pixels that needs 662 passes.
 
 import pathlib
 import sys
@@ -56,11 +62,18 @@ def disc(yy, xx, cy, cx, radius):
     return (yy - cy) ** 2 + (xx - cx) ** 2 <= radius ** 2
 
 
-def inspected_part():
-    yy, xx = np.mgrid[0:IMAGE_HEIGHT, 0:IMAGE_WIDTH].astype(float)
+def belt(height, width):
+    yy, xx = np.mgrid[0:height, 0:width].astype(float)
+    return yy, xx, 70.0 + 0.04 * xx
 
-    # belt with a slight shading
-    scene = 70.0 + 0.04 * xx
+
+def exposed(scene, rng, sigma):
+    image = scene + rng.normal(0.0, sigma, scene.shape)
+    return np.clip(np.rint(image), 0, 255).astype(np.int32)
+
+
+def inspected_part():
+    yy, xx, scene = belt(IMAGE_HEIGHT, IMAGE_WIDTH)
 
     # parts
     scene[(yy >= 10) & (yy < 70) & (xx >= 20) & (xx < 110)] = 140.0
@@ -79,9 +92,7 @@ def inspected_part():
     scene[disc(yy, xx, 20, 340, 6)] = 40.0
     scene[disc(yy, xx, 62, 205, 18)] = -30.0
 
-    rng = np.random.default_rng(SEED)
-    image = scene + rng.normal(0.0, NOISE_SIGMA, scene.shape)
-    return np.clip(np.rint(image), 0, 255).astype(np.int32)
+    return exposed(scene, np.random.default_rng(SEED), NOISE_SIGMA)
 
 
 def sobel(image):
@@ -95,13 +106,52 @@ def sobel(image):
     return np.clip(np.rint(magnitude), 0, 255).astype(np.uint8)
 
 
-def workload_regions():
-    gradient = sobel(inspected_part())
+def cut_regions(gradient):
+    height, width = gradient.shape
     regions = []
-    for y0 in range(0, IMAGE_HEIGHT - model.HEIGHT + 1, REGION_STEP_Y):
-        for x0 in range(0, IMAGE_WIDTH - model.WIDTH + 1, REGION_STEP_X):
+    for y0 in range(0, height - model.HEIGHT + 1, REGION_STEP_Y):
+        for x0 in range(0, width - model.WIDTH + 1, REGION_STEP_X):
             regions.append(gradient[y0:y0 + model.HEIGHT, x0:x0 + model.WIDTH].copy())
     return regions
+
+
+def workload_regions():
+    return cut_regions(sobel(inspected_part()))
+
+
+# =============================================================================
+# Low-noise image
+# =============================================================================
+
+# Parts at the black and the white level clip half of the noise, so their
+# gradient is 0 on about half of their pixels. Seed 104 gives three regions
+# whose gradient-0 plateaus need 9 to 12 passes.
+LOW_NOISE_WIDTH  = 374
+LOW_NOISE_HEIGHT = 92
+LOW_NOISE_SIGMA  = 1.0
+LOW_NOISE_SEED   = 104
+PART_LEVELS      = (0.0, 40.0, 95.0, 140.0, 185.0, 255.0)
+
+
+def scattered_parts(height, width, sigma, seed):
+    yy, xx, scene = belt(height, width)
+    rng = np.random.default_rng(seed)
+
+    for _ in range(int(rng.integers(6, 16))):
+        level = float(rng.choice(PART_LEVELS))
+        cy, cx = rng.uniform(0, height), rng.uniform(0, width)
+        if rng.integers(2):
+            scene[disc(yy, xx, cy, cx, rng.uniform(6, 30))] = level
+        else:
+            half_height, half_width = rng.uniform(4, 20), rng.uniform(5, 45)
+            scene[(abs(yy - cy) < half_height) & (abs(xx - cx) < half_width)] = level
+
+    return exposed(scene, rng, sigma)
+
+
+def low_noise_regions():
+    image = scattered_parts(LOW_NOISE_HEIGHT, LOW_NOISE_WIDTH, LOW_NOISE_SIGMA, LOW_NOISE_SEED)
+    return cut_regions(sobel(image))
 
 
 # =============================================================================
@@ -149,8 +199,42 @@ def serpentine(wall, corridor_values):
     return g
 
 
+def corridor():
+    return serpentine(60, lambda step, length: 20)
+
+
+def zigzag():
+    """Eleven two-row zigzags of 20 in 60, a wall row between them, joined
+    at alternate ends. Every step of a zigzag turns against the pass order,
+    so the plateau needs about one pass a step."""
+    g = np.full((model.HEIGHT, model.WIDTH), 60, dtype=np.int32)
+    lanes = []
+    for top in range(0, model.HEIGHT - 1, 3):
+        # inside a quad row the steps go between BL and TR, across a quad-row
+        # boundary between the upper row's even and the lower row's odd pixels
+        if top % 2 == 0:
+            lane = [(top + 1, x) if x % 2 == 0 else (top, x) for x in range(model.WIDTH)]
+        else:
+            lane = [(top, x) if x % 2 == 0 else (top + 1, x) for x in range(model.WIDTH)]
+        if len(lanes) % 2 == 1:
+            lane.reverse()
+        lanes.append(lane)
+    for lane in lanes:
+        for row, column in lane:
+            g[row, column] = 20
+
+    # one pixel of the wall row joins the end of a lane to the next lane
+    for lane, following in zip(lanes, lanes[1:]):
+        end_row, end_column = lane[-1]
+        wall_row = min(end_row, following[0][0]) + 1
+        while (g[wall_row] == 20).any():
+            wall_row += 1
+        g[wall_row, end_column] = 20
+    return g
+
+
 def snake_plateau():
-    g = serpentine(60, lambda step, length: 20)
+    g = corridor()
     g[30, 1] = 5
     return g
 
@@ -268,7 +352,7 @@ def write_case(name, regions, delta, names=None):
         grad_lines.extend("%016x" % beat for beat in model.beats_from_gradient(gradient))
         label_lines.extend("%016x" % beat for beat in result["beats"])
         counters = (min(result["pass_limit"], 255) << 16) \
-            | (min(result["walk_errors"], 255) << 8) | result["passes"]
+            | (min(result["walk_errors"], 255) << 8) | min(result["passes"], 255)
         info_lines.append("%08x" % counters)
 
     (CASES / (name + "_grad.hex")).write_text("\n".join(grad_lines) + "\n")
@@ -294,6 +378,10 @@ def main():
     revb_names = [name for name, _ in REVB_DIRECTED] + ["workload_%d" % n for n in REVB_WORKLOAD]
     for delta in REVB_DELTAS:
         write_case("revb_d%d" % delta, revb, delta, revb_names)
+
+    write_case("serpentine", [corridor()], 0)
+    write_case("low_noise", low_noise_regions(), 0)
+    write_case("zigzag", [zigzag()], 0)
 
     flat_share = [float(np.mean(r == 0)) for r in workload]
     print("workload: %d regions, %d at least 30%% flat, %d entirely flat" % (

@@ -7,12 +7,12 @@
 # Usage: record_cycles.py LOG...
 #
 # Each LOG is the output of a bench run that prints REGION_CYCLES lines, the
-# workload and directed runs of both revisions (run.test=workload.log and
-# run.test=directed.log in the bench folders of build/signoff/dormer and
-# build/signoff/dormer_revb). Every case named in the logs gets a
-# <case>_cycles.hex beside its other files, one word a region. A region given
-# twice with different cycles stops the script, and so does a case whose
-# regions are not all given.
+# workload, directed and plateaus runs of both revisions (run.test=workload.log,
+# run.test=directed.log and run.test=plateaus.log in the bench folders of
+# build/signoff/dormer and build/signoff/dormer_revb). Every case named in the
+# logs gets a <case>_cycles.hex beside its other files, one word a region. A
+# region given twice with different cycles stops the script, and so does a
+# case whose regions are not all given.
 
 import collections
 import pathlib

@@ -10,8 +10,8 @@ module descent_tb;
   // Expected words of one region: passes, again mask, the model's cycles of
   // each pass, 512 walker-start bits, then the 2048 records after the last
   // pass in pixel address order
-  localparam int MAX_PASSES   = 8;
-  localparam int START_WORD   = 2 + MAX_PASSES;
+  localparam int PASS_SLOTS   = 16;
+  localparam int START_WORD   = 2 + PASS_SLOTS;
   localparam int RECORD_WORD  = START_WORD + 512;
   localparam int REGION_WORDS = RECORD_WORD + 2048;
   localparam int MAX_REGIONS  = 64;
@@ -184,8 +184,8 @@ module descent_tb;
   logic [63:0] gradient [256 * MAX_REGIONS];
   logic [15:0] expected [REGION_WORDS * MAX_REGIONS];
   int          passes_run;
-  int          total_cycles [MAX_PASSES];
-  int          model_cycles [MAX_PASSES];
+  int          total_cycles [PASS_SLOTS];
+  int          model_cycles [PASS_SLOTS];
 
   function automatic int pixel_of(int quad, int lane);
     return 128 * (quad / 32) + 2 * (quad % 32) + 64 * (lane / 2) + lane % 2;
@@ -197,7 +197,7 @@ module descent_tb;
     int    again_mask;
     int    cycles;
     int    mismatches;
-    int    pass_cycles [MAX_PASSES];
+    int    pass_cycles [PASS_SLOTS];
     string text;
 
     base = REGION_WORDS * region;
@@ -243,7 +243,7 @@ module descent_tb;
       passes++;
       @(negedge clk);
       later_pass = 1'b0;
-    end while (again && passes < MAX_PASSES);
+    end while (again && passes < PASS_SLOTS);
 
     mismatches = 0;
     if (passes != int'(expected[base]) || again_mask != int'(expected[base + 1])) begin
@@ -312,7 +312,7 @@ module descent_tb;
     start        = 1'b0;
     first        = 1'b0;
     forward      = 1'b1;
-    for (int p = 0; p < MAX_PASSES; p++) begin
+    for (int p = 0; p < PASS_SLOTS; p++) begin
       total_cycles[p] = 0;
       model_cycles[p] = 0;
     end
@@ -332,7 +332,7 @@ module descent_tb;
 
     later_total = 0;
     later_model = 0;
-    for (int p = 1; p < MAX_PASSES; p++) begin
+    for (int p = 1; p < PASS_SLOTS; p++) begin
       later_total += total_cycles[p];
       later_model += model_cycles[p];
     end
