@@ -16,7 +16,9 @@ by working its limits, its error cases and its budgets, before the flow was
 changed. The plan of release 1.2, which sizes the clock tree to its loads,
 holds the clock nets out of every repair from placement on and extracts
 with the kit's cut resistances, was reviewed in the same way before the
-flow was changed.
+flow was changed. The two changes of the RTL after release 1.2's first
+runs, the pass limit and the crossing resets, were reviewed against the
+requirements and the plan in the same way once they were made.
 
 ==========
 1. Results
@@ -25,8 +27,9 @@ flow was changed.
 The table below lists every finding with its severity, its fix and the test or
 run that covers it. Cases R1 to R14 come from the first review, S1 to S4 from
 the second, A1 to A3 are the architecture changes, G1 to G4 come from the
-review of A3, T1 to T5 from the review of release 1.1, and U1 to U7 from the
-review of release 1.2. A serious finding gives wrong labels, loses or repeats
+review of A3, T1 to T5 from the review of release 1.1, U1 to U7 from the
+review of release 1.2, and V1 to V9 from the two changes of the RTL and
+their review. A serious finding gives wrong labels, loses or repeats
 a transfer, or misses a target, and a minor one does so only in a narrow case
 or misstates a budget. Bench runs are named by their test (``+test=NAME``),
 flow runs by their stage, and timing modes by their name in the constraints.
@@ -503,3 +506,99 @@ flow runs by their stage, and timing modes by their name in the constraints.
        ``sg13g2_buf_16``, was taken out again (33 in revision B), which
        the spread bound of the stage judges. R27: the step seen to fail
        once on a bound that it cannot meet.
+   * - V1
+     - Plateaus without an exit were labeled in parts on ordinary low-noise
+       images. A corridor of 20 in 60 on the even rows, joined at
+       alternate ends, is one plateau of 1,007 pixels with its lowest
+       address 1. After eight passes the sequencer stopped with
+       ``PASS_LIMIT`` and sent it under the labels 1, 129, 385, 641 and 897.
+       In a scene with noise of sigma 1, three of 18 regions stopped the
+       same way on a plateau of gradient 0.
+     - serious
+     - The pass limit is 1,024, which no region reaches, because a shortest
+       path of equal pixels holds at most two pixels of a quad. The
+       specification, section 5.3.
+     - ``plateaus``: the serpentine corridor and a low-noise scene of 18
+       regions, both failing on the RTL of eight passes.
+   * - V2
+     - A reset of one domain reached the other domain's logic between its
+       clock edges. A core reset 1.962 ns before the ``hclk`` edge that
+       ends a read of ``STATUS`` changed ``s_ahb_hrdata`` from 4 to 0 at
+       once, and ``hresetn`` cleared the core's copy of ``CONTROL``
+       between ``clk_core`` edges.
+     - serious
+     - Each half of the crossings enters and leaves reset through a
+       two-stage synchronizer on its own clock. The specification,
+       sections 9.1 to 9.3.
+     - ``reset_edges``: core resets at twelve instants of a read's data
+       phase and ``hresetn`` at eight instants of a ``clk_core`` cycle,
+       failing on the RTL before the change. ``core_reset`` and
+       ``ahb_reset``: the latencies of the restated sections.
+   * - V3
+     - With a clock below its rated frequency the minimum reset of 40 ns
+       left one half of a crossing running. With ``clk_core`` at 10 MHz a
+       40 ns ``hresetn`` reset only the ``hclk`` half, after which
+       ``IRQ_STATUS`` showed a ``REGION_DONE`` that no region raised and
+       ``CORE_READY`` stayed 0.
+     - serious
+     - The minimum length is at least 40 ns and at least three cycles of
+       the slower clock at the frequency at which it runs. The
+       specification, section 9.1.
+     - Not covered by the bench, which runs the rated clocks. The case was
+       shown by simulations outside the bench at clock periods of 100 ns.
+   * - V4
+     - After V2 a read of a core-side register whose address phase falls
+       in the first ``hclk`` cycles of a core reset gets OKAY, while the
+       interface specification promised ERROR for the whole reset.
+     - serious
+     - The window is specified: ``CORE_READY`` falls at the second or
+       third ``hclk`` edge, and until then reads return the ``hclk`` copy
+       with OKAY. Interface specification, sections 4.2, 6 and 7.
+     - ``reset_edges``: every read inside the window returns its held
+       value with OKAY, and ``core_reset`` sees ERROR after it.
+   * - V5
+     - After V2 the source half of a crossing could clear its held word
+       at the edge at which the other half takes it, which hands the
+       other half a word of old and cleared bits.
+     - minor
+     - The held word has no clear, so a capture in that window takes a
+       whole earlier word.
+     - None in the bench, whose zero-delay simulation cannot place the
+       capture in the clear's window.
+   * - V6
+     - After V2 the crossing resets reach the read data, the responses,
+       ``irq`` and the core's copy of ``CONTROL`` through the clear
+       pins of the crossing registers, and static timing leaves
+       clear-to-output arcs out, so neither the flow nor sign-off times
+       those paths.
+     - minor
+     - The project's ``reset-paths`` report times them with those arcs
+       turned on. The specification, section 9.1.
+     - ``reset-paths`` on the final databases of both revisions.
+   * - V7
+     - The slowest region given for V1 was understated: a plateau of 714
+       pixels in eleven two-row zigzags turns against the pass order at
+       every step and needs 662 passes, not 302.
+     - minor
+     - The specification gives it as the ``zigzag`` case. The
+       specification, section 5.3.
+     - The reference model on the ``zigzag`` case: 662 passes and 279,157
+       region cycles.
+   * - V8
+     - After V1 no input reaches ``PASS_LIMIT``, so its interrupt bit and
+       counter report only a fault, the bench cannot run them, and a
+       region may take far longer than firmware expects.
+     - minor
+     - The guard is kept and described as one, with the bound on a
+       region's passes for firmware watchdogs. Interface specification,
+       section 5.2.
+     - None. The mutant that holds the ``PASS_LIMIT`` event's
+       synchronizer at 0 survives.
+   * - V9
+     - The pass cost of specification section 5.6 understates a pass that
+       reloads a row between processed rows, by up to 21 cycles.
+     - minor
+     - The bound of section 5.3 allows for it, because such a pass writes
+       fewer quads.
+     - None as a check. The descent unit bench prints the cycles of the
+       passes beside the model's.
