@@ -109,23 +109,47 @@ clean-flow:
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: ci model-check signoff-function signoff-early signoff
+.PHONY: ci model-check signoff-function signoff-early signoff-function-b signoff-early-b signoff
+
+# Cores of the checks in CI, where both revisions' flows and function runs
+# go side by side on 12 cores. The function runs take the larger share,
+# because their Verilator builds and mutant runs gain more from cores than
+# global placement does.
+CI_FLOW_CORES     ?= 2
+CI_FUNCTION_CORES ?= 4
+CI_EARLY_CORES    ?= 2
+CI_WORK           ?= build/flow-ci
+CI_REVB_WORK      ?= build/flow-ci-revb
 
 model-check:
 	python3 tests/check_model.py
 
 signoff-function:
-	signoff run signoff/dormer.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+	signoff run signoff/dormer.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) --out build/signoff-function
 
 signoff-early:
-	signoff run signoff/dormer.toml --early $(results)/3_3_place_gp.odb --out build/signoff-early
+	signoff run signoff/dormer.toml --early $(results)/3_3_place_gp.odb -j $(CI_EARLY_CORES) --out build/signoff-early
 
+# Revision B's checks read the copy that revb-design patched and do not
+# patch it again, so that side-by-side steps never rewrite it under each other
+signoff-function-b:
+	signoff run signoff/dormer_revb.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) --out build/signoff-function-revb
+
+signoff-early-b:
+	signoff run signoff/dormer_revb.toml --early $(results)/3_3_place_gp.odb -j $(CI_EARLY_CORES) -D flow_work=$(FLOW_WORK) --out build/signoff-early-revb
+
+# The patch is applied before the lanes start, and both of revision B's
+# lanes read its copy
 ci:
 	scripts/ci_steps.sh \
-	    "model=$(MAKE) --no-print-directory model-check" \
-	    "function=$(MAKE) --no-print-directory signoff-function" \
-	    "flow=$(MAKE) --no-print-directory ci-flow FLOW_WORK=build/flow-ci" \
-	    "early=$(MAKE) --no-print-directory signoff-early FLOW_WORK=build/flow-ci"
+	    "model=$(MAKE) --no-print-directory model-check" :: \
+	    "patch=$(MAKE) --no-print-directory revb-design" -- \
+	    "flow=$(MAKE) --no-print-directory ci-flow FLOW_WORK=$(CI_WORK) NUM_CORES=$(CI_FLOW_CORES)" \
+	    "early=$(MAKE) --no-print-directory signoff-early FLOW_WORK=$(CI_WORK)" :: \
+	    "flow-b=$(MAKE) --no-print-directory ci-flow FLOW_WORK=$(CI_REVB_WORK) NUM_CORES=$(CI_FLOW_CORES) RTL_DIR=$(revb_rtl)" \
+	    "early-b=$(MAKE) --no-print-directory signoff-early-b FLOW_WORK=$(CI_REVB_WORK)" :: \
+	    "function=$(MAKE) --no-print-directory signoff-function" :: \
+	    "function-b=$(MAKE) --no-print-directory signoff-function-b"
 
 MODE   ?= func
 CORNER ?= slow

@@ -143,10 +143,14 @@ kit in `$PDK_ROOT`.
 
 ## Use
 
-The test command is `make ci`. It runs the model check, `signoff run signoff/dormer.toml
---only lock,design,bench,coverage,mutants`, the flow through global placement with the
-floorplan check, and `signoff run --early` on the placed database, and ends with a line
-`ci: N passed, N failed`.
+The test command is `make ci`. It runs the model check and applies eco/revb.patch to a copy of
+the sources (`revb-design`), which fails on an offset or fuzzy hunk as well as on a rejected one.
+Four lanes then run side by side. For each revision one lane runs `signoff run --only
+lock,design,bench,coverage,mutants` on its configuration (signoff/dormer.toml or
+signoff/dormer_revb.toml), and the other runs the flow through global placement with the
+floorplan check, followed by `signoff run --early` on the placed database. The run uses 12 cores,
+set by CI_FLOW_CORES, CI_FUNCTION_CORES and CI_EARLY_CORES, ends with a line `ci: N passed, N
+failed`, and took 14 minutes on 15 cores at commit fb1390a.
 
 `make signoff` builds both revisions from synthesis to GDS side by side (build/flow and
 build/flow-revb), checks the committed feed points against each final database's grid
@@ -165,7 +169,7 @@ Other targets: `make synth floorplan place cts grt route eco final` for one revi
 revision B), `make revb-function` and `make revb-area`, `make ir-sources` and `make
 ir-sources-check`, `python3 scripts/outline.py`, `make
 timing-report`, `make mode-timing`, `make layout-image`, `make model-check`, `make
-signoff-function` and `make signoff-early`.
+signoff-function`, `make signoff-early`, `make signoff-function-b` and `make signoff-early-b`.
 
 ## Releases
 
