@@ -202,6 +202,45 @@ repair_clock_nets -max_wire_length 400
 
 source [file join [file dirname [info script]] size_clock_tree.tcl]
 
+# ----------------------------------------------------------------------------
+# Delay buffers ahead of leaf gates
+# ----------------------------------------------------------------------------
+
+# The tree builder takes a leaf gate's clock pin for a sink and leaves out
+# the gate and the tree behind it, about 0.8 ns at the slow corner, so a delay
+# buffer that it puts ahead of a leaf gate delays sinks that are late
+# already. In R33's revision A two of them put the registers of a cloned
+# gate at 3.20 ns, the tree's latest sink. Every delay buffer inside a branch
+# with a leaf gate behind it is taken out, and the balancing chains and the
+# early-sink step below take up the sinks that come too early.
+proc leads_to_gate {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    if {[$inst getMaster] eq $::gate_cell} {
+      return 1
+    }
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [leads_to_gate [$other getNet]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set gate_delays {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_*_clk_core [$inst getName]] && [leads_to_gate [[$inst findITerm X] getNet]]} {
+    lappend gate_delays [$inst getName]
+  }
+}
+puts "Delay buffers ahead of leaf gates removed: [llength $gate_delays]"
+if {[llength $gate_delays] > 0} {
+  remove_buffers {*}$gate_delays
+}
+
 estimate_parasitics -placement
 set spans [branch_spans]
 if {[dict size $spans] != [llength $root_gates]} {
