@@ -196,7 +196,7 @@ signoff-run-b:
 	signoff run signoff/dormer_revb.toml -j $(SIGNOFF_CORES) $(RECORD) -D flow_work=$(REVB_WORK) -D reva_work=$(FLOW_WORK) --out build/signoff/dormer_revb
 
 # The project's own checks on one revision's final database
-own_checks = scan-shift four-state utilization clock-report idle-power clock-inventory
+own_checks = scan-shift four-state utilization clock-report reset-paths idle-power clock-inventory
 
 signoff-own-a:
 	STEPS_LABEL=own-a STEPS_LOG_DIR=build/signoff/own-a scripts/ci_steps.sh \

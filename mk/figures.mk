@@ -19,7 +19,7 @@ SOURCES_TOML      ?= signoff/dormer.sources.toml
 
 figures_openroad   = openroad -exit -no_splash -threads 2
 
-.PHONY: utilization clock-report clock-inventory idle-power ir-sources ir-sources-check
+.PHONY: utilization clock-report clock-inventory reset-paths idle-power ir-sources ir-sources-check
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -58,6 +58,15 @@ clock-report:
 clock-inventory:
 	INVENTORY_DB=$(FIGURES_DB) INVENTORY_WORK=$(FIGURES_WORK)/clock-inventory INVENTORY_POWER=$(INVENTORY_POWER) \
 	    INVENTORY_ROUTED=$(INVENTORY_ROUTED) $(figures_openroad) scripts/clock_inventory.tcl
+
+# ----------------------------------------------------------------------------
+# Crossing resets
+# ----------------------------------------------------------------------------
+
+# The paths from the crossing reset synchronizers through the clear pins of
+# the crossing registers, on the hand-off views' slow-corner parasitics
+reset-paths:
+	RESET_DB=$(FIGURES_DB) RESET_SPEF=$(CLOCK_MODELS)/dormer_slow.spef $(figures_openroad) scripts/reset_paths.tcl
 
 # ----------------------------------------------------------------------------
 # Power
