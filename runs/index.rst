@@ -41,6 +41,7 @@ R28  6da3e31   routed loop     -0.174    n/a       +0.053     0         not run 
 R29  working   clock tree      n/a       n/a       n/a        n/a       not run   tree rules; R28's loop inputs met in flow mode
 R30  0c07f4c   sign-off        +0.059    0.000     +0.039     0         0         701,596 µm², 51.75%; rev. B +0.020, 52.47%, PASS
 R31  3acd95a   routed loop     +0.019    n/a       +0.054     0         not run   rev. A loop failed (SRAM output load); rev. B met
+R33  09ae183   routed loop     -0.562    n/a       -0.067     0         not run   rev. A 695,345 µm² at GRT, routed clk_core 3.057 ns
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
@@ -91,3 +92,7 @@ items, and revision B's setup and utilization follow it; revision B passed sign-
 R31 is the second ``make signoff`` of release 1.2, from a clean clone of 3acd95a, stopped after
 revision A's routed loop failed on an SRAM output's load; its row gives revision A's fifth
 round input from the flow's own verdict.
+R33 is the first ``make signoff`` with the pass limit of 1,024 and the crossing resets entered on
+each half's own clock, from a clean clone of 09ae183, stopped in revision A's first routed round
+when its routed database read 3.057 ns of ``clk_core`` latency at the slow corner; its row gives
+that round's input from the flow's own verdict.
