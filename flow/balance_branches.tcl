@@ -210,9 +210,11 @@ source [file join [file dirname [info script]] size_clock_tree.tcl]
 # the gate and the tree behind it, about 0.8 ns at the slow corner, so a delay
 # buffer that it puts ahead of a leaf gate delays sinks that are late
 # already. In R33's revision A two of them put the registers of a cloned
-# gate at 3.20 ns, the tree's latest sink. Every delay buffer inside a branch
-# with a leaf gate behind it is taken out, and the balancing chains and the
-# early-sink step below take up the sinks that come too early.
+# gate at 3.20 ns, the tree's latest sink. Every delay buffer inside a
+# clk_core branch with a leaf gate behind it is taken out, and the balancing
+# chains and the early-sink step below take up the sinks that come too
+# early. The hclk tree keeps its delay buffers: without them R34's revision
+# B left an hclk net early after the early-sink step's six passes.
 proc leads_to_gate {net} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} continue
@@ -232,9 +234,12 @@ proc leads_to_gate {net} {
 
 set gate_delays {}
 foreach inst [$block getInsts] {
-  if {[string match delaybuf_*_clk_core [$inst getName]] && [leads_to_gate [[$inst findITerm X] getNet]]} {
-    lappend gate_delays [$inst getName]
-  }
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set clock_net [[$inst findITerm X] getNet]
+  set sinks     [clocked_instances $clock_net]
+  if {[llength $sinks] == 0 || ![leads_to_gate $clock_net]} continue
+  if {[llength [lmap sink $sinks {expr {[dict exists $::branch_of $sink] ? [continue] : $sink}}]] > 0} continue
+  lappend gate_delays [$inst getName]
 }
 puts "Delay buffers ahead of leaf gates removed: [llength $gate_delays]"
 if {[llength $gate_delays] > 0} {
