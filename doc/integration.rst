@@ -444,8 +444,8 @@ as follows.
 ``core_rst_n`` needs no timing relation to ``clk_core`` at the SoC. Its path
 to the reset synchronizers is bounded in the constraints (section 5).
 
-``hresetn`` has no synchronizer inside the block, so that a transfer in the
-first ``hclk`` cycle after its release is taken. Its recovery and removal are
+``hresetn`` reaches the AHB-Lite slave without a synchronizer, so that a
+transfer in the first ``hclk`` cycle after its release is taken. Its recovery and removal are
 timed against ``hclk`` at the AHB-Lite input budget. A reset controller that
 releases ``hresetn`` asynchronously must therefore synchronize it to ``hclk``
 on the SoC side.

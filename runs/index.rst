@@ -42,6 +42,7 @@ R29  working   clock tree      n/a       n/a       n/a        n/a       not run 
 R30  0c07f4c   sign-off        +0.059    0.000     +0.039     0         0         701,596 µm², 51.75%; rev. B +0.020, 52.47%, PASS
 R31  3acd95a   routed loop     +0.019    n/a       +0.054     0         not run   rev. A loop failed (SRAM output load); rev. B met
 R33  09ae183   routed loop     -0.562    n/a       -0.067     0         not run   rev. A 695,345 µm² at GRT, routed clk_core 3.057 ns
+R34  5a983e0   clock tree      n/a       n/a       n/a        n/a       not run   rev. B stopped, FLW 958 on an hclk net; rev. A latest 3.099 ns
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
@@ -96,3 +97,5 @@ R33 is the first ``make signoff`` with the pass limit of 1,024 and the crossing 
 each half's own clock, from a clean clone of 09ae183, stopped in revision A's first routed round
 when its routed database read 3.057 ns of ``clk_core`` latency at the slow corner; its row gives
 that round's input from the flow's own verdict.
+R34 is ``make signoff`` from a clean clone of 5a983e0, stopped when revision B's clock tree stage
+failed; its row gives revision A's latest sink at the tree stage.
