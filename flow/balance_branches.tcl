@@ -210,11 +210,14 @@ source [file join [file dirname [info script]] size_clock_tree.tcl]
 # the gate and the tree behind it, about 0.8 ns at the slow corner, so a delay
 # buffer that it puts ahead of a leaf gate delays sinks that are late
 # already. In R33's revision A two of them put the registers of a cloned
-# gate at 3.20 ns, the tree's latest sink. Every delay buffer inside a
-# clk_core branch with a leaf gate behind it is taken out, and the balancing
-# chains and the early-sink step below take up the sinks that come too
-# early. The hclk tree keeps its delay buffers: without them R34's revision
-# B left an hclk net early after the early-sink step's six passes.
+# gate at 3.20 ns, the tree's latest sink. When the latest sink lies above
+# the insertion limit, every delay buffer inside a clk_core branch with a
+# leaf gate behind it is taken out, and the balancing chains and the
+# early-sink step below take up the sinks that come too early. Below the
+# limit they stay, since the early-sink step then needs more buffers: in
+# R35's revision B, at 2.890 ns, its first two passes in the scan modes
+# buffered 1,684 nets, against 996 in R33's. The hclk tree keeps its delay buffers: without them R34's
+# revision B left an hclk net early after the early-sink step's six passes.
 proc leads_to_gate {net} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} continue
@@ -232,8 +235,12 @@ proc leads_to_gate {net} {
   return 0
 }
 
+estimate_parasitics -placement
+set tree_latest [tcl::mathfunc::max {*}[lmap latencies [dict values [sink_latencies $::branch_of]] {later_edge $latencies}]]
+
 set gate_delays {}
 foreach inst [$block getInsts] {
+  if {$tree_latest <= $::env(CLOCK_INSERTION_MAX)} break
   if {![string match delaybuf_* [$inst getName]]} continue
   set clock_net [[$inst findITerm X] getNet]
   set sinks     [clocked_instances $clock_net]
@@ -241,7 +248,7 @@ foreach inst [$block getInsts] {
   if {[llength [lmap sink $sinks {expr {[dict exists $::branch_of $sink] ? [continue] : $sink}}]] > 0} continue
   lappend gate_delays [$inst getName]
 }
-puts "Delay buffers ahead of leaf gates removed: [llength $gate_delays]"
+puts [format "Delay buffers ahead of leaf gates removed: %d, latest sink %.3f ns" [llength $gate_delays] $tree_latest]
 if {[llength $gate_delays] > 0} {
   remove_buffers {*}$gate_delays
 }
