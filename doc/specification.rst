@@ -1055,14 +1055,16 @@ built in the following steps.
    delay buffers inside the branches, which it had made ``sg13g2_buf_16``.
    Sized by slew, those delay buffers took ``sg13g2_buf_2`` and moved the
    latest sink of revision A 0.21 ns later at the tree stage.
-   A delay buffer inside a branch that has a leaf gate behind it is then
-   taken out. The tree builder takes a leaf gate's clock pin for a sink and
+   A delay buffer inside a ``clk_core`` branch that has a leaf gate behind
+   it is then taken out. The tree builder takes a leaf gate's clock pin for a sink and
    leaves out the gate and the tree behind it, about 0.8 ns at the slow
    corner, so such a buffer delays registers that are late already. In
    revision A of run R33 two of them made a cloned gate's registers the
    latest sinks, at 3.200 ns at the tree stage. Taken out on that placement,
    the 76 such buffers moved the latest sink to 3.099 ns, and steps 5 and 6
-   took up the sinks that came too early.
+   took up the sinks that came too early. The delay buffers of the ``hclk``
+   tree stay, because without them the ``hclk`` registers of revision B
+   spread too far for step 6 (run R34).
 5. Each branch is measured from its sinks' latencies. Every branch whose
    middle latency lies ahead of the latest branch's gets a chain of clock
    buffers right after its root gate, until it lies within half a buffer

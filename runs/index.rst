@@ -43,6 +43,7 @@ R30  0c07f4c   sign-off        +0.059    0.000     +0.039     0         0       
 R31  3acd95a   routed loop     +0.019    n/a       +0.054     0         not run   rev. A loop failed (SRAM output load); rev. B met
 R33  09ae183   routed loop     -0.562    n/a       -0.067     0         not run   rev. A 695,345 µm² at GRT, routed clk_core 3.057 ns
 R34  5a983e0   clock tree      n/a       n/a       n/a        n/a       not run   rev. B stopped, FLW 958 on an hclk net; rev. A latest 3.099 ns
+R35  346d276   clock tree      n/a       n/a       n/a        n/a       not run   rev. B stopped, 1,684 scan-mode early nets; rev. A 3.099 ns
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
@@ -99,3 +100,6 @@ when its routed database read 3.057 ns of ``clk_core`` latency at the slow corne
 that round's input from the flow's own verdict.
 R34 is ``make signoff`` from a clean clone of 5a983e0, stopped when revision B's clock tree stage
 failed; its row gives revision A's latest sink at the tree stage.
+R35 is ``make signoff`` from a clean clone of 346d276, stopped during revision B's clock tree
+stage, whose scan-mode early-sink step buffered far more nets than R33's; its row gives revision
+A's latest sink at the tree stage.
