@@ -1055,8 +1055,9 @@ built in the following steps.
    delay buffers inside the branches, which it had made ``sg13g2_buf_16``.
    Sized by slew, those delay buffers took ``sg13g2_buf_2`` and moved the
    latest sink of revision A 0.21 ns later at the tree stage.
-   A delay buffer inside a ``clk_core`` branch that has a leaf gate behind
-   it is then taken out. The tree builder takes a leaf gate's clock pin for a sink and
+   When the tree's latest sink then lies above the insertion limit of
+   3.0 ns (``CLOCK_INSERTION_MAX``), every delay buffer inside a
+   ``clk_core`` branch that has a leaf gate behind it is taken out. The tree builder takes a leaf gate's clock pin for a sink and
    leaves out the gate and the tree behind it, about 0.8 ns at the slow
    corner, so such a buffer delays registers that are late already. In
    revision A of run R33 two of them made a cloned gate's registers the
@@ -1064,7 +1065,10 @@ built in the following steps.
    the 76 such buffers moved the latest sink to 3.099 ns, and steps 5 and 6
    took up the sinks that came too early. The delay buffers of the ``hclk``
    tree stay, because without them the ``hclk`` registers of revision B
-   spread too far for step 6 (run R34).
+   spread too far for step 6 (run R34). Below the limit every delay buffer
+   stays, since step 6 then needs more buffers: in revision B, whose latest
+   sink lay at 2.890 ns, the rule doubled the buffers of step 6 in the scan
+   modes (run R35).
 5. Each branch is measured from its sinks' latencies. Every branch whose
    middle latency lies ahead of the latest branch's gets a chain of clock
    buffers right after its root gate, until it lies within half a buffer
