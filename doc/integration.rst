@@ -10,33 +10,40 @@ gradients from the gradient filter, sends labels to the blob DMA and is
 programmed by firmware over AHB-Lite. Its function is given in the
 specification and its ports and registers in the interface specification.
 
-The block comes in two releases. Release 1.0, in the outline fixed at RTL
-freeze, is signed off in both revisions by run R19. Release 1.1 is a
-derivative in a smaller outline, with the same RTL, pins in the same order
-on the same edges and layers, shared tie cells and area recovery, and it is
-signed off in both revisions by run R25. These notes describe release 1.1.
-Unless a table names another source, their figures come from run R25 and
-the hand-off views that it built from its final databases, and each
-section says where release 1.0 differs. Section 10 gives the sign-off
-results and what remains open.
+The block comes in three releases, each with pins in the same order on the
+same edges and layers. Release 1.0, in the outline fixed at RTL freeze, is
+signed off in both revisions by run R19. Release 1.1 is a derivative in a
+smaller outline, with the same RTL, shared tie cells and area recovery, and
+it is signed off in both revisions by run R25. Release 1.2 is a derivative
+in a smaller outline again. Its clock tree is sized to its loads, its
+repairs hold the clock nets out from placement on and hold the data nets
+and the routed clock pins to tighter slew, and its RTL differs from that of
+the earlier releases in two places. The descent's pass limit is 1,024
+passes (specification, section 5.3), and each half of the crossings enters
+and leaves reset on its own clock, as section 4 gives (specification,
+sections 9.1 to 9.3). These notes describe release 1.2. Unless a table names
+another source, their figures come from run R36 and the hand-off views that
+it built from its final databases, and each section says where releases 1.0
+and 1.1 differ. Section 10 gives the sign-off results and what remains open.
 
 =====================
 1. Outline and pins
 =====================
 
-The outline of release 1.1 is a 3:2 rectangle of 1,769.28 µm by 1,179.36 µm
-with its origin at the south-west corner, the same for both revisions. The
-core margin and the SRAM placement inside the outline are given in the
-specification, sections 14.1 and 14.2.
+The outline of release 1.2 is a 3:2 rectangle of 1,735.20 µm by 1,156.68 µm
+(2,007,071 µm²) with its origin at the south-west corner, the same for both
+revisions. Its core holds 290 rows of 3,489 sites. The core margin and the
+SRAM placement inside the outline are given in the specification, sections
+14.1 and 14.2.
 
 Every signal pin is a rectangle on the outline's edge, on a routing track,
 0.20 µm wide and reaching 0.72 µm into the block. Within its span each group
 is placed in name order at an even pitch. The following table gives the pins
-as the final databases of run R25 place them, with the span that each
-group takes along its edge, counted from the south-west corner. The pin
-places follow from the outline and the macros alone, so the final
-databases of both revisions carry the same pins, which the pin comparison
-of section 9.5 confirms.
+as the databases of release 1.2 place them, with the span that each group
+takes along its edge, counted from the south-west corner. The pin places
+follow from the outline and the macros alone, so every database of release
+1.2 carries the same pins in both revisions, which the pin comparison of
+section 9.5 confirms.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -53,93 +60,93 @@ of section 9.5 confirms.
      - 64
      - west
      - Metal3
-     - 175.04 to 966.10
+     - 175.04 to 945.52
    * - ``s_axis_grad_tlast``, ``s_axis_grad_tready``, ``s_axis_grad_tvalid``
      - input, output, input
      - 3
      - west
      - Metal3
-     - 978.50 to 1,003.90
+     - 957.50 to 982.06
    * - ``m_axis_label_tdata[63:0]``
      - output
      - 64
      - east
      - Metal3
-     - 278.78 to 873.28
+     - 272.48 to 856.48
    * - ``m_axis_label_tlast``, ``m_axis_label_tready``,
        ``m_axis_label_tvalid``
      - output, input, output
      - 3
      - east
      - Metal3
-     - 882.32 to 901.42
+     - 865.52 to 884.62
    * - ``clk_core``
      - input
      - 1
      - north
      - Metal2
-     - 1,276.70 to 1,276.90
+     - 1,259.90 to 1,260.10
    * - ``core_rst_n``, ``hclk``, ``hresetn``
      - input
      - 3
      - north
      - Metal2
-     - 1,536.86 to 1,541.86
+     - 1,520.06 to 1,524.10
    * - ``irq``
      - output
      - 1
      - north
      - Metal2
-     - 1,543.58 to 1,543.78
+     - 1,526.30 to 1,526.50
    * - ``s_ahb_haddr[11:0]``
      - input
      - 12
      - north
      - Metal2
-     - 1,545.98 to 1,571.14
+     - 1,528.22 to 1,550.98
    * - ``s_ahb_hrdata[31:0]``
      - output
      - 32
      - north
      - Metal2
-     - 1,573.34 to 1,643.14
+     - 1,553.18 to 1,617.22
    * - ``s_ahb_hready``, ``s_ahb_hreadyout``, ``s_ahb_hresp``,
        ``s_ahb_hsel``, ``s_ahb_hsize[2:0]``, ``s_ahb_htrans[1:0]``
      - input, with ``hreadyout`` and ``hresp`` output
      - 9
      - north
      - Metal2
-     - 1,645.34 to 1,663.30
+     - 1,618.94 to 1,635.94
    * - ``s_ahb_hwdata[31:0]``, ``s_ahb_hwrite``
      - input
      - 33
      - north
      - Metal2
-     - 1,665.50 to 1,738.18
+     - 1,637.66 to 1,704.10
    * - ``scan_en``
      - input
      - 1
      - south
      - Metal2
-     - 1,541.66 to 1,541.86
+     - 1,523.90 to 1,524.10
    * - ``scan_in[7:0]``
      - input
      - 8
      - south
      - Metal2
-     - 1,552.70 to 1,632.10
+     - 1,534.46 to 1,607.14
    * - ``scan_out[7:0]``
      - output
      - 8
      - south
      - Metal2
-     - 1,642.94 to 1,722.34
+     - 1,617.02 to 1,689.70
    * - ``test_mode``
      - input
      - 1
      - south
      - Metal2
-     - 1,733.18 to 1,733.38
+     - 1,699.58 to 1,699.78
    * - ``VDD``, ``VSS``
      - supply
      - 2
@@ -147,12 +154,13 @@ of section 9.5 confirms.
      - TopMetal1
      - section 2
 
-Release 1.0 has an outline of 1,820.16 µm by 1,213.38 µm. Release 1.1 keeps
-every pin on the same edge, in the same order, on the same layer and with
-the same shape as release 1.0, and only the pin coordinates differ, since
-the spans follow the smaller core and the macros placed in it. An SoC that
-takes release 1.1 in place of release 1.0 must therefore take its new
-outline, its pin coordinates and the supply crossings of section 2.
+Release 1.0 has an outline of 1,820.16 µm by 1,213.38 µm, and release 1.1 one
+of 1,769.28 µm by 1,179.36 µm. Release 1.2 keeps every pin on the same edge,
+in the same order, on the same layer and with the same shape as the earlier
+releases, and only the pin coordinates differ, since the spans follow the
+smaller core and the macros placed in it. An SoC that takes release 1.2 in
+place of an earlier release must therefore take its new outline, its pin
+coordinates and the supply crossings of section 2.
 
 Some AHB-Lite inputs have no load inside the block, because no register bit
 uses them. They are ``s_ahb_htrans[0]`` and ``s_ahb_hwdata[31:4]`` in
@@ -186,20 +194,20 @@ table gives.
      - Pitch
      - Extent
    * - ``VDD``
-     - 29
+     - 28
      - 4.00 µm
      - x = 45.24 µm
      - 60.0 µm
-     - y = 30.02 to 1,149.34 µm
+     - y = 30.02 to 1,126.66 µm
    * - ``VSS``
      - 28
      - 4.00 µm
      - x = 75.24 µm
      - 60.0 µm
-     - y = 30.02 to 1,149.34 µm
+     - y = 30.02 to 1,126.66 µm
 
 Six ``VSS`` stripes, at x = 855.24, 915.24, 975.24, 1,575.24, 1,635.24 and
-1,695.24 µm, reach from y = 29.61 to 1,149.75 µm.
+1,695.24 µm, reach from y = 29.61 to 1,127.07 µm.
 
 The SoC feeds the block only where its horizontal TopMetal2 straps cross the
 stripes, and it places a via at every crossing of a strap with a stripe of the
@@ -223,7 +231,7 @@ database and fail when they differ from the committed points.
      - 150 µm
      - y = 105.24 to 1,005.24 µm, the south strap 75 µm above the core's
        south edge
-     - 203
+     - 196
    * - ``VSS``
      - 150 µm
      - y = 180.24 to 1,080.24 µm, 75 µm above each ``VDD`` strap
@@ -236,11 +244,13 @@ then be analysed again at the SoC's strap positions (``make ir-sources`` with
 ``STRAP_PITCH``, ``VDD_STRAP_OFFSET`` and ``VSS_STRAP_OFFSET``, then
 sign-off).
 
-The stripes, straps and their pitches and offsets are those of release 1.0.
-Over release 1.0's taller and wider core the grid had 30 ``VDD`` and 29
-``VSS`` stripes and an eighth ``VDD`` strap at y = 1,155.24 µm, which gave
-240 and 203 crossings. None of release 1.0's feed points may be used for
-release 1.1, because 44 of them lie outside its stripes.
+The stripes, straps and their pitches and offsets are those of releases 1.0
+and 1.1. Over release 1.0's core the grid had 30 ``VDD`` and 29 ``VSS``
+stripes and an eighth ``VDD`` strap at y = 1,155.24 µm, which gave 240 and
+203 crossings, and over release 1.1's core 29 ``VDD`` and 28 ``VSS``
+stripes, which gave 203 and 196 crossings. The feed points of the earlier
+releases must not be used for release 1.2, because 51 of release 1.0's and
+7 of release 1.1's lie outside its stripes.
 
 The specification limits the static drop to 3% of the supply on each rail at
 the power of the sustained workload. The drops of the SoC's grid and of the
@@ -248,7 +258,8 @@ block's grid add, and the block takes the whole limit as its share, from the
 strap crossings to its cells and SRAM supply pins. The drop of the SoC's
 grid, from the supply pads to the straps over the block, is not part of that
 share and must be budgeted at the SoC level on top of it. The drops that
-sign-off measured in run R25, fed at the crossings above, are given below.
+sign-off measured in run R25, fed at the crossings of release 1.1, are given
+below.
 They do not include the drop inside the SRAMs, whose own grids the analysis
 does not see.
 
@@ -386,16 +397,21 @@ outline. Its latest ``clk_core`` arcs at the slow corner were 2.674 ns in
 revision A and 2.908 ns in revision B (run R19).
 
 The specification limits the ``clk_core`` insertion delay and skew at every
-corner, and sign-off limits the skew among the port registers of each clock.
+corner, and the spread of the ``clk_core`` arrivals in the scan modes, with
+the ``hclk`` registers included. Sign-off limits the skew among the port
+registers of each clock.
 Section 10 gives these limits, the figures measured against them and how
 those figures compare with the arcs of this table. The clock tree is built
 again with every change of the RTL or the flow, so the SoC's tree must be
 balanced to the figures of the views that it integrates.
 
 While ``test_mode`` is 1 the test clock multiplexer drives the ``hclk`` domain
-from ``clk_core``, and ``hclk`` is not used (section 6). In release 1.1 a
-chain of clock buffers ahead of the multiplexer's ``clk_core`` input
-brings the ``hclk`` registers to the mean ``clk_core`` arrival in test mode.
+from ``clk_core``, and ``hclk`` is not used (section 6). Ahead of the
+multiplexer's ``clk_core`` input, clock buffers are added one at a time
+while each narrows the spread of the scan modes, with the ``hclk`` registers
+included (specification, section 12.3). Where the ``hclk`` registers are
+already the latest sinks in test mode, the chain stays empty. In ``func``
+the multiplexer selects ``hclk``, so the chain delays no functional clock.
 
 ==========
 4. Resets
@@ -542,9 +558,11 @@ keep these bounds and must not time the crossings as synchronous paths.
 Every flip-flop of the block is a scan flip-flop in one of eight chains,
 which the flow stitches by placement and balances to within one flip-flop.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and shift runs at
-50 MHz. The chains of runs R19 and R25 hold the flip-flops given in the following
-table, and a full load or unload takes as many ``clk_core`` cycles as the
-longest chain.
+50 MHz. Each chain ends on a ``clk_core`` flip-flop with a reset of its own,
+so every ``scan_out`` pin is known from reset on in functional mode and
+changes only with ``clk_core``, against which its budget counts. The chains
+of runs R19 and R25 hold the flip-flops given in the following table, and a
+full load or unload takes as many ``clk_core`` cycles as the longest chain.
 
 .. list-table:: Scan chains, runs R19 and R25
    :header-rows: 1
@@ -699,7 +717,7 @@ views, how each is written and what it leaves out.
      - fill and decap cells, and supply connections
    * - ``dormer_slow.spef``, ``dormer_typical.spef``, ``dormer_fast.spef``
      - by extraction of every routed signal net from the final database with
-       the kit's rules, one corner a session
+       the kit's rules and via resistances, one corner a session
      - supply nets, and a resistance corner (resistance is nominal)
    * - ``dormer_func.sdc``, ``dormer_scan_shift.sdc``,
        ``dormer_scan_capture.sdc``
@@ -742,8 +760,8 @@ The views of both revisions were built from the final databases of run R25.
 The views of run R17, written by the same scripts, were timed in the
 stand-alone timing tool from ``dormer.v``, the parasitics and the constraint
 files alone, and setup of ``func`` at the slow corner came out as sign-off
-measured it in both revisions. The views of runs R19 and R25 were not
-timed in this way.
+measured it in both revisions. The views of later runs were not timed in
+this way.
 
 9.1 Layout
 ----------
@@ -779,7 +797,7 @@ clock-to-output arc. The setup of an input grew and its hold shrank by up to
 0.33 ns in revision A and 0.49 ns in revision B, both at
 ``m_axis_label_tready``. This comparison, and the two others of this section
 that name run R17, were made on that run's models and were not repeated on
-those of runs R19 and R25.
+those of later runs.
 
 The clock pins carry the block's earliest and latest insertion delay as
 clock tree path arcs (section 3), and setup, hold and clock-to-output arcs
@@ -853,7 +871,7 @@ abstract with ``clk_core`` moved by one track failed the comparison.
 10. Sign-off and open items
 =============================
 
-Both revisions of both releases are signed off. In run R25 the sign-off
+Releases 1.0 and 1.1 are signed off in both revisions. In run R25 the sign-off
 step of ``make signoff`` ended with SIGNOFF PASS in both revisions of
 release 1.1, revision A with 29 checks passed and revision B with 30,
 because its frozen check against revision A also applies. ``make release``
@@ -946,8 +964,8 @@ The following items remain open or weak in both revisions:
 * In release 1.0 the routed repair (``repair_design``) put a
   ``sg13g2_buf_8`` on the ``clk_core`` input net, ahead of the clock tree's
   root buffer. The buffer lies inside the block, so its delay is part of
-  the arcs of section 3. Release 1.1 holds the clock nets out of every
-  repair.
+  the arcs of section 3. Releases 1.1 and 1.2 hold the clock nets out of
+  every repair, release 1.2 from placement on.
 * Five mutants survive in each revision, as the mutants notes of the sign-off
   report give them. Of the full set, 21 holds one bit of the descent write
   FIFO's entries at 1, 27 holds the bank gate's test enable at 1 at one
