@@ -10,24 +10,24 @@ programmable noise threshold and is built from a patch in eco/ in the same outli
 
 <img src="runs/r25-routed.png" width="480" alt="Routed revision A of release 1.1, run R25">
 
-**Status: releases 1.0 and 1.1 signed off.** Release 1.0 is the release in the outline fixed at
-RTL freeze, 1,820.16 x 1,213.38 um, signed off by run R19 and repeated by R20 at commit
-2daefff. Release 1.1 is a derivative in a smaller outline, 1,769.28 x 1,179.36 um, with shared
-tie cells and area recovery. Both revisions of release 1.1 pass sign-off with its release bars
-(SIGNOFF PASS) on the databases that `make signoff` built from a clean checkout of commit
-1571b03 in run R25. The table below gives release 1.1's figures, from R25; release 1.0's are in
-runs/r19-signoff-and-release.rst, and runs/r25-release-1.1.rst compares the two.
+**Status: releases 1.0 and 1.1 signed off; release 1.2 not signed off.** Release 1.0 is
+the release in the outline fixed at RTL freeze, 1,820.16 x 1,213.38 um, signed off by run R19
+and repeated by R20 at commit 2daefff. Release 1.1 is a derivative in a smaller outline,
+1,769.28 x 1,179.36 um, with shared tie cells and area recovery. Both revisions of release 1.1
+pass sign-off with its release bars (SIGNOFF PASS) on the databases that `make signoff` built
+from a clean checkout of commit 1571b03 in run R25. The table below gives release 1.1's
+figures, from R25; release 1.0's are in runs/r19-signoff-and-release.rst, and
+runs/r25-release-1.1.rst compares the two.
 
-Release 1.2, in development on main, sizes the clock tree to its loads in a re-derived outline
-of 1,735.20 x 1,156.68 um. It is not signed off. Its first `make signoff` from a clean clone of
-commit 0c07f4c (R30) passed sign-off in revision B (SIGNOFF PASS) and every own check in both
-revisions, and failed revision A on two items: a scan chain that ended on an hclk register, and
-one clock pin at 157 ps of slew against 150 ps. Commit 3acd95a mends both in the flow. Its
-`make signoff` (R31) ended chains and clock slew as intended, but revision A's routed loop then
-failed on an SRAM output over its load limit, which commit 35ca6b3 mends, so release 1.2 needs
-one more `make signoff` and `make release` from 35ca6b3 or later. Main no longer builds
-release 1.1; the section on releases names the commits that do. The figures of release 1.2 come
-from R30 at commit 0c07f4c.
+Release 1.2, on main, sizes the clock tree to its loads in a re-derived outline of 1,735.20 x
+1,156.68 um and mends two faults of the RTL that release 1.1 carries: plateaus without an exit
+were labeled in parts on low-noise images, and a reset of one clock domain reached the other
+domain's logic between its clock edges. The RTL changes, their bench runs, CI of both
+revisions and the documents are complete. Release 1.2 is not signed off: its build from a clean
+checkout of commit 7bb855c (run R36) reached no final database. Revision B's routed loop stopped
+on a path that only the flow's own mode has, which commit 3bdc361 bounds, and revision A's routed
+clk_core latency, 3.121 ns at the slow corner, lies above the insertion limit of 3.0 ns. Main
+no longer builds release 1.1; the section on releases names the commits that do.
 
 ## Targets and measured results, release 1.1
 
@@ -62,61 +62,68 @@ timing of the final database within 0.005 ns. In the scan modes the hclk registe
 clk_core behind the test clock multiplexer; the report records that spread without a limit,
 0.468 ns in revision A and 0.648 ns in revision B at the slow corner.
 
-## Release 1.2, in development
+## Release 1.2
 
-Release 1.2 keeps the RTL, the testbench, the test cases, the constraints of the sign-off modes
-and every target, and changes the clock tree, the repairs and the outline. Its flow is on main
-from commit c8d2fa4; it has not been signed off. The changes are these.
+Release 1.2 keeps the constraints of the sign-off modes and every target. It changes the RTL in
+two places, adds two bench runs, and changes the clock tree, the repairs and the outline.
 
+- The descent's pass limit is 1,024 with a ten-bit pass counter, a limit that no region reaches,
+  because a shortest path of equal pixels holds at most two pixels of a quad (specification,
+  section 5.3). With eight passes a serpentine corridor of 1,007 pixels was sent under five
+  labels and a low-noise scene split plateaus of gradient 0 in three of 18 regions. The passes
+  of any region end within 1,066,496 cycles; the slowest region known, the zigzag case, takes
+  662 passes and 279,157 cycles in the reference model.
+- Each half of the clock-domain crossings takes the two resets through a two-stage synchronizer
+  without a clear on its own clock, so it enters as well as leaves reset at its own clock's
+  edges (specification, section 9.1). A core reset no longer changes `s_ahb_hrdata`,
+  `hreadyout`, `hresp` or `irq` between `hclk` edges, and `hresetn` no longer clears the core's
+  copy of `CONTROL` between `clk_core` edges. `CORE_READY` falls at the second or third `hclk`
+  edge of a core reset, and each reset must be low for at least 40 ns and three cycles of the
+  slower clock. The held words of the crossings keep their value through a reset. The
+  `reset-paths` check times the paths from the crossing reset synchronizers through the clear
+  pins, which static timing leaves out.
+- The bench adds the runs `plateaus` (the serpentine corridor and a low-noise scene of 18
+  regions) and `reset_edges` (core resets at twelve instants of a read's data phase, every
+  other one in its last 4.5 ns, and `hresetn` at eight instants of a `clk_core` cycle). Both
+  fail on the RTL before the change. The checks of the former `revision` run now end the `ahb`
+  run, so that the bench keeps sign-off's limit of twelve runs.
 - The clock networks of both clocks, gated nets included, are traced from the ports and held
   out of every repair from placement on. Placement's repair and the clock tree stage hold every
   data net to 0.75 ns of slew (specification, section 12.7), against the kit's 2.5 ns.
 - The tree builder builds with sg13g2_buf_8 and a sg13g2_buf_16 root. Each cluster buffer then
-  takes the smallest cell that keeps 100 ps of slew at the typical corner, the tree builder's
-  delay buffers take sg13g2_buf_8, and the balancing chains, early-sink buffers and test clock
-  chain start from sg13g2_buf_2. Leaf gate clusters that span more than 600 um are cloned.
+  takes the smallest clock buffer that keeps 100 ps of slew at the typical corner, and the
+  tree builder's delay buffers take sg13g2_buf_8. When the tree's latest sink lies above the
+  insertion limit of 3.0 ns, as in revision A, the delay buffers that the tree builder put
+  ahead of leaf gates in the clk_core branches are taken out (runs R33 to R35). The balancing
+  chains, early-sink buffers and test clock chain start from sg13g2_buf_2, and leaf gate
+  clusters that span more than 600 um are cloned.
 - Balancing chains stop at the tree's latest sink. The early-sink step holds its reference
   latest sink, raises a buffer that overshoots it, takes out one still late as sg13g2_buf_16,
   and runs once more in test mode against the hclk registers. The stage measures every latency
   on both edges at three corners and stops on a sink more than 0.45 ns early (FLW 958) or a
   clk_core spread above 0.6 ns in func or the scan modes (FLW 959).
-- The flow's own mode bounds the bus inputs into the hclk registers over clk_core by the
-  tester's cycle; that test-mode-only path had held R28's routed loop at -0.174 ns while the
-  sign-off modes met.
-- The routed loop reads every clock pin at the typical corner against 140 ps and buffers the
-  far pins of a net over it (commit 3acd95a), and buffers a macro driver's net over its limit
-  at the driver pin (35ca6b3). Scan chains end on clk_core flip-flops (3acd95a).
+- The flow's own mode bounds the bus inputs into the hclk registers over clk_core, and the scan
+  inputs into them over hclk, by the tester's cycle. The routed loop reads every clock pin at the typical corner against 140 ps
+  and buffers the far pins of a net over it, and buffers a macro driver's net over its limit at
+  the driver pin. Scan chains end on clk_core flip-flops.
 - Every extraction sets the kit's cut and via resistances. `make clock-inventory` lists every
   clock cell of both clocks by role with count, area, input capacitance and power on the idle
   check's windows. The clock report holds the scan modes' spread to 0.6 ns.
 - The outline is 290 rows by 3,489 sites, 1,735.20 x 1,156.68 um (2,007,071 um2), derived from
-  revision B's area at global route (R27) and kept on R28's trial; the feed points follow it.
-- `make signoff` runs the two revisions' hand-off views and own checks side by side, and took
-  2 hours 3 minutes in R30.
+  revision B's area at global route (R27); the feed points follow it.
+- `make ci` checks revision B as well as revision A: it applies the patch and runs both
+  revisions' function runs and early runs side by side.
 
-The following table gives release 1.2's figures from R30 beside release 1.1's (R25, rebuilt
-as R26), for both revisions. Clock power, slack, clock slew and drop are sign-off's.
-
-| Item | 1.1 A | 1.1 B | 1.2 A (R30) | 1.2 B (R30) | Target | State |
-|---|---|---|---|---|---|---|
-| Clock tree cells, both clocks | 102,452 um2 | 104,941 um2 | 50,382 um2 | 51,309 um2 | A 51,226, B 52,470 um2 | met |
-| Clock group on the workload | 23.76 mW | 24.72 mW | 14.10 mW | 13.81 mW | A 14.26, B 14.83 mW | met |
-| Idle standard-cell power, idle check | 2.479 mW, 5.7% | 2.585 mW, 5.8% | 2.748 mW, 8.2% | 1.792 mW, 5.4% | below 1.1's, at most 15% | A missed, B met |
-| clk_core insertion and skew, slow, later edge | 2.606, 0.468 ns | 2.737, 0.420 ns | 2.862, 0.484 ns | 2.662, 0.442 ns | 3.0 and 0.6 ns every corner | met |
-| clk_core spread in the scan modes, slow | 0.468 ns | 0.648 ns | 0.561 ns | 0.584 ns | 0.6 ns every corner | met |
-| Clock slew, typical | 94 ps | 124 ps | 157 ps | 143 ps | 150 ps | A missed, B met |
-| Port register skew | 0.202 ns | 0.173 ns | 0.352 ns | 0.212 ns | 0.5 ns func, 0.6 ns scan | met |
-| Setup, func, slow | +0.082 ns | +0.056 ns | +0.059 ns | +0.020 ns | met, aim +0.15 ns | met, aim missed |
-| Hold, every mode and corner | +0.051 ns | +0.051 ns | +0.039 ns | +0.042 ns | met | met |
-| Utilization | 51.99% | 52.87% | 51.75% | 52.47% | B 52.3% to 53.0% | met |
-| Die | 2,086,618 um2 | same | 2,007,071 um2 | same | 3:2, no larger than 1.1's | met |
-| Static drop, worst rail | 0.053% | 0.059% | 0.053% | 0.051% | 3% | met |
-| Sign-off | PASS | PASS | FAIL (crossings, clocks) | PASS | PASS both | open |
-
-The records are runs/r29-loop-verdict-and-tree-rules.rst, runs/r30-release-1.2.rst and
-runs/r31-release-1.2-second-run.rst, with the
-routed picture runs/r30-routed.png; R30's record has the before-and-after table with the rise
-and fall arcs of each corner, the clock inventory by role and the five worst setup paths.
+The runs of release 1.2 with the RTL changes are recorded in runs/. R33, from 09ae183, showed
+revision A's routed clk_core latency at 3.057 ns, and its routed database passed sign-off's
+crossing check with the new crossing entries and the `reset-paths` check (worst slack +1.770 ns
+at `s_ahb_hrdata[10]`). R34 and R35 were stopped at the clock tree stage while the rule on the
+tree builder's delay buffers was narrowed to the clk_core branches and to trees above the
+insertion limit. R36, from 7bb855c, built both revisions with every change up to the routed loop,
+which reached no met verdict (runs/r36-release-1.2-with-rtl-changes.rst). The function runs of CI at commit
+eb575d8 passed both revisions: the twelve bench runs, coverage of 98.6% of lines and 98.4% of
+branches, and 26 of 30 and 18 of 20 mutants killed. The figures of release 1.2's clock tree and
+outline before the RTL changes, from run R30, are in runs/r30-release-1.2.rst.
 
 ## Repository
 
@@ -129,7 +136,7 @@ and fall arcs of each corner, the clock inventory by role and the five worst set
 | constraints/ | the SDC for the modes func, scan_shift and scan_capture, and the flow's own mode |
 | flow/ | synthesis, scan, floorplan, pins, power grid, tie sharing, clock tree, area recovery, routed repair and hand-off scripts on OpenROAD-flow-scripts |
 | eco/ | revision B as a patch to the RTL and the testbench |
-| scripts/ | the project's own checks: floorplan, scan shift, four-state, utilization, clock tree, idle power, IR feed points and their check, pin comparison and abstract check, and the outline derivation |
+| scripts/ | the project's own checks: floorplan, scan shift, four-state, utilization, clock tree, crossing reset paths, idle power, IR feed points and their check, pin comparison and abstract check, and the outline derivation |
 | signoff/ | the sign-off configurations of both revisions, their locked limits, the IR feed points and the pending list |
 | doc/ | specification, interface, integration notes and design review (reStructuredText) |
 | runs/ | the run table, a record of each run that decided something, and layout pictures |
@@ -157,7 +164,8 @@ build/flow-revb), checks the committed feed points against each final database's
 (`ir-sources-check`) and runs `signoff run` on each, builds the hand-off views of both
 (`handoff`, with the abstract check `abstract-check`), runs the project's own checks on each
 final database (`scan-shift`, `four-state`, `utilization`, `clock-report` on the views' clock
-arcs, `idle-power`, `clock-inventory` on the idle check's activity windows) and the pin
+arcs, `reset-paths` on the views' slow-corner parasitics, `idle-power`, `clock-inventory` on
+the idle check's activity windows) and the pin
 comparison (`pin-compare`), and ends with a line
 `signoff: N passed, N failed`. The two revisions' views and own checks run side by side. It
 took 3 hours 11 minutes on 15 cores in R25 and 2 hours 3 minutes in R30.
@@ -177,7 +185,7 @@ signoff-function`, `make signoff-early`, `make signoff-function-b` and `make sig
 |---|---|---|---|---|
 | 1.0 | 1,820.16 x 1,213.38 um, 305 rows | 2daefff (tag release-1.0) | R19, repeated by R20 | SIGNOFF PASS in both revisions with the release bars |
 | 1.1 | 1,769.28 x 1,179.36 um, 296 rows | 1571b03 | R25 (R21 trial, R22 to R24 on the way) | SIGNOFF PASS in both revisions with the release bars |
-| 1.2 | 1,735.20 x 1,156.68 um, 290 rows | main from 35ca6b3, not yet released | R26 baseline, R27 tree stage, R28 trial of revision B, R29 tree rules, R30 and R31 `make signoff` | in development; R30 passed revision B and failed revision A on two items |
+| 1.2 | 1,735.20 x 1,156.68 um, 290 rows | main from 7bb855c, not yet released | R26 to R31 for the clock tree, R33 to R35 for the RTL changes, R36 `make signoff` | not signed off; R36 reached no final database |
 
 Release 1.0 consists of both revisions as built by `make signoff` from commit 2daefff, whose
 stages up to the routed databases are those of commit b52c231 (run R19). `make release` ran
@@ -229,43 +237,49 @@ on revision A's placement (R24).
 
 ## Open items
 
-Releases 1.0 and 1.1 are signed off and signoff/pending is empty. Release 1.2 is open. Its
-`make signoff RECORD=--record` and `make release` from commit 35ca6b3 or later have not run. R30
-at 0c07f4c and R31 at 3acd95a leave the following.
+Releases 1.0 and 1.1 are signed off and signoff/pending is empty. Release 1.2 is open.
 
-- Revision A failed sign-off's crossing check on scan chain 6, which ended on the hclk register
-  u_cdc_status.destination_data[11] ahead of scan_out[6], and its clock slew at one pin,
-  157 ps at the typical corner on a long leaf wire. Commit 3acd95a ends every chain on a
-  clk_core flip-flop (checked by stitching R30's floorplan again) and has the routed loop buffer
-  clock pins over 140 ps (on R30's routed database one round buffered the pin and the next
-  input met with setup +0.055 ns). R31 ran both in a full build: every chain ended on a clk_core
-  flip-flop, and no routed input after the first had a clock pin over 140 ps. Its revision A
-  then reached no met verdict in five rounds, on an SRAM data output at 0.067 pF against
-  0.064 pF that the loop passed over because it placed drivers' buffers at the instance origin;
-  commit 35ca6b3 places them at a macro's pin, and one round on R31's fifth input met (setup
-  +0.024 ns). R31 stopped before its sign-off ended.
-- Revision A's idle power, 2.748 mW, misses release 1.1's 2.479 mW. Its clk_core tree draws
-  what release 1.1's did in idle, but the hclk tree, which runs in idle, grew from 54 to 76
-  buffers and from 0.566 to 0.849 mW with the smaller tree buffer. Revision B meets its target.
-- The setup aim of +0.15 ns is missed: +0.059 ns in revision A, where the early-sink buffers
-  delay the launching bank registers of the worst paths, and +0.020 ns in revision B, on a
-  35-stage path of the scan unit with a sg13g2_buf_2 fanout buffer at 0.47 ns of slew. The data
-  net slew rule of 0.75 ns is the one attempt so far; the routed loop stops at its first met
-  verdict.
-- The scan modes' spread leaves 0.039 ns (A) and 0.016 ns (B) to its limit at the slow corner,
-  and spreads still grow by about 0.1 ns from the tree stage to the arcs.
-- The integration notes describe release 1.1 and take release 1.2's outline, pins, supply
-  stripes and clock latency with its release run. R30's views gave identical pins in the two
-  revisions, 245 pins with 299 shapes (56 TopMetal1 stripes).
+- `make signoff RECORD=--record` and `make release` from commit 3bdc361 or later have not run.
+  R36 left revision B's routed loop at -0.729 ns on `scan_in[7]` into an hclk register at the
+  start of scan chain 7, timed only in the flow's own mode; with the bound of commit 3bdc361 its
+  first routed input re-timed at +0.029 ns.
+- Revision A's routed clk_core latency lies above the insertion limit: 3.121 ns at the slow
+  corner at walker 3's stack SRAM and 85 sinks above 3.0 ns in R36, against 3.057 ns in R33.
+  Taking out the tree builder's delay buffers ahead of leaf gates lowered the latest sink at the
+  tree stage from 3.200 to 3.099 ns but not the routed one, since the balancing chains raise the
+  walker branches to the tree stage's latest sink and routing adds more to those branches. The
+  chains and the early-sink ceiling are to be held below the insertion limit less that growth,
+  which has not been tried. Revision A's routed loop also missed by 0.045 ns in four rounds.
+- Revision B's scan-mode early-sink step buffers 1,002 clk_core sinks, because its hclk
+  registers arrive later than the clk_core sinks in test mode, where the test clock chain cannot
+  help. Its standard cells at global route, 716,947 um2, lie 6,985 um2 above R30's, near the
+  utilization limit of 53%.
+- The integration notes give release 1.2's outline, pins and supply stripes, and still give
+  release 1.1's figures for the static drop, clock latency, scan chains, cell counts, views and
+  sign-off results until release 1.2 is signed off.
 
-The following weaknesses of the signed-off releases remain.
+The following weaknesses remain.
 
+- No test reaches the pass limit: with 1,024 passes no region can, so the `PASS_LIMIT` bit and
+  counter report only a fault, and the mutant that holds that event's synchronizer at 0
+  survives. The bench's stall watchdog of 40,000 cycles without a beat would also stop a region
+  of many passes, such as the zigzag case (279,157 cycles in the model), which the bench
+  therefore does not stream (design review, V8).
+- The bench runs the rated clocks only, so the minimum reset length at a slow clock (design
+  review, V3) rests on simulations outside the bench, and the bench's crossing wait of 24 `hclk`
+  cycles is looser than the bound of specification 9.2 at the rated clocks.
+- On low-noise scenes a region takes 3,062 cycles on average (bench case low_noise), above the
+  target of 2,400 on the testbench images and above the camera's 2,976; two walkers miss the
+  target on the testbench images too (2,473 cycles).
 - The root gates' enables are not observable in scan test (design review, G4).
 - The region-cycle check of the bench compares with figures recorded from the present RTL.
 - The planned 31,000 placed cells are exceeded; the specification records the measured counts.
-- Five mutants survive in each revision: an unreachable FIFO entry bit (21), the bank gate's
-  test enable (27, 28), a constant in the sequencer's clear state (102) and the record FIFO's
-  push (103).
+- Six mutants survive in each revision (CI's function runs at commit eb575d8, 26 of 30 and 18
+  of 20 killed, coverage 98.6% of lines and 98.4% of branches): an unreachable FIFO entry bit
+  (22), the `PASS_LIMIT` event's synchronizer (23), the bank gate's test enable (27, 29), a
+  constant in the sequencer's clear state (103) and the record FIFO's push (104).
+- Releases 1.0 and 1.1 carry the two faults of the RTL that release 1.2 mends (design review,
+  V1 and V2).
 - The clock tree of release 1.1, 2,320 cells and 102,452 um2 in revision A, most of them
   sg13g2_buf_16, draws 24.1 of revision A's 43.4 mW of standard-cell power on the workload
   window (R26), which release 1.2 addresses.
