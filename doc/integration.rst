@@ -21,10 +21,12 @@ and the routed clock pins to tighter slew, and its RTL differs from that of
 the earlier releases in two places. The descent's pass limit is 1,024
 passes (specification, section 5.3), and each half of the crossings enters
 and leaves reset on its own clock, as section 4 gives (specification,
-sections 9.1 to 9.3). These notes describe release 1.2. Unless a table names
-another source, their figures come from run R36 and the hand-off views that
-it built from its final databases, and each section says where releases 1.0
-and 1.1 differ. Section 10 gives the sign-off results and what remains open.
+sections 9.1 to 9.3). Release 1.2 is not yet signed off. These notes give
+its outline, pins and supply stripes in sections 1 and 2, which follow from
+the outline alone, and its resets in section 4. The figures of the other
+sections come from run R25 and the hand-off views that it built, and
+describe release 1.1 until release 1.2 is signed off. Section 10 gives the
+sign-off results of release 1.1 and what remains open.
 
 =====================
 1. Outline and pins
