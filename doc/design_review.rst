@@ -574,7 +574,9 @@ flow runs by their stage, and timing modes by their name in the constraints.
      - minor
      - The project's ``reset-paths`` report times them with those arcs
        turned on. The specification, section 9.1.
-     - ``reset-paths`` on the final databases of both revisions.
+     - ``reset-paths``, one of the own checks of ``make signoff``: on R33's
+       routed database of revision A the worst path met by 1.770 ns at
+       ``s_ahb_hrdata[10]``. Not yet run on final databases.
    * - V7
      - The slowest region given for V1 was understated: a plateau of 714
        pixels in eleven two-row zigzags turns against the pass order at
