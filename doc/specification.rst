@@ -2135,4 +2135,19 @@ the freeze are listed in the following table.
        drawn by the ungated bank read registers, crossbar tags and store
        capture registers and the tree above them
      - idle-power report of R14
+   * - Pass limit raised from 8 to 1,024 passes with a ten-bit pass counter
+       (section 5.3), in both revisions
+     - Plateaus without an exit were labeled in parts: a serpentine corridor
+       of 1,007 pixels went out under five labels, and a scene with noise of
+       sigma 1 split plateaus of gradient 0 in three of 18 regions
+     - bench runs ``plateaus`` and ``directed``, failing on the RTL before
+       the change
+   * - Each half of the crossings enters as well as leaves its reset through
+       a two-stage synchronizer on its own clock, and the held words of the
+       crossings have no clear (section 9.1), in both revisions
+     - A core reset changed ``s_ahb_hrdata`` 1.962 ns before the ``hclk``
+       edge at which the master samples it, and ``hresetn`` cleared the
+       core's copy of ``CONTROL`` between ``clk_core`` edges
+     - bench run ``reset_edges``, failing on the RTL before the change, and
+       design review V2 to V6
 
