@@ -2114,10 +2114,9 @@ and section 15.5 gives the region cycles that it reached.
 18. RTL freeze
 ===============
 
-The RTL of revision A is frozen at commit daa62d9, the last commit that
-changed ``rtl/``, and revision B is frozen as the patch of section 16 in
-commit 6521156, applied on top of it. The outline of section 14.1 was derived
-from the frozen RTL. A later change to the RTL or to the revision B patch
+The RTL of revision A was frozen at commit daa62d9, and revision B as the
+patch of section 16 in commit 6521156, applied on top of it. The outline of
+section 14.1 was derived from the frozen RTL. A later change to the RTL or to the revision B patch
 needs a reason from a report, a review or a failing test, and is listed in
 this section with that reason and the run that shows it. The changes since
 the freeze are listed in the following table.
