@@ -44,7 +44,7 @@ R31  3acd95a   routed loop     +0.019    n/a       +0.054     0         not run 
 R33  09ae183   routed loop     -0.562    n/a       -0.067     0         not run   rev. A 695,345 µm² at GRT, routed clk_core 3.057 ns
 R34  5a983e0   clock tree      n/a       n/a       n/a        n/a       not run   rev. B stopped, FLW 958 on an hclk net; rev. A latest 3.099 ns
 R35  346d276   clock tree      n/a       n/a       n/a        n/a       not run   rev. B stopped, 1,684 scan-mode early nets; rev. A 3.099 ns
-R36  7bb855c   routed loop     -0.045    n/a       +0.050     0         not run   rev. A routed clk_core 3.121 ns; rev. B -0.729 (scan_in)
+R36  7bb855c   routed loop     -0.008    n/a       +0.051     0         not run   rev. A routed clk_core 3.121 ns; rev. B -0.729 (scan_in)
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
@@ -105,5 +105,5 @@ R35 is ``make signoff`` from a clean clone of 346d276, stopped during revision B
 stage, whose scan-mode early-sink step buffered far more nets than R33's; its row gives revision
 A's latest sink at the tree stage.
 R36 is ``make signoff`` from a clean clone of 7bb855c; neither revision's routed loop reached a
-met verdict before the session ended. Its row gives revision A's fourth round input from the
+met verdict before the session ended. Its row gives revision A's fifth round input from the
 flow's own verdict, and revision B's stood at -0.729 ns on a path that only the flow's mode has.

@@ -12,9 +12,9 @@ stage's rule that takes out the tree builder's delay buffers ahead of leaf
 gates when the tree's latest sink lies above the insertion limit (runs R33
 to R35). The flows ran side by side on eight and six threads on 15 cores.
 Neither revision reached a final database. Revision B's routed loop
-repeated one unrepairable path, and revision A's loop missed by a few
-picoseconds in its rounds while its routed clock latency stood above the
-insertion limit. The run was left to go on when this record was written,
+repeated one unrepairable path, and revision A's loop missed in each of
+its five rounds, by 0.008 ns in the fifth, while its routed clock latency
+stood above the insertion limit. The run was left to go on when this record was written,
 and the session's end stops it, so it has no sign-off, views or own
 checks.
 
@@ -79,8 +79,10 @@ The loop's verdicts on its extracted inputs were the following.
    revision A  ECO input missed: setup -0.046 ns, hold 0.036 ns, slew 0, capacitance 0, clock slew 0
    revision A  ECO input missed: setup -0.049 ns, hold 0.051 ns, slew 3, capacitance 0, clock slew 0
    revision A  ECO input missed: setup -0.045 ns, hold 0.050 ns, slew 0, capacitance 0, clock slew 0
+   revision A  ECO input missed: setup -0.008 ns, hold 0.051 ns, slew 0, capacitance 0, clock slew 0
    revision B  ECO input missed: setup -0.725 ns, hold -0.016 ns, slew 1, capacitance 0, clock slew 19
    revision B  ECO input missed: setup -0.729 ns, hold 0.049 ns, slew 0, capacitance 0, clock slew 0
+   revision B  ECO input missed: setup -0.728 ns, hold 0.047 ns, slew 0, capacitance 0, clock slew 0
 
 Revision B's worst path runs from ``scan_in[7]`` into
 ``u_cdc_status.destination_data[20]``, an ``hclk`` register at the start of

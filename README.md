@@ -249,7 +249,8 @@ Releases 1.0 and 1.1 are signed off and signoff/pending is empty. Release 1.2 is
   tree stage from 3.200 to 3.099 ns but not the routed one, since the balancing chains raise the
   walker branches to the tree stage's latest sink and routing adds more to those branches. The
   chains and the early-sink ceiling are to be held below the insertion limit less that growth,
-  which has not been tried. Revision A's routed loop also missed by 0.045 ns in four rounds.
+  which has not been tried. Revision A's routed loop also reached no met verdict in five rounds,
+  by 0.008 ns in the fifth.
 - Revision B's scan-mode early-sink step buffers 1,002 clk_core sinks, because its hclk
   registers arrive later than the clk_core sinks in test mode, where the test clock chain cannot
   help. Its standard cells at global route, 716,947 um2, lie 6,985 um2 above R30's, near the
