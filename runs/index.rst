@@ -104,6 +104,6 @@ failed; its row gives revision A's latest sink at the tree stage.
 R35 is ``make signoff`` from a clean clone of 346d276, stopped during revision B's clock tree
 stage, whose scan-mode early-sink step buffered far more nets than R33's; its row gives revision
 A's latest sink at the tree stage.
-R36 is ``make signoff`` from a clean clone of 7bb855c; neither revision's routed loop reached a
-met verdict before the session ended. Its row gives revision A's fifth round input from the
-flow's own verdict, and revision B's stood at -0.729 ns on a path that only the flow's mode has.
+R36 is ``make signoff`` from a clean clone of 7bb855c. Revision A's routed loop reached no met
+verdict in five rounds, and revision B's stood at -0.729 ns in each round on a path that only the
+flow's mode has. Its row gives revision A's fifth round input from the flow's own verdict.
