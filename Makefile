@@ -37,7 +37,7 @@ route:
 # on untimed, so reaching ECO_ROUNDS without a met verdict fails the stage.
 eco_results = $(flow_work)/results/ihp-sg13g2/dormer/eco
 eco_spefs   = ECO_SPEF_SLOW=$(eco_results)/5_2_route_slow.spef ECO_SPEF_FAST=$(eco_results)/5_2_route_fast.spef
-ECO_ROUNDS ?= 5
+ECO_ROUNDS ?= 7
 
 eco: route
 	$(MAKE) --no-print-directory $(eco_results)/5_2_route.odb

@@ -1281,8 +1281,11 @@ on the routed database.
 
 The loop ends only on a round whose input meets, and that input stands as
 the routed database, so a repaired database is never handed on untimed. A
-loop that reaches its limit of five rounds without a met verdict fails the
-stage and writes no routed database (run R21).
+loop that reaches its limit of seven rounds without a met verdict fails the
+stage and writes no routed database (run R21). The limit was five rounds
+until revision A's loop in run R36 approached the verdict over five rounds
+(setup −0.046, −0.049, −0.045 and −0.008 ns on rounds two to five) and
+stopped short of it.
 
 The flow's platform settings store 2 ohm a cut on the cut layers Via1 to
 Via4, a tenth of the kit's value, in every database. Extraction reads a

@@ -253,6 +253,67 @@ if {[llength $gate_delays] > 0} {
   remove_buffers {*}$gate_delays
 }
 
+# ----------------------------------------------------------------------------
+# Late sinks
+# ----------------------------------------------------------------------------
+
+# The stage reads latencies with the flow's late derate of 1.05, and routing
+# moved revision A's sinks up to 0.18 ns later than the end of the stage had
+# them in R36, so its routed insertion delay reached 3.121 ns. No sink may
+# therefore lie above CLOCK_TREE_LATEST_MAX here. While one does, the tree
+# builder's delay buffer nearest the root gate on that sink's path is taken
+# out, one at a time, and the early-sink step below takes up the sinks that
+# then come too early. A sink with no such buffer on its path stays where
+# it is.
+proc late_sinks {ceiling} {
+  set late {}
+  dict for {pin latencies} [sink_latencies $::branch_of] {
+    set latency [later_edge $latencies]
+    if {$latency > $ceiling} {
+      lappend late [list $latency $pin]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $late]
+}
+
+proc path_delay_buffer {pin} {
+  set found "NULL"
+  set net   [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[$inst getMaster] eq $::gate_cell} {
+      if {[string match "u_*_gate*" [$inst getName]]} break
+      set input [$inst findITerm CLK]
+    } else {
+      if {[string match delaybuf_* [$inst getName]]} {
+        set found $inst
+      }
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $found
+}
+
+estimate_parasitics -placement
+set late_delays 0
+while {true} {
+  set buffer "NULL"
+  foreach sink [late_sinks $::env(CLOCK_TREE_LATEST_MAX)] {
+    set buffer [path_delay_buffer [lindex $sink 1]]
+    if {$buffer ne "NULL"} break
+  }
+  if {$buffer eq "NULL"} break
+  remove_buffers [$buffer getName]
+  incr late_delays
+  estimate_parasitics -placement
+}
+set late [late_sinks $::env(CLOCK_TREE_LATEST_MAX)]
+puts "Delay buffers on late sinks' paths removed: $late_delays, sinks left above $::env(CLOCK_TREE_LATEST_MAX) ns: [llength $late]"
+
 estimate_parasitics -placement
 set spans [branch_spans]
 if {[dict size $spans] != [llength $root_gates]} {
@@ -276,9 +337,12 @@ set latest [tcl::mathfunc::max {*}[lmap span [dict values $spans] {lindex $span 
 # tree's, and the early-sink step below takes up its early sinks. Balanced
 # by its middle, R28's scan branch (0.61 ns wide) set the insertion 0.18 ns
 # above the tree's latest sink. A buffer that takes the branch past the
-# tree's latest sink is taken out again, since the last step of a chain can
-# overshoot its target by half a buffer delay.
-set inserted 0
+# tree's latest sink, or past CLOCK_TREE_LATEST_MAX, is taken out again,
+# since the last step of a chain can overshoot its target by half a buffer
+# delay.
+set latest        [expr {min($latest, $::env(CLOCK_TREE_LATEST_MAX))}]
+set chain_buffers [dict create]
+set inserted      0
 foreach gate $root_gates {
   set branch        [$gate getName]
   set span          [dict get $spans $branch]
@@ -307,10 +371,32 @@ foreach gate $root_gates {
     if {$later - $early <= 0.0} {
       utl::error FLW 954 "Delay buffer before $branch added no delay"
     }
+    dict lappend chain_buffers $branch [$buffer getName]
     set half_step [expr {($later - $early) / 2.0}]
     set early $later
   }
 }
+
+# A chain's buffers stand at their gate's location until they are legalized.
+# In R36 the legalizer moved revision A's 48 chain buffers apart, and the
+# walker branches, with up to eight of them, ended the stage up to 0.2 ns
+# later than measured here. The chains are measured again once placed, and
+# a branch that then lies past the cap loses buffers from the end of its
+# chain.
+detailed_placement
+estimate_parasitics -placement
+set chain_removed 0
+dict for {branch buffers} $chain_buffers {
+  set branch_span [dict get [branch_spans [list $branch]] $branch]
+  while {[lindex $branch_span 1] > $latest && [llength $buffers] > 0} {
+    remove_buffers [lindex $buffers end]
+    set buffers [lrange $buffers 0 end-1]
+    incr chain_removed
+    estimate_parasitics -placement
+    set branch_span [dict get [branch_spans [list $branch]] $branch]
+  }
+}
+puts "Chain buffers taken out once placed: $chain_removed"
 
 # ----------------------------------------------------------------------------
 # Early sinks
@@ -333,7 +419,7 @@ foreach gate $root_gates {
 # again, and its sinks stay early: in R30's revision B a sg13g2_buf_16
 # after a weak cluster buffer put an SRAM clock pin 0.23 ns after every
 # other sink. Only the sinks of the dictionary movable take buffers when it
-# is given.
+# is given, and only the edges given are judged for early sinks.
 proc latest_by_key {latencies} {
   set latest [dict create]
   dict for {pin keyed} $latencies {
@@ -358,7 +444,7 @@ proc past_ceiling {pins latencies ceiling} {
   return 0
 }
 
-proc buffer_early_sinks {wanted clock {ceiling {}} {movable {}}} {
+proc buffer_early_sinks {wanted clock {ceiling {}} {movable {}} {edges {rise fall}}} {
   set early_limit  $::env(CLOCK_EARLY_LIMIT)
   set early_passes 6
   set latencies    [sink_latencies $wanted $clock]
@@ -374,6 +460,7 @@ proc buffer_early_sinks {wanted clock {ceiling {}} {movable {}}} {
       if {[dict exists $held $pin]} continue
       if {[dict size $movable] > 0 && ![dict exists $movable [get_full_name [get_cells -of_objects $pin]]]} continue
       dict for {key latency} $keyed {
+        if {[lindex $key 1] ni $edges} continue
         if {$latency < [dict get $latest $key] - $early_limit} {
           dict lappend early_by_net [get_full_name [get_nets -of_objects $pin]] $pin
           break
@@ -472,6 +559,12 @@ puts "Early sink buffers inserted: $::early_buffers"
 # it is taken out again. Matching the two means, as release 1.1 did, left
 # the late end of the hclk registers 0.54 ns after the clk_core registers'
 # mean in R27. Case analysis on test_mode holds while they are measured.
+#
+# The scan modes are judged on the rising edge, on which every register
+# and SRAM samples and on which the clock report reads their spread. In
+# R36's revision B one hclk register arrived 0.16 ns later on the falling
+# edge than on the rising edge in test mode, and judged on both edges the
+# step buffered 1,002 clk_core nets for it.
 proc mean_latency {wanted} {
   set sum   0.0
   set count 0
@@ -485,12 +578,13 @@ proc mean_latency {wanted} {
   return [expr {$sum / $count}]
 }
 
-# Widest spread of the sinks over corners and edges
-proc widest_spread {wanted} {
+# Widest spread of the sinks over corners and the edges given
+proc widest_spread {wanted {edges {rise fall}}} {
   set low  [dict create]
   set high [dict create]
   dict for {pin keyed} [sink_latencies $wanted] {
     dict for {key latency} $keyed {
+      if {[lindex $key 1] ni $edges} continue
       if {![dict exists $low $key] || [dict get $low $key] > $latency} {
         dict set low $key $latency
       }
@@ -512,7 +606,7 @@ lassign [$test_mux getLocation] x y
 
 set functional_latest [latest_by_key [sink_latencies $::branch_of]]
 set_case_analysis 1 [get_ports test_mode]
-set spread [widest_spread $scan_sinks]
+set spread [widest_spread $scan_sinks rise]
 puts [format "Test mode before the chain: means clk_core %.3f, hclk registers %.3f ns, spread %.3f ns" \
   [mean_latency $::branch_of] [mean_latency $hclk_registers] $spread]
 
@@ -528,7 +622,7 @@ while {true} {
   set chain_buffer [[$chain_net getFirstOutput] getInst]
   size_clock_buffer $chain_buffer
   estimate_parasitics -placement
-  set wider [widest_spread $scan_sinks]
+  set wider [widest_spread $scan_sinks rise]
   if {$wider >= $spread} {
     remove_buffers [$chain_buffer getName]
     estimate_parasitics -placement
@@ -545,7 +639,7 @@ puts [format "Test mode after %d buffers: means clk_core %.3f, hclk registers %.
 # sinks early against them take buffers, no later than the functional
 # latest sink, so that the insertion delay in func stays as it is.
 set scan_early_before $::early_buffers
-buffer_early_sinks $scan_sinks clk_core $functional_latest $::branch_of
+buffer_early_sinks $scan_sinks clk_core $functional_latest $::branch_of rise
 puts "Early sink buffers for the scan modes: [expr {$::early_buffers - $scan_early_before}]"
 
 # ----------------------------------------------------------------------------
@@ -554,8 +648,9 @@ puts "Early sink buffers for the scan modes: [expr {$::early_buffers - $scan_ear
 
 # The clk_core sinks' spread on each edge at each corner, in the functional
 # mode and, with test_mode held at 1, in the scan modes with the hclk
-# registers included. Either above CLOCK_SPREAD_MAX stops the stage.
-proc report_spread {label wanted} {
+# registers included. Either above CLOCK_SPREAD_MAX on an edge judged stops
+# the stage.
+proc report_spread {label wanted {edges {rise fall}}} {
   set low  [dict create]
   set high [dict create]
   dict for {pin keyed} [sink_latencies $wanted] {
@@ -572,7 +667,9 @@ proc report_spread {label wanted} {
   foreach key [lsort [dict keys $low]] {
     lassign [dict get $low $key] earliest early_pin
     lassign [dict get $high $key] latest late_pin
-    set widest [expr {max($widest, $latest - $earliest)}]
+    if {[lindex $key 1] in $edges} {
+      set widest [expr {max($widest, $latest - $earliest)}]
+    }
     puts [format "Clock spread %-10s %-5s %-4s %.3f ns, %.3f at %s to %.3f at %s" \
       $label {*}$key [expr {$latest - $earliest}] $earliest $early_pin $latest $late_pin]
   }
@@ -581,7 +678,7 @@ proc report_spread {label wanted} {
   }
 }
 
-report_spread scan $scan_sinks
+report_spread scan $scan_sinks rise
 unset_case_analysis [get_ports test_mode]
 set_case_analysis 0 [get_ports test_mode]
 report_spread functional $::branch_of
@@ -592,4 +689,4 @@ puts [format "%-26s %9s %9s" "branch after balancing" earliest latest]
 dict for {branch span} $spans {
   puts [format "%-26s %9.3f %9.3f" $branch {*}$span]
 }
-puts "Clock delay buffers inserted: $inserted"
+puts "Clock delay buffers inserted: [expr {$inserted - $chain_removed}]"

@@ -133,15 +133,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # leaves room below sign-off's 150 ps for the extracted wires. No sink may
 # lie more than the early limit ahead of the latest, and the clk_core
 # spread, hclk registers included in the scan modes, stays within the
-# spread bound at every corner on both edges, or the stage stops. The tree
-# builder's delay buffers ahead of leaf gates are taken out when the latest
-# sink lies above the insertion limit.
+# spread bound at every corner, on both edges in func and on the rising
+# edge in the scan modes, or the stage stops. The tree builder's delay
+# buffers ahead of leaf gates are taken out when the latest sink lies above
+# the insertion limit. No sink may stay above the stage's latest-sink cap,
+# read with the flow's late derate of 1.05: 2.90 ns there is about 2.76 ns
+# without derate, which leaves the 0.18 ns by which routing moved sinks
+# later in R36 inside the 3.0 ns limit.
 export CLOCK_TREE_BUFFER       = sg13g2_buf_8
 export CLOCK_BUFFER_CELLS      = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_SLEW_TARGET       = 0.100
 export CLOCK_EARLY_LIMIT       = 0.45
 export CLOCK_SPREAD_MAX        = 0.60
 export CLOCK_INSERTION_MAX     = 3.0
+export CLOCK_TREE_LATEST_MAX   = 2.90
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 
