@@ -1069,13 +1069,30 @@ built in the following steps.
    stays, since step 6 then needs more buffers: in revision B, whose latest
    sink lay at 2.890 ns, the rule doubled the buffers of step 6 in the scan
    modes (run R35).
+   No sink may then lie above 2.90 ns (``CLOCK_TREE_LATEST_MAX``). While
+   one does, the tree builder's delay buffer nearest the root gate on that
+   sink's path is taken out, and a sink with no such buffer on its path
+   stays where it is. The stage reads latencies with the flow's late
+   derate of 1.05, so 2.90 ns there is about 2.76 ns on the hand-off
+   models, and routing moved sinks up to 0.18 ns later than the end of the
+   stage in revision A of run R36, whose insertion delay reached 3.121 ns
+   routed. On R36's placement of revision A the rule took out six buffers
+   in the control and descent branches, and the readout branch, whose late
+   sinks have none, kept its latest sink at 3.024 ns (run R37).
 5. Each branch is measured from its sinks' latencies. Every branch whose
    middle latency lies ahead of the latest branch's gets a chain of clock
    buffers right after its root gate, until it lies within half a buffer
    delay of it. No chain takes its branch's latest sink past the latest
-   sink of the tree as built, so a branch much wider than the rest stops
-   short, and step 6 takes up its early sinks. Behind the gate the chain
-   stops with its branch.
+   sink of the tree as built or past 2.90 ns, so a branch much wider than
+   the rest stops short, and step 6 takes up its early sinks. Behind the
+   gate the chain stops with its branch. Once the chains are built, the
+   design is legalized and each branch with a chain is measured again, and
+   while its latest sink lies past that bound, the chain loses its last
+   buffer. The chain buffers are inserted at their gate's location, and in
+   run R36 the legalizer moved them apart, so that the walker branches,
+   with up to eight buffers each, ended the stage up to 0.2 ns later than
+   balanced. The second measurement took out four buffers in revision A
+   and three in revision B (run R37).
 6. Every sink that arrives more than 0.45 ns (``CLOCK_EARLY_LIMIT``) ahead
    of the latest sink of its clock, on either edge at any corner, gets a
    buffer shared by the early sinks of its net. Most of these sinks hang on
@@ -1097,16 +1114,24 @@ built in the following steps.
    Where the ``hclk`` registers are the latest sinks of the scan modes,
    the chain cannot help, and the ``clk_core`` sinks that lie more than
    0.45 ns ahead of them in test mode take buffers as in step 6, none of
-   them later than the latest ``clk_core`` sink in ``func``.
+   them later than the latest ``clk_core`` sink in ``func``. This step
+   judges the rising edge only, on which every register and SRAM samples
+   and on which the clock report reads the spread of the scan modes. In
+   revision B one ``hclk`` register arrived 0.16 ns later on the falling
+   edge than on the rising edge in test mode, and judged on both edges the
+   step buffered 1,002 ``clk_core`` nets for it (run R36), against 37 on
+   the rising edge alone (run R37).
 8. The spread of the ``clk_core`` sinks is measured on each edge at each
    corner, in ``func`` and, with ``test_mode`` held at 1, in the scan modes
    with the ``hclk`` registers included. A spread above 0.6 ns
-   (``CLOCK_SPREAD_MAX``) stops the stage (error FLW 959).
+   (``CLOCK_SPREAD_MAX``) stops the stage (error FLW 959), on either edge
+   in ``func`` and on the rising edge in the scan modes.
 
 Every latency in these steps is measured from the clock port, on both edges,
 at the slow, typical and fast corners, with estimated parasitics. The
-balancing of step 5 and the test clock chain of step 7 compare the later
-edge at the slow corner. The buffers of steps 5, 6 and 7 start from
+balancing of step 5 and the cap of steps 4 and 5 compare the later edge at
+the slow corner, and the test clock chain of step 7 compares the rising
+edge at every corner. The buffers of steps 5, 6 and 7 start from
 ``sg13g2_buf_2`` and are sized by the slew rule of step 4. Release 1.1
 measured the rising edge alone and ended the early-sink step after four
 passes without a check.

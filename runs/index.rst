@@ -45,6 +45,7 @@ R33  09ae183   routed loop     -0.562    n/a       -0.067     0         not run 
 R34  5a983e0   clock tree      n/a       n/a       n/a        n/a       not run   rev. B stopped, FLW 958 on an hclk net; rev. A latest 3.099 ns
 R35  346d276   clock tree      n/a       n/a       n/a        n/a       not run   rev. B stopped, 1,684 scan-mode early nets; rev. A 3.099 ns
 R36  7bb855c   routed loop     -0.008    n/a       +0.051     0         not run   rev. A routed clk_core 3.121 ns; rev. B -0.729 (scan_in)
+R37  8086a2a   clock tree      n/a       n/a       n/a        n/a       not run   rev. A latest 3.024 ns (2.880 without derate); rev. B 37 scan-mode early nets
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
@@ -107,3 +108,6 @@ A's latest sink at the tree stage.
 R36 is ``make signoff`` from a clean clone of 7bb855c. Revision A's routed loop reached no met
 verdict in five rounds, and revision B's stood at -0.729 ns in each round on a path that only the
 flow's mode has. Its row gives revision A's fifth round input from the flow's own verdict.
+R37 ran the clock tree stage of commit 8086a2a on R36's placements of both revisions; its row
+gives the stage's latest sink of revision A, with the flow's derate and without it, and the nets
+that revision B's scan-mode early-sink step buffered.
