@@ -97,11 +97,16 @@ two places, adds two bench runs, and changes the clock tree, the repairs and the
   ahead of leaf gates in the clk_core branches are taken out (runs R33 to R35). The balancing
   chains, early-sink buffers and test clock chain start from sg13g2_buf_2, and leaf gate
   clusters that span more than 600 um are cloned.
-- Balancing chains stop at the tree's latest sink. The early-sink step holds its reference
-  latest sink, raises a buffer that overshoots it, takes out one still late as sg13g2_buf_16,
-  and runs once more in test mode against the hclk registers. The stage measures every latency
-  on both edges at three corners and stops on a sink more than 0.45 ns early (FLW 958) or a
-  clk_core spread above 0.6 ns in func or the scan modes (FLW 959).
+- No sink may stay above 2.90 ns at the tree stage, read with the flow's late derate of 1.05:
+  the tree builder's delay buffers on the paths of later sinks come out one at a time (R37).
+- Balancing chains stop at the tree's latest sink or at 2.90 ns, and are measured again once
+  legalized, since the legalizer moved R36's chain buffers apart and its walker branches ended
+  the stage up to 0.2 ns later than balanced. The early-sink step holds its reference latest
+  sink, raises a buffer that overshoots it, takes out one still late as sg13g2_buf_16, and runs
+  once more in test mode against the hclk registers, on the rising edge, as the clock report
+  judges the scan modes. The stage measures every latency on both edges at three corners and
+  stops on a sink more than 0.45 ns early (FLW 958) or a clk_core spread above 0.6 ns in func or
+  on the rising edge in the scan modes (FLW 959).
 - The flow's own mode bounds the bus inputs into the hclk registers over clk_core, and the scan
   inputs into them over hclk, by the tester's cycle. The routed loop reads every clock pin at the typical corner against 140 ps
   and buffers the far pins of a net over it, and buffers a macro driver's net over its limit at
