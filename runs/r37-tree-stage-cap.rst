@@ -10,8 +10,10 @@ on the placed databases of run R36, with the flow of commit 8086a2a.
 Revision A ran twice, first with a version of the cap that stopped at the
 latest sink when its path had no delay buffer, then with the rule as
 committed. Revision B ran once, and the difference between the two
-versions does not reach it, since none of its sinks lay above the cap. The
-stages stopped at the tree. Nothing was routed.
+versions does not reach it, since none of its sinks lay above the cap.
+Revision A's second tree stage then went on through global and detailed
+routing (``do-5_1_grt do-5_2_route``, four threads) and was extracted with
+the routed loop's extraction, without the loop itself.
 
 2. Cause in R36
 ===============
@@ -143,10 +145,14 @@ nets.
 The walker loop after the tree read +0.143 ns in revision A (R36
 +0.157 ns) and +0.555 ns in revision B (R36 +0.610 ns).
 
-4. Open
-=======
+4. Routed revision A
+====================
 
-The routed insertion delay of this tree is measured by the next
-``make signoff`` run, not here. The readout branch keeps its latest sink
-0.12 ns below the limit without derate at the end of the stage, and in R36
-routing moved that branch's latest sink 0.046 ns later.
+At global route revision A held 692,685 µm² of standard cells after the
+area recovery, with setup at +0.059 ns and hold at +0.043 ns in the flow's
+own report. On the routed and extracted database the latest ``clk_core``
+sink arrived at 2.864 ns at the slow corner, without derate and without a
+driver at the clock port, at ``u_readout.line[123]``, and no sink arrived
+after 2.95 ns. R36's routed database read 3.121 ns on the same placement.
+The routed loop, the hand-off models' arcs and sign-off are not part of
+this run.
