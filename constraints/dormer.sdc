@@ -248,19 +248,13 @@ if {$mode eq "flow"} {
 # registers take hclk, and in the scan modes the tester drives the bus within
 # its 20 ns cycle from clk_core's reference. The flow therefore bounds it by
 # the tester's cycle. In R28 it held the routed loop at -0.174 ns while
-# sign-off's modes met.
+# sign-off's modes met. The scan inputs, which count from clk_core, reach
+# the hclk registers at the start of a chain the other way round, under the
+# same crossing bound, which only the flow's mode has: in R36 revision B's
+# routed loop stopped at -0.729 ns on scan_in[7] into
+# u_cdc_status.destination_data[20], while in the scan modes that register
+# takes clk_core within the tester's cycle.
 if {$mode eq "flow"} {
   set_max_delay 16.0 -ignore_clock_latency -from $ahb_inputs -to [get_clocks clk_core]
-}
-
-# The scan inputs, which count from clk_core, reach an hclk register at the
-# start of a chain through its scan data pin, under the crossing bound in
-# the flow and func modes. In func scan_en holds the flip-flop on its
-# functional input, and in the scan modes the register takes clk_core, so
-# only the tester drives the path, within its 20 ns cycle, and both modes
-# bound it by that cycle. Revision B's chain 7 starts at
-# u_cdc_status.destination_data[20]: R36's routed loop stopped at -0.729 ns
-# on it, and R38's sign-off of func read -0.525 ns.
-if {$mode in {flow func}} {
   set_max_delay 16.0 -ignore_clock_latency -from $scan_inputs -to [get_clocks hclk]
 }
