@@ -214,6 +214,41 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # ----------------------------------------------------------------------------
+# Chain starts
+# ----------------------------------------------------------------------------
+
+# Each chain also starts on a clk_core flip-flop, the single one of its chain
+# nearest to its first flip-flop. The scan inputs are timed on clk_core, so
+# an hclk register at a chain's start is a crossing from an input port under
+# the 8 ns crossing bound, which the scan input budget of 5 ns after the
+# clk_core reference leaves no room to meet: in R38 revision B's chain 7
+# started on u_cdc_status.destination_data[20], and sign-off's setup in func
+# missed by 0.525 ns at its scan data pin.
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lindex $chain_flops $chain]
+  set first   [lindex $members 0]
+  if {![dict exists $::hclk_flops $first]} continue
+
+  lassign [$first getLocation] first_x first_y
+  set nearest ""
+  foreach inst [lrange $members 1 end-1] {
+    if {$inst in $paired || [dict exists $::hclk_flops $inst]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $first_x) + abs($y - $first_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 935 "No clk_core flip-flop can start scan chain $chain"
+  }
+  set index [lsearch -exact $members $nearest]
+  lset chain_flops $chain [concat [list $nearest] [lreplace $members $index $index]]
+  puts "Scan chain $chain starts on [$nearest getName] in place of [$first getName]"
+}
+
+# ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
 
