@@ -46,6 +46,8 @@ R34  5a983e0   clock tree      n/a       n/a       n/a        n/a       not run 
 R35  346d276   clock tree      n/a       n/a       n/a        n/a       not run   rev. B stopped, 1,684 scan-mode early nets; rev. A 3.099 ns
 R36  7bb855c   routed loop     -0.008    n/a       +0.051     0         not run   rev. A routed clk_core 3.121 ns; rev. B -0.729 (scan_in)
 R37  8086a2a   clock tree      n/a       n/a       n/a        n/a       not run   rev. A latest 3.024 ns (2.880 without derate); rev. B 37 scan-mode early nets
+R38  8086a2a   sign-off        +0.003    0.000     +0.045     0         0         rev. A PASS, 692,685 µm² at GRT; rev. B -0.525 (scan_in[7], func), FAIL
+R39  6415ac5   clock tree      n/a       n/a       n/a        n/a       not run   stopped; its func bound on scan inputs failed sign-off's sdc check
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
@@ -111,3 +113,7 @@ flow's mode has. Its row gives revision A's fifth round input from the flow's ow
 R37 ran the clock tree stage of commit 8086a2a on R36's placements of both revisions; its row
 gives the stage's latest sink of revision A, with the flow's derate and without it, and the nets
 that revision B's scan-mode early-sink step buffered.
+R38 is ``make signoff`` from a clean clone of 8086a2a, stopped during its own checks; its figures
+are sign-off's, its row gives revision A, which passed, and revision B's failing setup path.
+R39 is ``make signoff`` from a clean clone of 6415ac5, stopped at the clock tree stage once
+sign-off's constraint check, run on R38's databases, had failed that commit's bound.
