@@ -909,6 +909,16 @@ a flip-flop to trade, the stitcher stops with an error. In revision B's
 trial in the outline of release 1.1, chain 2 ended on
 ``u_scan.entry_valid[1]`` from chain 4 (run R21).
 
+Each chain also starts on a ``clk_core`` flip-flop, since an ``hclk``
+register at a chain's start would be a crossing from an input port under
+the crossing bound of 8 ns, which the scan inputs' budget of 5.0 ns after
+the ``clk_core`` reference leaves no room to meet. In revision B of run R38
+chain 7 started on ``u_cdc_status.destination_data[20]``, and sign-off's
+setup in ``func`` missed by 0.525 ns at its scan data pin. The stitcher
+moves the single ``clk_core`` flip-flop of the chain nearest the chain's
+first flip-flop to its start, and stops with an error when the chain holds
+none.
+
 ``test_mode`` = 1 changes three things. The test clock multiplexer drives the
 ``hclk`` domain from ``clk_core``, so the chains may mix domains without
 lockup latches. The reset synchronizers are bypassed, so the reset pins drive
