@@ -31,12 +31,12 @@ The routed loop met in both revisions.
 
 .. code-block:: text
 
-   revision A  round 1 repaired setup -0.345 ns, hold -0.115 ns
-               round 2 met      setup  0.088 ns, hold  0.033 ns
-   revision B  round 1 repaired setup -0.625 ns, hold -0.047 ns, slew 2
+   revision A  round 1 repaired setup -0.625 ns, hold -0.047 ns, slew 2
                round 2 repaired setup -0.034 ns, hold  0.043 ns, slew 1
                round 3 repaired setup -0.032 ns, hold  0.053 ns
                round 4 met      setup  0.003 ns, hold  0.053 ns
+   revision B  round 1 repaired setup -0.345 ns, hold -0.115 ns
+               round 2 met      setup  0.088 ns, hold  0.033 ns
 
 3. Sign-off
 ===========
