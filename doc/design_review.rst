@@ -574,9 +574,12 @@ flow runs by their stage, and timing modes by their name in the constraints.
      - minor
      - The project's ``reset-paths`` report times them with those arcs
        turned on. The specification, section 9.1.
-     - ``reset-paths``, one of the own checks of ``make signoff``: on R33's
-       routed database of revision A the worst path met by 1.770 ns at
-       ``s_ahb_hrdata[10]``. Not yet run on final databases.
+     - ``reset-paths``, one of the own checks of ``make signoff``, on the
+       final databases of run R40: revision A meets by 1.842 ns at
+       ``s_ahb_hrdata[10]``, and revision B misses by 0.619 ns at
+       ``s_ahb_hrdata[1]``, where the reset net runs through eleven wire
+       repeaters and a delay cell that placement's repair put on it. The
+       miss is open.
    * - V7
      - The slowest region given for V1 was understated: a plateau of 714
        pixels in eleven two-row zigzags turns against the pass order at

@@ -48,6 +48,7 @@ R36  7bb855c   routed loop     -0.008    n/a       +0.051     0         not run 
 R37  8086a2a   clock tree      n/a       n/a       n/a        n/a       not run   rev. A latest 3.024 ns (2.880 without derate); rev. B 37 scan-mode early nets
 R38  8086a2a   sign-off        +0.003    0.000     +0.045     0         0         rev. A PASS, 692,685 µm² at GRT; rev. B -0.525 (scan_in[7], func), FAIL
 R39  6415ac5   clock tree      n/a       n/a       n/a        n/a       not run   stopped; its func bound on scan inputs failed sign-off's sdc check
+R40  620fced   sign-off        +0.003    0.000     +0.045     0         0         PASS both; rev. B +0.029, 52.21%; reset-paths B -0.619
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
@@ -117,3 +118,6 @@ R38 is ``make signoff`` from a clean clone of 8086a2a, stopped during its own ch
 are sign-off's, its row gives revision A, which passed, and revision B's failing setup path.
 R39 is ``make signoff`` from a clean clone of 6415ac5, stopped at the clock tree stage once
 sign-off's constraint check, run on R38's databases, had failed that commit's bound.
+R40 is ``make signoff`` from a clean clone of 620fced; its figures are sign-off's, its row gives
+revision A and revision B's setup and utilization, and revision B's own check of the crossing
+reset paths, which failed.

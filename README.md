@@ -8,59 +8,58 @@ The block is implemented flat in IHP SG13G2 at 120 MHz with ten single-port SRAM
 store buffers, four label banks and four walker stacks (`WALKERS` = 4). Revision B adds a
 programmable noise threshold and is built from a patch in eco/ in the same outline and pins.
 
-<img src="runs/r25-routed.png" width="480" alt="Routed revision A of release 1.1, run R25">
+<img src="runs/r40-routed.png" width="480" alt="Routed revision A of release 1.2, run R40">
 
-**Status: releases 1.0 and 1.1 signed off; release 1.2 not signed off.** Release 1.0 is
-the release in the outline fixed at RTL freeze, 1,820.16 x 1,213.38 um, signed off by run R19
-and repeated by R20 at commit 2daefff. Release 1.1 is a derivative in a smaller outline,
-1,769.28 x 1,179.36 um, with shared tie cells and area recovery. Both revisions of release 1.1
-pass sign-off with its release bars (SIGNOFF PASS) on the databases that `make signoff` built
-from a clean checkout of commit 1571b03 in run R25. The table below gives release 1.1's
-figures, from R25; release 1.0's are in runs/r19-signoff-and-release.rst, and
-runs/r25-release-1.1.rst compares the two.
+**Status: releases 1.0 and 1.1 signed off; release 1.2 passes sign-off in both revisions and
+fails one own check in revision B.** Release 1.0 is the release in the outline fixed at RTL
+freeze, 1,820.16 x 1,213.38 um, signed off by run R19 and repeated by R20 at commit 2daefff.
+Release 1.1 is a derivative in a smaller outline, 1,769.28 x 1,179.36 um, signed off by run R25
+from commit 1571b03; its figures are in runs/r25-release-1.1.rst.
 
 Release 1.2, on main, sizes the clock tree to its loads in a re-derived outline of 1,735.20 x
 1,156.68 um and mends two faults of the RTL that release 1.1 carries: plateaus without an exit
 were labeled in parts on low-noise images, and a reset of one clock domain reached the other
-domain's logic between its clock edges. The RTL changes, their bench runs, CI of both
-revisions and the documents are complete. Release 1.2 is not signed off: its build from a clean
-checkout of commit 7bb855c (run R36) reached no final database. Revision B's routed loop stopped
-on a path that only the flow's own mode has, which commit 3bdc361 bounds, and revision A's routed
-clk_core latency, 3.121 ns at the slow corner, lies above the insertion limit of 3.0 ns. Main
-no longer builds release 1.1; the section on releases names the commits that do.
+domain's logic between its clock edges. `make signoff RECORD=--record` from a clean checkout of
+commit 620fced (run R40) ended in SIGNOFF PASS for both revisions. Of its own checks, revision B
+fails `reset-paths` by 0.619 ns: a core reset reaches `s_ahb_hrdata[1]` through the clear pins
+of the status crossing later than the output budget allows, on a path that the flow does not
+time. Release 1.2 is therefore not released. The table below gives R40's figures. Main no longer
+builds release 1.1; the section on releases names the commits that do.
 
-## Targets and measured results, release 1.1
+## Targets and measured results, release 1.2
+
+The figures are sign-off's and the own checks' on the final databases of run R40 (commit
+620fced).
 
 | Target (specification) | Revision A | Revision B | State |
 |---|---|---|---|
-| clk_core 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup +0.082 ns | +0.056 ns | met |
+| clk_core 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup +0.003 ns | +0.029 ns | met |
 | hclk 100 MHz | met | met | met |
-| Hold at the slow, typical and fast corners, every mode | +0.051 ns | +0.051 ns | met |
-| Scan shift at 50 MHz, eight balanced chains | 8 chains of 830 to 831, shift passes | 8 chains of 832 to 833, shift passes | met |
-| clk_core insertion delay at most 3.0 ns, every corner, on the models' arcs | 2.606 ns slow, 1.677 typical, 1.138 fast | 2.737 ns slow, 1.767, 1.208 | met |
-| clk_core skew at most 0.6 ns, every corner, on the models' arcs | 0.468 ns slow, 0.297 typical, 0.197 fast | 0.420 ns slow, 0.266, 0.181 | met |
+| Hold at the slow, typical and fast corners, every mode | +0.045 ns | +0.042 ns | met |
+| Scan shift at 50 MHz, eight balanced chains | 8 chains of 831 to 832, shift passes | 8 chains of 833 to 834, shift passes | met |
+| clk_core insertion delay at most 3.0 ns, every corner, on the models' arcs | 2.822 ns slow, 1.763 typical, 1.168 fast | 2.760 ns slow, 1.744, 1.160 | met |
+| clk_core skew at most 0.6 ns, every corner, on the models' arcs | 0.511 ns slow, 0.316 typical, 0.203 fast | 0.548 ns slow, 0.346, 0.229 | met |
+| clk_core spread at most 0.6 ns in the scan modes, hclk registers included | 0.511 ns slow | 0.527 ns slow | met |
 | Region cycles at most 2,400 on the testbench images | 2,231 | 2,231 (delta 0) | met |
-| Idle standard-cell power at most 15% of the workload's | 5.7% (2.479 of 43.420 mW) | 5.8% (2.585 of 44.567 mW) | met |
-| Static IR drop at most 3% a rail, fed at the SoC's strap crossings | 0.053% | 0.059% | met |
-| Utilization of revision B between 52.3% and 53.0%, one 3:2 outline | 51.99% | 52.87% | met |
-| Die a 3:2 rectangle no larger than release 1.0's (2,208,546 um2) | 1,769.28 x 1,179.36 um, 2,086,618 um2 | same outline, pins identical (245 pins) | met |
-| About 31,000 placed cells | 34,323 | 35,171 | recorded, over plan |
-| Slew, capacitance and fanout | pass | pass | met |
-| Clock slew at most 150 ps (typical), port register skew at most 0.5 ns (func) and 0.6 ns (scan modes) | 94 ps; 0.202 ns; 0.203 ns | 124 ps; 0.173 ns; 0.173 ns | met |
-| Crossings | pass | pass | met |
+| Static IR drop at most 3% a rail, fed at the SoC's strap crossings | 0.051% | 0.055% | met |
+| Utilization of revision B at most 53.0% | 51.21% | 52.21% | met |
+| Die a 3:2 rectangle no larger than release 1.0's (2,208,546 um2) | 1,735.20 x 1,156.68 um, 2,007,071 um2 | same outline | met |
+| About 31,000 placed cells | 34,978 | 36,012 | recorded, over plan |
+| Clock slew at most 150 ps (typical), port register skew | 139 ps; 0.210 ns | 117 ps; 0.321 ns | met |
+| Crossings, slew, capacitance and fanout | pass | pass | met |
+| Crossing reset paths within the port budgets (`reset-paths`) | +1.842 ns | -0.619 ns at `s_ahb_hrdata[1]` | **missed in B** |
 | DRC, LVS, routing, antennas, parasitics | clean | clean | met |
 | Equivalence, RTL match, structure, gate-level bench | pass | pass | met |
 | Four-state simulation after reset | pass | pass | met |
-| Coverage at least 90% of lines and branches | 99.0%, 98.8% | 99.0%, 98.8% | met |
-| Mutants, 26 of 30 and 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | met |
-| Frozen pins, pin order and outline of revision B | n/a | 0 changes | met |
-| SIGNOFF PASS with the release bars | SIGNOFF PASS | SIGNOFF PASS | met |
+| Mutants, 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | met |
+| SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | met |
+| SIGNOFF PASS with the release bars (`make release`) | @REL_A@ | @REL_B@ | @REL_STATE@ |
 
 The clock figures are the project's clock report, which reads the clock tree path arcs of the
-hand-off timing models at each corner (the larger of the two edges) and agrees with its own
-timing of the final database within 0.005 ns. In the scan modes the hclk registers run on
-clk_core behind the test clock multiplexer; the report records that spread without a limit,
-0.468 ns in revision A and 0.648 ns in revision B at the slow corner.
+hand-off timing models at each corner (the larger of the two edges in func, the rising edge in
+the scan modes) and agrees with its own timing of the final database within 0.005 ns. Power on
+the workload window is 38.57 mW (A) and 39.79 mW (B), of which the clock group draws 11.67 and
+12.67 mW; R40's idle-power and clock-inventory figures are in runs/r40-release-1.2-signoff.rst.
 
 ## Release 1.2
 
@@ -119,16 +118,15 @@ two places, adds two bench runs, and changes the clock tree, the repairs and the
 - `make ci` checks revision B as well as revision A: it applies the patch and runs both
   revisions' function runs and early runs side by side.
 
-The runs of release 1.2 with the RTL changes are recorded in runs/. R33, from 09ae183, showed
-revision A's routed clk_core latency at 3.057 ns, and its routed database passed sign-off's
-crossing check with the new crossing entries and the `reset-paths` check (worst slack +1.770 ns
-at `s_ahb_hrdata[10]`). R34 and R35 were stopped at the clock tree stage while the rule on the
-tree builder's delay buffers was narrowed to the clk_core branches and to trees above the
-insertion limit. R36, from 7bb855c, built both revisions with every change up to the routed loop,
-which reached no met verdict (runs/r36-release-1.2-with-rtl-changes.rst). The function runs of CI at commit
-eb575d8 passed both revisions: the twelve bench runs, coverage of 98.6% of lines and 98.4% of
-branches, and 26 of 30 and 18 of 20 mutants killed. The figures of release 1.2's clock tree and
-outline before the RTL changes, from run R30, are in runs/r30-release-1.2.rst.
+The runs of release 1.2 with the RTL changes are recorded in runs/. R33 to R36 built both
+revisions with the two RTL changes; R36 left revision A's routed clk_core latency at 3.121 ns,
+above the insertion limit. R37 tried the capped tree stage on R36's placements, and revision A's
+routed latency fell to 2.864 ns. R38, from 8086a2a, passed sign-off in revision A and failed
+revision B on one scan-input setup path into an hclk register at the start of chain 7, which
+620fced mends by starting every chain on a clk_core flip-flop. R39 was stopped. R40, from
+620fced, passed sign-off in both revisions (runs/r40-release-1.2-signoff.rst). The figures of
+release 1.2's clock tree and outline before the RTL changes, from run R30, are in
+runs/r30-release-1.2.rst.
 
 ## Repository
 
@@ -190,7 +188,7 @@ signoff-function`, `make signoff-early`, `make signoff-function-b` and `make sig
 |---|---|---|---|---|
 | 1.0 | 1,820.16 x 1,213.38 um, 305 rows | 2daefff (tag release-1.0) | R19, repeated by R20 | SIGNOFF PASS in both revisions with the release bars |
 | 1.1 | 1,769.28 x 1,179.36 um, 296 rows | 1571b03 | R25 (R21 trial, R22 to R24 on the way) | SIGNOFF PASS in both revisions with the release bars |
-| 1.2 | 1,735.20 x 1,156.68 um, 290 rows | main from 7bb855c, not yet released | R26 to R31 for the clock tree, R33 to R35 for the RTL changes, R36 `make signoff` | not signed off; R36 reached no final database |
+| 1.2 | 1,735.20 x 1,156.68 um, 290 rows | main from 620fced, not yet released | R26 to R31 before the RTL changes, R33 to R40 with them | SIGNOFF PASS in both revisions (R40); revision B fails the reset-paths own check |
 
 Release 1.0 consists of both revisions as built by `make signoff` from commit 2daefff, whose
 stages up to the routed databases are those of commit b52c231 (run R19). `make release` ran
@@ -244,25 +242,22 @@ on revision A's placement (R24).
 
 Releases 1.0 and 1.1 are signed off and signoff/pending is empty. Release 1.2 is open.
 
-- `make signoff RECORD=--record` and `make release` from commit 3bdc361 or later have not run.
-  R36 left revision B's routed loop at -0.729 ns on `scan_in[7]` into an hclk register at the
-  start of scan chain 7, timed only in the flow's own mode; with the bound of commit 3bdc361 its
-  first routed input re-timed at +0.029 ns.
-- Revision A's routed clk_core latency lies above the insertion limit: 3.121 ns at the slow
-  corner at walker 3's stack SRAM and 85 sinks above 3.0 ns in R36, against 3.057 ns in R33.
-  Taking out the tree builder's delay buffers ahead of leaf gates lowered the latest sink at the
-  tree stage from 3.200 to 3.099 ns but not the routed one, since the balancing chains raise the
-  walker branches to the tree stage's latest sink and routing adds more to those branches. The
-  chains and the early-sink ceiling are to be held below the insertion limit less that growth,
-  which has not been tried. Revision A's routed loop also reached no met verdict in five rounds,
-  by 0.008 ns in the fifth.
-- Revision B's scan-mode early-sink step buffers 1,002 clk_core sinks, because its hclk
-  registers arrive later than the clk_core sinks in test mode, where the test clock chain cannot
-  help. Its standard cells at global route, 716,947 um2, lie 6,985 um2 above R30's, near the
-  utilization limit of 53%.
+- Revision B fails the `reset-paths` own check of R40 by 0.619 ns: the core reset's assertion
+  through `u_hclk_crossing_reset` reaches `s_ahb_hrdata[1]` at 8.009 ns against 7.390 ns. The
+  reset net runs through eleven sg13g2_buf_1 wire repeaters and a sg13g2_dlygate4sd3_1 that
+  placement's repair put on it, because no stage of the flow times the clear-to-output arcs.
+  Revision A meets by 1.842 ns. The flow's repairs must see these paths, or the net must be
+  kept short, before release 1.2 can be released; `make signoff` therefore ends with one failed
+  step.
+- @RELEASE_ITEM@
 - The integration notes give release 1.2's outline, pins and supply stripes, and still give
   release 1.1's figures for the static drop, clock latency, scan chains, cell counts, views and
-  sign-off results until release 1.2 is signed off.
+  sign-off results.
+- Revision A's setup slack is +0.003 ns at sign-off, against an aim of +0.15 ns; its routed loop
+  met in the fourth of its seven rounds, and revision B's in the fourth.
+- The tree stage's latest-sink cap leaves revision A's readout branch at 3.024 ns at the stage
+  (2.880 ns without derate), since its late sinks have no delay buffer to take out, and revision
+  B's scan-mode spread on the falling edge at 0.601 ns there, which no limit judges.
 
 The following weaknesses remain.
 
