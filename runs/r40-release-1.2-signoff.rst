@@ -165,3 +165,14 @@ The flow times these paths nowhere, because static timing leaves the
 clear-to-output arcs out, so neither placement's repair nor the routed loop
 sees them. Revision A's net is shorter, and the same kind of path meets
 by 1.842 ns.
+
+6. Release bars
+===============
+
+``make release`` ran on R40's databases beside its own checks and took
+985 s. Both revisions passed sign-off with the release bars.
+
+.. code-block:: text
+
+   SIGNOFF PASS dormer_revb: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS dormer: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults

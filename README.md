@@ -23,7 +23,8 @@ domain's logic between its clock edges. `make signoff RECORD=--record` from a cl
 commit 620fced (run R40) ended in SIGNOFF PASS for both revisions. Of its own checks, revision B
 fails `reset-paths` by 0.619 ns: a core reset reaches `s_ahb_hrdata[1]` through the clear pins
 of the status crossing later than the output budget allows, on a path that the flow does not
-time. Release 1.2 is therefore not released. The table below gives R40's figures. Main no longer
+time. `make release` on the same databases also ended in SIGNOFF PASS for both revisions, but
+release 1.2 is not released while that miss stands. The table below gives R40's figures. Main no longer
 builds release 1.1; the section on releases names the commits that do.
 
 ## Targets and measured results, release 1.2
@@ -53,7 +54,7 @@ The figures are sign-off's and the own checks' on the final databases of run R40
 | Four-state simulation after reset | pass | pass | met |
 | Mutants, 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | met |
 | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | met |
-| SIGNOFF PASS with the release bars (`make release`) | @REL_A@ | @REL_B@ | @REL_STATE@ |
+| SIGNOFF PASS with the release bars (`make release`) | SIGNOFF PASS | SIGNOFF PASS | met |
 
 The clock figures are the project's clock report, which reads the clock tree path arcs of the
 hand-off timing models at each corner (the larger of the two edges in func, the rising edge in
@@ -249,7 +250,9 @@ Releases 1.0 and 1.1 are signed off and signoff/pending is empty. Release 1.2 is
   Revision A meets by 1.842 ns. The flow's repairs must see these paths, or the net must be
   kept short, before release 1.2 can be released; `make signoff` therefore ends with one failed
   step.
-- @RELEASE_ITEM@
+- `make release` on R40's databases ended in SIGNOFF PASS for both revisions with the release
+  bars (985 s). Release 1.2 is not released while the `reset-paths` miss above stands, and no
+  release tag marks it.
 - The integration notes give release 1.2's outline, pins and supply stripes, and still give
   release 1.1's figures for the static drop, clock latency, scan chains, cell counts, views and
   sign-off results.
