@@ -172,7 +172,8 @@ arcs, `reset-paths` on the views' slow-corner parasitics, `idle-power`, `clock-i
 the idle check's activity windows) and the pin
 comparison (`pin-compare`), and ends with a line
 `signoff: N passed, N failed`. The two revisions' views and own checks run side by side. It
-took 3 hours 11 minutes on 15 cores in R25 and 2 hours 3 minutes in R30.
+took 3 hours 11 minutes on 15 cores in R25, 2 hours 3 minutes in R30 and 2 hours 49 minutes
+in R40, whose flows took 1 hour 44 minutes while other runs shared the machine.
 `make release` then runs sign-off of both revisions with the release bars on the same
 databases; under those bars no item may stand in the pending list.
 
@@ -253,9 +254,8 @@ Releases 1.0 and 1.1 are signed off and signoff/pending is empty. Release 1.2 is
 - `make release` on R40's databases ended in SIGNOFF PASS for both revisions with the release
   bars (985 s). Release 1.2 is not released while the `reset-paths` miss above stands, and no
   release tag marks it.
-- The integration notes give release 1.2's outline, pins and supply stripes, and still give
-  release 1.1's figures for the static drop, clock latency, scan chains, cell counts, views and
-  sign-off results.
+- The integration notes give release 1.2's figures from R40 and state revision B's reset-path
+  miss; they describe databases that a mend of that path will change.
 - Revision A's setup slack is +0.003 ns at sign-off, against an aim of +0.15 ns; its routed loop
   met in the fourth of its seven rounds, and revision B's in the fourth.
 - The tree stage's latest-sink cap leaves revision A's readout branch at 3.024 ns at the stage
