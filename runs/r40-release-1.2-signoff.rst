@@ -142,11 +142,16 @@ without derate and without a driver at the clock port.
      - 0.527, 0.323, 0.221 ns
 
 Utilization read 51.21% in revision A and 52.21% in revision B against the
-limit of 53%. Scan shift passed eight chains of 831 to 832 flip-flops in
+limit of 53%. Idle power read 1.659 mW of 31.070 mW (5.3%) in revision A
+and 2.219 mW of 32.311 mW (6.9%) in revision B against the limit of 15%,
+and the clock inventory passed in both. Scan shift passed eight chains of 831 to 832 flip-flops in
 revision A and of 833 to 834 in revision B, and the four-state check passed
 in both.
 
-The ``reset-paths`` check passed revision A and failed revision B.
+The pin comparison found the two revisions identical, 245 pins with 299
+shapes. ``make signoff`` ended with ``signoff: 4 passed, 1 failed``, the
+failed step being the own checks, after 10,147 s, of which the flows took
+6,222 s. The ``reset-paths`` check passed revision A and failed revision B.
 
 .. code-block:: text
 

@@ -60,7 +60,8 @@ The clock figures are the project's clock report, which reads the clock tree pat
 hand-off timing models at each corner (the larger of the two edges in func, the rising edge in
 the scan modes) and agrees with its own timing of the final database within 0.005 ns. Power on
 the workload window is 38.57 mW (A) and 39.79 mW (B), of which the clock group draws 11.67 and
-12.67 mW; R40's idle-power and clock-inventory figures are in runs/r40-release-1.2-signoff.rst.
+12.67 mW. Idle power is 5.3% (1.659 of 31.070 mW) and 6.9% (2.219 of 32.311 mW) of the busy
+window's, against the limit of 15%, and the two revisions' pins are identical (245 pins).
 
 ## Release 1.2
 
