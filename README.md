@@ -265,6 +265,9 @@ Releases 1.0 and 1.1 are signed off and signoff/pending is empty. Release 1.2 is
 
 The following weaknesses remain.
 
+- flow/scan_stitch.tcl searches for the nearest flip-flop of a chain twice, for the chain's
+  end and for its start, with eight lines of the same shape; a shared procedure would serve
+  both, and is left for a change that is built and signed off again.
 - No test reaches the pass limit: with 1,024 passes no region can, so the `PASS_LIMIT` bit and
   counter report only a fault, and the mutant that holds that event's synchronizer at 0
   survives. The bench's stall watchdog of 40,000 cycles without a beat would also stop a region
