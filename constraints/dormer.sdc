@@ -258,3 +258,48 @@ if {$mode eq "flow"} {
   set_max_delay 16.0 -ignore_clock_latency -from $ahb_inputs -to [get_clocks clk_core]
   set_max_delay 16.0 -ignore_clock_latency -from $scan_inputs -to [get_clocks hclk]
 }
+
+# ----------------------------------------------------------------------------
+# Crossing reset assertion
+# ----------------------------------------------------------------------------
+
+# Each crossing half enters reset at an edge of its own clock, and its clear
+# reaches the read data, the bus responses, the interrupt and the core's copy
+# of CONTROL through the clear-to-output arcs of the crossing registers.
+# Static timing leaves those arcs out, so in R40 no repair saw revision B's
+# path from u_hclk_crossing_reset to s_ahb_hrdata, which missed by 0.619 ns.
+# The flow turns the arcs on for the registers that the two crossing reset
+# synchronizers clear and keeps them off elsewhere, where resets assert
+# asynchronously. Only test mode's reset bypass takes the reset ports to
+# these clear pins, and no mode times clear-to-output arcs from there.
+if {$mode eq "flow"} {
+  set crossing_clears  {}
+  set crossing_outputs {}
+  set other_registers  {}
+  foreach register [all_registers -edge_triggered] {
+    set clear  {}
+    set output {}
+    foreach pin [get_pins -of_objects $register] {
+      switch [get_property $pin lib_pin_name] {
+        RESET_B { set clear  $pin }
+        Q       { set output $pin }
+      }
+    }
+    if {$clear eq ""} continue
+    if {[regexp {^u_cdc_(config|status|events)\.} [get_full_name $register]]} {
+      lappend crossing_clears  $clear
+      lappend crossing_outputs $output
+    } else {
+      lappend other_registers $register
+    }
+  }
+  if {[llength $crossing_clears] == 0} {
+    error "dormer.sdc: no crossing register with a clear pin"
+  }
+
+  set ::sta_preset_clear_arcs_enabled 1
+  set_disable_timing -from RESET_B -to Q $other_registers
+  set_false_path -from [concat $core_reset $hreset_input] -through $crossing_clears -through $crossing_outputs
+  set_false_path -from [get_clocks clk_core] -through [get_pins u_hclk_crossing_reset.second_stage*/Q] \
+      -through $crossing_clears -through $crossing_outputs
+}

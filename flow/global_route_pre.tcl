@@ -18,3 +18,9 @@ global_connect
 # recovery at the end of the stage takes the mark off again.
 source [file join [file dirname [info script]] clock_nets.tcl]
 clock_nets_dont_touch 1
+
+# The stage reads the constraints that the clock tree stage wrote, and those
+# lack the Tcl setting that turns on the crossing registers' clear-to-output
+# arcs (constraints, crossing reset assertion). The stage's setup repair and
+# the area recovery must see those paths, so the setting is made again.
+set ::sta_preset_clear_arcs_enabled 1
