@@ -64,7 +64,8 @@ if {$mode in {flow func}} {
   set_clock_uncertainty -hold  0.05 [get_clocks clk_core]
 }
 
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$built} {
   set_propagated_clock [all_clocks]
 }
 
@@ -272,7 +273,10 @@ if {$mode eq "flow"} {
 # synchronizers clear and keeps them off elsewhere, where resets assert
 # asynchronously. Only test mode's reset bypass takes the reset ports to
 # these clear pins, and no mode times clear-to-output arcs from there.
-if {$mode eq "flow"} {
+# The floorplan stage reads these constraints before the scan replacement
+# makes new register instances, which would drop the pin exceptions, so the
+# arcs are timed from the clock tree stage on.
+if {$mode eq "flow" && $built} {
   set crossing_clears  {}
   set crossing_outputs {}
   set other_registers  {}
