@@ -1930,10 +1930,19 @@ target.
        at the black or white level, noise of sigma 1, eight scenes of which
        one is the low-noise case of the test cases
      - 2,645 to 3,062
+   * - low-noise scenes without saturated parts, 6 to 15 flat rectangles
+       or ellipses 8 to 86 pixels wide and 8 to 56 high at levels 20 to 239
+       on a background shaded by up to 40 levels across and 30 down, noise
+       of sigma 1, eight scenes
+     - 2,460 to 2,636
 
-Neither kind meets the target. The slowest of the low-noise scenes is the
-low-noise case, whose plateaus of gradient 0 need up to 12 descent passes
-(section 5.3), and it also falls short of the camera's rate.
+None of these kinds meets the target. The slowest of the low-noise scenes is
+the low-noise case, whose plateaus of gradient 0 need up to 12 descent passes
+(section 5.3), and it also falls short of the camera's rate. The scenes
+without saturated parts need 3 to 8 passes a region, and they take 2,731 to
+2,877 cycles a region with two walkers. The script ``tests/scene_cycles.py``
+generates them from seeds 1 to 8, runs the workload run on each with the
+reference model's labels, and stops if any label differs.
 
 So that a change of the schedule cannot pass unseen, the workload and
 directed runs also compare each region's cycles, from its first gradient

@@ -243,7 +243,8 @@ on revision A's placement (R24).
 
 ## Open items
 
-Releases 1.0 and 1.1 are signed off and signoff/pending is empty. Release 1.2 is open.
+Releases 1.0 and 1.1 are signed off. Release 1.2 is open, and signoff/pending holds one row,
+under the key `reset-paths`, for revision B's miss of that own check in R40.
 
 - Revision B fails the `reset-paths` own check of R40 by 0.619 ns: the core reset's assertion
   through `u_hclk_crossing_reset` reaches `s_ahb_hrdata[1]` at 8.009 ns against 7.390 ns. The
@@ -276,9 +277,12 @@ The following weaknesses remain.
 - The bench runs the rated clocks only, so the minimum reset length at a slow clock (design
   review, V3) rests on simulations outside the bench, and the bench's crossing wait of 24 `hclk`
   cycles is looser than the bound of specification 9.2 at the rated clocks.
-- On low-noise scenes a region takes 3,062 cycles on average (bench case low_noise), above the
-  target of 2,400 on the testbench images and above the camera's 2,976; two walkers miss the
-  target on the testbench images too (2,473 cycles).
+- Low-noise scenes take 2,460 to 3,062 cycles a region on average, above the target of 2,400 on
+  the testbench images (specification 15.5). Scenes with parts at the black or white level take
+  2,645 to 3,062 cycles, and the slowest of them, the bench case low_noise, is also above the
+  camera's 2,976. Scenes without saturated parts take 2,460 to 2,636 cycles (run R42, made by
+  tests/scene_cycles.py). Two walkers miss the target on the testbench images too (2,473
+  cycles).
 - The root gates' enables are not observable in scan test (design review, G4).
 - The region-cycle check of the bench compares with figures recorded from the present RTL.
 - The planned 31,000 placed cells are exceeded; the specification records the measured counts.
