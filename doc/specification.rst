@@ -1281,6 +1281,22 @@ is not checked for hold. The bound is shorter than both clock periods, so
 held data are stable before the synchronized request samples them. Every
 timing exception in the constraints carries its reason beside it.
 
+A crossing half enters reset at an edge of its own clock (section 9.1), and
+the clear pins of its registers pass the reset on to the read data, the bus
+responses, ``irq`` and the core's copy of ``CONTROL`` within the same cycle.
+These paths run through the registers' clear-to-output arcs, which static
+timing leaves out. From the clock tree stage on, the flow's mode turns those
+arcs on for the registers of the three crossings, so that the repairs of the
+tree stage, of global routing and of the routed loop time these paths against
+the port budgets and the clock periods. Every other register keeps its
+clear-to-output arc off, since its reset asserts asynchronously. Two kinds of
+path through the crossing registers' clear pins exist only in test mode and
+are left out of the flow's timing. They are the reset ports through the
+test-mode reset bypass, and ``clk_core`` launching ``u_hclk_crossing_reset``
+through the test clock multiplexer. The own check ``reset-paths`` times the
+paths from both crossing reset synchronizers on the final databases with the
+arcs turned on.
+
 12.5 Repair on the routed database
 ----------------------------------
 

@@ -70,7 +70,9 @@ was the comparison with recorded cycles, which these scenes do not have.
 
 The same bench, built for four walkers, gave 3,062 cycles a region on the
 low-noise case of the test cases, whose scene has parts at the black and
-the white level, as the specification records for that case.
+the white level, as the specification records for that case. On a copy of
+scene 1 whose expected labels had one bit changed in region 5, the script
+stopped with the bench's label mismatch at that beat.
 
 3. Conclusion
 =============
