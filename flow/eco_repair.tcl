@@ -58,12 +58,34 @@ puts "Walker loop before repair: [walker_loop_slack]"
 # Verdict of the round
 # ----------------------------------------------------------------------------
 
+# Pins over a slew or capacitance limit at any corner, worst first. The
+# violation count and the violator report pass over a miss of a fraction of
+# a femtofarad: in R41 revision A's loop met with
+# u_store.u_buffer_0.u_macro/A_DOUT[50] at 64.14 fF against 64 fF at the slow
+# corner, which sign-off failed. The pins are therefore read from the
+# verbose report by the sign of their slack.
+proc limit_violators {check} {
+  sta::redirect_string_begin
+  report_check_types $check -verbose -max_count 1000 -digits 5
+  set report [sta::redirect_string_end]
+
+  set pins     {}
+  set pin_name ""
+  foreach line [split $report \n] {
+    regexp {^Pin (\S+)} $line -> pin_name
+    if {[regexp {^Slack\s+(\S+)} $line -> slack] && $slack < 0.0} {
+      lappend pins $pin_name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 # The fanout count is left out: it crashed this session (CheckFanouts), and
 # the tree and the placement repair keep fanout, which routing does not change.
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
-set slew_misses [sta::max_slew_violation_count]
-set load_misses [sta::max_capacitance_violation_count]
+set slew_misses [llength [limit_violators -max_slew]]
+set load_misses [llength [limit_violators -max_capacitance]]
 
 # The constraints set no clock transition, so sign-off's clock slew limit
 # is read here at the register and SRAM clock pins, typical corner. In R30
@@ -212,12 +234,8 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 # a sg13g2_and2_1 at its limit of 0.30 pF. Each net that still misses
 # either limit gets a sg13g2_buf_8 beside its driver.
 foreach {check kind} {-max_slew slew -max_capacitance load} {
-  sta::redirect_string_begin
-  report_check_types $check -violators
-  set report [sta::redirect_string_end]
   set missing_nets [dict create]
-  foreach line [split $report \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  foreach pin_name [limit_violators $check] {
     set slash    [string last / $pin_name]
     set instance [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]
     set pin      [get_pins -quiet $instance/[string range $pin_name [expr {$slash + 1}] end]]

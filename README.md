@@ -243,8 +243,7 @@ on revision A's placement (R24).
 
 ## Open items
 
-Releases 1.0 and 1.1 are signed off. Release 1.2 is open, and signoff/pending holds one row,
-under the key `reset-paths`, for revision B's miss of that own check in R40.
+Releases 1.0 and 1.1 are signed off and signoff/pending is empty. Release 1.2 is open.
 
 - Revision B fails the `reset-paths` own check of R40 by 0.619 ns: the core reset's assertion
   through `u_hclk_crossing_reset` reaches `s_ahb_hrdata[1]` at 8.009 ns against 7.390 ns. The
