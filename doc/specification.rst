@@ -1322,6 +1322,13 @@ stages from placement on (section 12.6). The setup repair removes no buffer,
 because it would time the merged net without its wire and could take back an
 earlier round's drive or slew buffer or a hold cell at an SRAM input.
 
+A pin counts as over its slew or capacitance limit when its slack against
+the limit is negative at any corner, read from the timer's full report of
+each check. The timer's own violation count and its list of violators pass
+over a miss of a fraction of a femtofarad, such as an SRAM output at
+64.14 fF against its 64 fF limit at the slow corner in revision A of run
+R41, which sign-off failed.
+
 A round's input also meets only when every register and SRAM clock pin
 lies within 140 ps of slew at the typical corner, 10 ps inside sign-off's
 clock slew limit, which the constraints do not carry. Where a clock net has

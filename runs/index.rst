@@ -49,6 +49,7 @@ R37  8086a2a   clock tree      n/a       n/a       n/a        n/a       not run 
 R38  8086a2a   sign-off        +0.003    0.000     +0.045     0         0         rev. A PASS, 692,685 µm² at GRT; rev. B -0.525 (scan_in[7], func), FAIL
 R39  6415ac5   clock tree      n/a       n/a       n/a        n/a       not run   stopped; its func bound on scan inputs failed sign-off's sdc check
 R40  620fced   sign-off        +0.003    0.000     +0.045     0         0         PASS both; rev. B +0.029, 52.21%; reset-paths B -0.619
+R41  d9a33d4   sign-off        +0.011    0.000     +0.038     0         0         B PASS; A FAIL, SRAM output 64.14 fF; reset-paths met
 R42  4915f37   RTL bench       n/a       n/a       n/a        n/a       n/a       2,460 to 2,636 cycles a region, low noise
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
@@ -122,5 +123,8 @@ sign-off's constraint check, run on R38's databases, had failed that commit's bo
 R40 is ``make signoff`` from a clean clone of 620fced; its figures are sign-off's, its row gives
 revision A and revision B's setup and utilization, and revision B's own check of the crossing
 reset paths, which failed.
+R41 is ``make signoff`` from a clean clone of d9a33d4; its figures are sign-off's, its row gives
+revision A, which failed one capacitance item, and notes revision B's pass and the crossing reset
+paths, which met in both revisions.
 R42 ran the workload run of the bench on eight low-noise scenes without saturated parts, built for
 four and for two walkers; its row gives the four-walker range.

@@ -108,6 +108,13 @@ two places, adds two bench runs, and changes the clock tree, the repairs and the
   judges the scan modes. The stage measures every latency on both edges at three corners and
   stops on a sink more than 0.45 ns early (FLW 958) or a clk_core spread above 0.6 ns in func or
   on the rising edge in the scan modes (FLW 959).
+- From the clock tree stage on, the flow's own mode times the clear-to-output arcs of the
+  crossing registers, so that the repairs see the paths from the crossing reset synchronizers
+  through the clear pins to the read data, the responses, `irq` and the core's copy of
+  `CONTROL` (specification, section 12.4). Every other register keeps the arc off.
+- The routed loop counts a pin as over its slew or capacitance limit by the sign of its slack in
+  the timer's full report, since the timer's violation count passed over an SRAM output at
+  64.14 fF against 64 fF (R41).
 - The flow's own mode bounds the bus inputs into the hclk registers over clk_core, and the scan
   inputs into them over hclk, by the tester's cycle. The routed loop reads every clock pin at the typical corner against 140 ps
   and buffers the far pins of a net over it, and buffers a macro driver's net over its limit at
