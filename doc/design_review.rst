@@ -572,14 +572,15 @@ flow runs by their stage, and timing modes by their name in the constraints.
        clear-to-output arcs out, so neither the flow nor sign-off times
        those paths.
      - minor
-     - The project's ``reset-paths`` report times them with those arcs
-       turned on. The specification, section 9.1.
+     - From the clock tree stage on, the flow times those arcs for the
+       crossing registers, so its repairs see the paths, and the
+       project's ``reset-paths`` report times them on the final databases.
+       The specification, sections 9.1 and 12.4.
      - ``reset-paths``, one of the own checks of ``make signoff``, on the
-       final databases of run R40: revision A meets by 1.842 ns at
-       ``s_ahb_hrdata[10]``, and revision B misses by 0.619 ns at
-       ``s_ahb_hrdata[1]``, where the reset net runs through eleven wire
-       repeaters and a delay cell that placement's repair put on it. The
-       miss is open.
+       final databases of run R43: revision A meets by 1.838 ns at
+       ``s_ahb_hrdata[9]`` and revision B by 0.108 ns at
+       ``s_ahb_hrdata[1]``. Before the flow timed the arcs, revision B
+       missed by 0.619 ns in run R40.
    * - V7
      - The slowest region given for V1 was understated: a plateau of 714
        pixels in eleven two-row zigzags turns against the pass order at

@@ -8,47 +8,49 @@ The block is implemented flat in IHP SG13G2 at 120 MHz with ten single-port SRAM
 store buffers, four label banks and four walker stacks (`WALKERS` = 4). Revision B adds a
 programmable noise threshold and is built from a patch in eco/ in the same outline and pins.
 
-<img src="runs/r40-routed.png" width="480" alt="Routed revision A of release 1.2, run R40">
+<img src="runs/r43-routed.png" width="480" alt="Routed revision A of release 1.2, run R43">
 
-**Status: releases 1.0 and 1.1 signed off; release 1.2 passes sign-off in both revisions and
-fails one own check in revision B.** Release 1.0 is the release in the outline fixed at RTL
-freeze, 1,820.16 x 1,213.38 um, signed off by run R19 and repeated by R20 at commit 2daefff.
-Release 1.1 is a derivative in a smaller outline, 1,769.28 x 1,179.36 um, signed off by run R25
-from commit 1571b03; its figures are in runs/r25-release-1.1.rst.
+**Status: releases 1.0 and 1.1 signed off; release 1.2 passes sign-off, the release bars and
+every own check in both revisions (run R43), and waits for a run from a clean checkout.**
+Release 1.0 is the release in the outline fixed at RTL freeze, 1,820.16 x 1,213.38 um, signed
+off by run R19 and repeated by R20 at commit 2daefff. Release 1.1 is a derivative in a smaller
+outline, 1,769.28 x 1,179.36 um, signed off by run R25 from commit 1571b03; its figures are in
+runs/r25-release-1.1.rst.
 
 Release 1.2, on main, sizes the clock tree to its loads in a re-derived outline of 1,735.20 x
 1,156.68 um and mends two faults of the RTL that release 1.1 carries: plateaus without an exit
 were labeled in parts on low-noise images, and a reset of one clock domain reached the other
-domain's logic between its clock edges. `make signoff RECORD=--record` from a clean checkout of
-commit 620fced (run R40) ended in SIGNOFF PASS for both revisions. Of its own checks, revision B
-fails `reset-paths` by 0.619 ns: a core reset reaches `s_ahb_hrdata[1]` through the clear pins
-of the status crossing later than the output budget allows, on a path that the flow does not
-time. `make release` on the same databases also ended in SIGNOFF PASS for both revisions, but
-release 1.2 is not released while that miss stands. The table below gives R40's figures. Main no longer
-builds release 1.1; the section on releases names the commits that do.
+domain's logic between its clock edges. `make signoff RECORD=--record` of commit 13fef91 (run
+R43) ended in SIGNOFF PASS for both revisions, and every own check passed, the crossing reset
+paths included. `make release` on the same databases ended in SIGNOFF PASS for both revisions.
+R43 ran in a copy of the folder of run R41, a clean checkout of commit d9a33d4. The stages up
+to detailed routing have the same inputs at both commits and were kept, so R43 rebuilt the
+routed loop and every later step. A `make signoff` of 13fef91 or later from a clean checkout has
+not been run, and release 1.2 is not released until one has passed. The table below gives R43's
+figures. Main no longer builds release 1.1; the section on releases names the commits that do.
 
 ## Targets and measured results, release 1.2
 
-The figures are sign-off's and the own checks' on the final databases of run R40 (commit
-620fced).
+The figures are sign-off's and the own checks' on the final databases of run R43 (commit
+13fef91).
 
 | Target (specification) | Revision A | Revision B | State |
 |---|---|---|---|
-| clk_core 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup +0.003 ns | +0.029 ns | met |
+| clk_core 120 MHz, slow corner, 5% OCV, 250 ps uncertainty | setup +0.006 ns | +0.091 ns | met |
 | hclk 100 MHz | met | met | met |
-| Hold at the slow, typical and fast corners, every mode | +0.045 ns | +0.042 ns | met |
+| Hold at the slow, typical and fast corners, every mode | +0.038 ns | +0.035 ns | met |
 | Scan shift at 50 MHz, eight balanced chains | 8 chains of 831 to 832, shift passes | 8 chains of 833 to 834, shift passes | met |
-| clk_core insertion delay at most 3.0 ns, every corner, on the models' arcs | 2.822 ns slow, 1.763 typical, 1.168 fast | 2.760 ns slow, 1.744, 1.160 | met |
-| clk_core skew at most 0.6 ns, every corner, on the models' arcs | 0.511 ns slow, 0.316 typical, 0.203 fast | 0.548 ns slow, 0.346, 0.229 | met |
-| clk_core spread at most 0.6 ns in the scan modes, hclk registers included | 0.511 ns slow | 0.527 ns slow | met |
+| clk_core insertion delay at most 3.0 ns, every corner, on the models' arcs | 2.800 ns slow, 1.753 typical, 1.163 fast | 2.757 ns slow, 1.742, 1.162 | met |
+| clk_core skew at most 0.6 ns, every corner, on the models' arcs | 0.489 ns slow, 0.303 typical, 0.196 fast | 0.541 ns slow, 0.341, 0.228 | met |
+| clk_core spread at most 0.6 ns in the scan modes, hclk registers included | 0.489 ns slow | 0.524 ns slow | met |
 | Region cycles at most 2,400 on the testbench images | 2,231 | 2,231 (delta 0) | met |
-| Static IR drop at most 3% a rail, fed at the SoC's strap crossings | 0.051% | 0.055% | met |
-| Utilization of revision B at most 53.0% | 51.21% | 52.21% | met |
+| Static IR drop at most 3% a rail, fed at the SoC's strap crossings | 0.050% | 0.053% | met |
+| Utilization of revision B at most 53.0% | 51.22% | 52.26% | met |
 | Die a 3:2 rectangle no larger than release 1.0's (2,208,546 um2) | 1,735.20 x 1,156.68 um, 2,007,071 um2 | same outline | met |
-| About 31,000 placed cells | 34,978 | 36,012 | recorded, over plan |
-| Clock slew at most 150 ps (typical), port register skew | 139 ps; 0.210 ns | 117 ps; 0.321 ns | met |
+| About 31,000 placed cells | 34,995 | 36,048 | recorded, over plan |
+| Clock slew at most 150 ps (typical), port register skew | 126 ps; 0.181 ns | 128 ps; 0.301 ns | met |
 | Crossings, slew, capacitance and fanout | pass | pass | met |
-| Crossing reset paths within the port budgets (`reset-paths`) | +1.842 ns | -0.619 ns at `s_ahb_hrdata[1]` | **missed in B** |
+| Crossing reset paths within the port budgets (`reset-paths`) | +1.838 ns | +0.108 ns | met |
 | DRC, LVS, routing, antennas, parasitics | clean | clean | met |
 | Equivalence, RTL match, structure, gate-level bench | pass | pass | met |
 | Four-state simulation after reset | pass | pass | met |
@@ -59,8 +61,8 @@ The figures are sign-off's and the own checks' on the final databases of run R40
 The clock figures are the project's clock report, which reads the clock tree path arcs of the
 hand-off timing models at each corner (the larger of the two edges in func, the rising edge in
 the scan modes) and agrees with its own timing of the final database within 0.005 ns. Power on
-the workload window is 38.57 mW (A) and 39.79 mW (B), of which the clock group draws 11.67 and
-12.67 mW. Idle power is 5.3% (1.659 of 31.070 mW) and 6.9% (2.219 of 32.311 mW) of the busy
+the workload window is 38.57 mW (A) and 39.76 mW (B), of which the clock group draws 11.68 and
+12.64 mW. Idle power is 5.3% (1.645 of 31.071 mW) and 6.8% (2.210 of 32.278 mW) of the busy
 window's, against the limit of 15%, and the two revisions' pins are identical (245 pins).
 
 ## Release 1.2
@@ -133,7 +135,12 @@ above the insertion limit. R37 tried the capped tree stage on R36's placements, 
 routed latency fell to 2.864 ns. R38, from 8086a2a, passed sign-off in revision A and failed
 revision B on one scan-input setup path into an hclk register at the start of chain 7, which
 620fced mends by starting every chain on a clk_core flip-flop. R39 was stopped. R40, from
-620fced, passed sign-off in both revisions (runs/r40-release-1.2-signoff.rst). The figures of
+620fced, passed sign-off in both revisions and failed revision B's crossing reset paths by
+0.619 ns. R41, from d9a33d4, whose flow times those paths, met them in both revisions, passed
+sign-off in revision B and failed one SRAM output capacitance in revision A, which 13fef91
+mends. R43, from 13fef91 on R41's routed databases, passed sign-off, the release bars and every
+own check in both revisions (runs/r43-release-1.2-signoff.rst). R42 measured the region cycles
+of low-noise scenes without saturated parts. The figures of
 release 1.2's clock tree and outline before the RTL changes, from run R30, are in
 runs/r30-release-1.2.rst.
 
@@ -169,7 +176,7 @@ lock,design,bench,coverage,mutants` on its configuration (signoff/dormer.toml or
 signoff/dormer_revb.toml), and the other runs the flow through global placement with the
 floorplan check, followed by `signoff run --early` on the placed database. The run uses 12 cores,
 set by CI_FLOW_CORES, CI_FUNCTION_CORES and CI_EARLY_CORES, ends with a line `ci: N passed, N
-failed`, and took 14 minutes on 15 cores at commit fb1390a.
+failed`, and took 13 minutes on 15 cores at commit 6ab8d9e.
 
 `make signoff` builds both revisions from synthesis to GDS side by side (build/flow and
 build/flow-revb), checks the committed feed points against each final database's grid
@@ -180,8 +187,9 @@ arcs, `reset-paths` on the views' slow-corner parasitics, `idle-power`, `clock-i
 the idle check's activity windows) and the pin
 comparison (`pin-compare`), and ends with a line
 `signoff: N passed, N failed`. The two revisions' views and own checks run side by side. It
-took 3 hours 11 minutes on 15 cores in R25, 2 hours 3 minutes in R30 and 2 hours 49 minutes
-in R40, whose flows took 1 hour 44 minutes while other runs shared the machine.
+took 3 hours 11 minutes on 15 cores in R25, 2 hours 3 minutes in R30, 2 hours 49 minutes in
+R40 and 3 hours 2 minutes in R41, whose flows took 1 hour 56 minutes while other runs shared
+the machine.
 `make release` then runs sign-off of both revisions with the release bars on the same
 databases; under those bars no item may stand in the pending list.
 
@@ -198,7 +206,7 @@ signoff-function`, `make signoff-early`, `make signoff-function-b` and `make sig
 |---|---|---|---|---|
 | 1.0 | 1,820.16 x 1,213.38 um, 305 rows | 2daefff (tag release-1.0) | R19, repeated by R20 | SIGNOFF PASS in both revisions with the release bars |
 | 1.1 | 1,769.28 x 1,179.36 um, 296 rows | 1571b03 | R25 (R21 trial, R22 to R24 on the way) | SIGNOFF PASS in both revisions with the release bars |
-| 1.2 | 1,735.20 x 1,156.68 um, 290 rows | main from 620fced, not yet released | R26 to R31 before the RTL changes, R33 to R40 with them | SIGNOFF PASS in both revisions (R40); revision B fails the reset-paths own check |
+| 1.2 | 1,735.20 x 1,156.68 um, 290 rows | main from 13fef91, not yet released | R26 to R31 before the RTL changes, R33 to R43 with them | SIGNOFF PASS in both revisions with the release bars (R43, on R41's routed databases); a clean-checkout run is open |
 
 Release 1.0 consists of both revisions as built by `make signoff` from commit 2daefff, whose
 stages up to the routed databases are those of commit b52c231 (run R19). `make release` ran
@@ -252,20 +260,13 @@ on revision A's placement (R24).
 
 Releases 1.0 and 1.1 are signed off and signoff/pending is empty. Release 1.2 is open.
 
-- Revision B fails the `reset-paths` own check of R40 by 0.619 ns: the core reset's assertion
-  through `u_hclk_crossing_reset` reaches `s_ahb_hrdata[1]` at 8.009 ns against 7.390 ns. The
-  reset net runs through eleven sg13g2_buf_1 wire repeaters and a sg13g2_dlygate4sd3_1 that
-  placement's repair put on it, because no stage of the flow times the clear-to-output arcs.
-  Revision A meets by 1.842 ns. The flow's repairs must see these paths, or the net must be
-  kept short, before release 1.2 can be released; `make signoff` therefore ends with one failed
-  step.
-- `make release` on R40's databases ended in SIGNOFF PASS for both revisions with the release
-  bars (985 s). Release 1.2 is not released while the `reset-paths` miss above stands, and no
-  release tag marks it.
-- The integration notes give release 1.2's figures from R40 and state revision B's reset-path
-  miss; they describe databases that a mend of that path will change.
-- Revision A's setup slack is +0.003 ns at sign-off, against an aim of +0.15 ns; its routed loop
-  met in the fourth of its seven rounds, and revision B's in the fourth.
+- Release 1.2 waits for `make signoff` and `make release` of 13fef91 or later from a clean
+  checkout. R43 kept the stages up to detailed routing from R41, whose inputs equal those of
+  13fef91, and the flow repeats a stage exactly with its thread count pinned (R38 and R40 gave
+  equal revision A stages), but no clean run has confirmed it. No release tag marks release 1.2.
+- Revision A's setup slack is +0.006 ns at sign-off, against an aim of +0.15 ns; its routed loop
+  met in the fourth of its seven rounds, and revision B's (+0.091 ns) in the second. Revision
+  B's crossing reset path to `s_ahb_hrdata[1]` meets the output budget by 0.108 ns.
 - The tree stage's latest-sink cap leaves revision A's readout branch at 3.024 ns at the stage
   (2.880 ns without derate), since its late sinks have no delay buffer to take out, and revision
   B's scan-mode spread on the falling edge at 0.601 ns there, which no limit judges.
@@ -275,6 +276,9 @@ The following weaknesses remain.
 - flow/scan_stitch.tcl searches for the nearest flip-flop of a chain twice, for the chain's
   end and for its start, with eight lines of the same shape; a shared procedure would serve
   both, and is left for a change that is built and signed off again.
+- The flow picks the registers whose clear-to-output arcs it times by their instance names, those
+  of the three crossings. A register that a crossing reset clears elsewhere would be timed only
+  by the own check `reset-paths`, which follows the synchronizers' fanout.
 - No test reaches the pass limit: with 1,024 passes no region can, so the `PASS_LIMIT` bit and
   counter report only a fault, and the mutant that holds that event's synchronizer at 0
   survives. The bench's stall watchdog of 40,000 cycles without a beat would also stop a region
