@@ -21,11 +21,10 @@ and the routed clock pins to tighter slew, and its RTL differs from that of
 the earlier releases in two places. The descent's pass limit is 1,024
 passes (specification, section 5.3), and each half of the crossings enters
 and leaves reset on its own clock, as section 4 gives (specification,
-sections 9.1 to 9.3). Release 1.2 passes sign-off in both revisions in run
-R40, and revision B misses one of the project's own checks there (section
-10), so release 1.2 is not yet released. These notes describe release 1.2,
-and their figures come from run R40, its final databases and the hand-off
-views that it built. Section 10 gives
+sections 9.1 to 9.3). Release 1.2 passes sign-off in both revisions in
+run R43 and is released once a run from a clean checkout has confirmed it.
+These notes describe release 1.2, and their figures come from run R43, its
+final databases and the hand-off views that it built. Section 10 gives
 the sign-off results of release 1.2 and what remains open.
 
 =====================
@@ -41,7 +40,7 @@ SRAM placement inside the outline are given in the specification, sections
 Every signal pin is a rectangle on the outline's edge, on a routing track,
 0.20 µm wide and reaching 0.72 µm into the block. Within its span each group
 is placed in name order at an even pitch. The following table gives the pins
-as the final databases of run R40 place them in both revisions, with the
+as the final databases of run R43 place them in both revisions, with the
 span that each group takes along its edge, counted from the south-west
 corner. The pin places
 follow from the outline and the macros alone, so every database of release
@@ -184,7 +183,7 @@ SRAMs. Inside the block the SRAM pins ``VDD!`` and ``VDDARRAY!`` are joined to
 ``VDD`` and ``VSS!`` to ``VSS``, so the SoC brings no separate array supply.
 The supply pins are the block's vertical TopMetal1 stripes, which run over
 the height of the core with ``VDD`` and ``VSS`` alternating. The following
-table gives them as the final databases of run R40 hold them in both
+table gives them as the final databases of run R43 hold them in both
 revisions.
 
 .. list-table:: Supply pins
@@ -222,7 +221,7 @@ grid by ``make ir-sources`` into the sign-off configuration of both
 revisions and committed with the outline. Before each sign-off run,
 ``make signoff`` and ``make release`` generate them again from the final
 database and fail when they differ from the committed points. The final
-databases of both revisions of run R40 give the committed points unchanged.
+databases of both revisions of run R43 give the committed points unchanged.
 
 .. list-table:: SoC straps assumed by the drop analysis
    :header-rows: 1
@@ -263,11 +262,11 @@ block's grid add, and the block takes the whole limit as its share, from the
 strap crossings to its cells and SRAM supply pins. The drop of the SoC's
 grid, from the supply pads to the straps over the block, is not part of that
 share and must be budgeted at the SoC level on top of it. The drops that
-sign-off measured in run R40, fed at the crossings of release 1.2, are given
+sign-off measured in run R43, fed at the crossings of release 1.2, are given
 below. They do not include the drop inside the SRAMs, whose own grids the
 analysis does not see.
 
-.. list-table:: Static drop, run R40
+.. list-table:: Static drop, run R43
    :header-rows: 1
    :widths: 40 30 30
 
@@ -275,11 +274,11 @@ analysis does not see.
      - ``VDD``
      - ``VSS``
    * - A
-     - 0.051%
-     - 0.048%
+     - 0.043%
+     - 0.050%
    * - B
-     - 0.055%
-     - 0.047%
+     - 0.053%
+     - 0.048%
 
 ==========
 3. Clocks
@@ -329,13 +328,13 @@ fabric's registers against the ``hclk`` reference arrival, at each corner.
 The following tables give the latencies inside the block, counted from an
 ideal edge at the clock pin, without the driver that sign-off assumes. The
 earliest and latest sink arrivals of each edge are the minimum and maximum
-clock tree path arcs of the timing models that run R40 built from its final
+clock tree path arcs of the timing models that run R43 built from its final
 databases (section 9). The reference arrival is sign-off's clock arrival at
 the reference register of the constraint files, less the share of the
 assumed driver, which is the difference between sign-off's latest arrival of
 that clock and the model's latest rising arc at the same corner.
 
-.. list-table:: Latency of ``clk_core`` inside the block, run R40
+.. list-table:: Latency of ``clk_core`` inside the block, run R43
    :header-rows: 1
    :widths: 12 12 16 16 16 16 12
 
@@ -349,47 +348,47 @@ that clock and the model's latest rising arc at the same corner.
    * - A
      - slow
      - 2.311 ns
-     - 2.272 ns
-     - 2.822 ns
-     - 2.779 ns
-     - 2.506 ns
+     - 2.300 ns
+     - 2.800 ns
+     - 2.784 ns
+     - 2.516 ns
    * - A
      - typical
-     - 1.447 ns
-     - 1.433 ns
-     - 1.763 ns
-     - 1.745 ns
-     - 1.573 ns
+     - 1.446 ns
+     - 1.451 ns
+     - 1.749 ns
+     - 1.753 ns
+     - 1.578 ns
    * - A
      - fast
+     - 0.974 ns
      - 0.967 ns
-     - 0.955 ns
-     - 1.168 ns
      - 1.157 ns
-     - 1.046 ns
+     - 1.163 ns
+     - 1.050 ns
    * - B
      - slow
-     - 2.225 ns
-     - 2.213 ns
-     - 2.752 ns
-     - 2.760 ns
-     - 2.413 ns
+     - 2.222 ns
+     - 2.216 ns
+     - 2.746 ns
+     - 2.757 ns
+     - 2.411 ns
    * - B
      - typical
-     - 1.396 ns
-     - 1.398 ns
-     - 1.717 ns
-     - 1.744 ns
-     - 1.515 ns
+     - 1.395 ns
+     - 1.402 ns
+     - 1.714 ns
+     - 1.742 ns
+     - 1.514 ns
    * - B
      - fast
-     - 0.943 ns
-     - 0.932 ns
+     - 0.944 ns
+     - 0.934 ns
      - 1.153 ns
-     - 1.160 ns
-     - 1.010 ns
+     - 1.162 ns
+     - 1.011 ns
 
-.. list-table:: Latency of ``hclk`` inside the block, run R40
+.. list-table:: Latency of ``hclk`` inside the block, run R43
    :header-rows: 1
    :widths: 12 12 16 16 16 16 12
 
@@ -402,54 +401,54 @@ that clock and the model's latest rising arc at the same corner.
      - Reference
    * - A
      - slow
-     - 1.187 ns
-     - 1.218 ns
-     - 1.263 ns
-     - 1.374 ns
-     - 1.211 ns
+     - 1.183 ns
+     - 1.215 ns
+     - 1.261 ns
+     - 1.371 ns
+     - 1.206 ns
    * - A
      - typical
-     - 0.753 ns
-     - 0.776 ns
-     - 0.795 ns
-     - 0.876 ns
-     - 0.769 ns
+     - 0.751 ns
+     - 0.774 ns
+     - 0.794 ns
+     - 0.874 ns
+     - 0.766 ns
    * - A
      - fast
-     - 0.506 ns
-     - 0.516 ns
-     - 0.539 ns
-     - 0.581 ns
+     - 0.505 ns
      - 0.515 ns
+     - 0.538 ns
+     - 0.580 ns
+     - 0.514 ns
    * - B
      - slow
-     - 1.969 ns
-     - 2.002 ns
-     - 2.393 ns
-     - 2.532 ns
-     - 2.073 ns
+     - 1.951 ns
+     - 2.017 ns
+     - 2.351 ns
+     - 2.492 ns
+     - 2.041 ns
    * - B
      - typical
-     - 1.237 ns
-     - 1.267 ns
-     - 1.510 ns
-     - 1.621 ns
-     - 1.303 ns
+     - 1.226 ns
+     - 1.269 ns
+     - 1.479 ns
+     - 1.589 ns
+     - 1.281 ns
    * - B
      - fast
-     - 0.824 ns
-     - 0.839 ns
-     - 1.025 ns
-     - 1.085 ns
-     - 0.872 ns
+     - 0.820 ns
+     - 0.836 ns
+     - 1.000 ns
+     - 1.060 ns
+     - 0.854 ns
 
 The latencies of the earlier releases differ, since their trees were built
 in other outlines. The latest rising ``clk_core`` arcs at the slow corner
 were 2.674 ns in revision A and 2.908 ns in revision B in release 1.0
 (run R19), and 2.581 ns and 2.711 ns in release 1.1 (run R25). At the slow
-corner the ``clk_core`` reference arrival of release 1.2 lies 0.174 ns later
-in revision A and 0.080 ns earlier in revision B than release 1.1's, and the
-``hclk`` reference arrival 0.069 ns and 0.710 ns later, so an SoC that takes
+corner the ``clk_core`` reference arrival of release 1.2 lies 0.184 ns later
+in revision A and 0.082 ns earlier in revision B than release 1.1's, and the
+``hclk`` reference arrival 0.064 ns and 0.678 ns later, so an SoC that takes
 release 1.2 in place of release 1.1 must balance both clock trees again to
 the tables above.
 
@@ -467,7 +466,7 @@ domain from ``clk_core``, and ``hclk`` is not used (section 6). Ahead of the
 multiplexer's ``clk_core`` input, clock buffers are added one at a time
 while each narrows the spread of the scan modes, with the ``hclk`` registers
 included (specification, section 12.3). Where the ``hclk`` registers are
-already the latest sinks in test mode, the chain stays empty. In run R40 the
+already the latest sinks in test mode, the chain stays empty. In run R43 the
 chain holds four ``sg13g2_buf_2`` buffers in revision A and is empty in
 revision B. In ``func`` the multiplexer selects ``hclk``, so the chain
 delays no functional clock.
@@ -625,13 +624,13 @@ crossing bound of the specification, section 12.4, and the scan input
 budget of section 5 leaves too little of that bound for the path to meet
 it. The reset at the end keeps every ``scan_out`` pin known from reset on
 in functional mode, and the pin changes only with ``clk_core``, against
-which its budget counts. In the final databases of run R40 the first and
+which its budget counts. In the final databases of run R43 the first and
 the last flip-flop of every chain are ``clk_core`` flip-flops in both
-revisions. The chains of run R40 hold the flip-flops given in the following
+revisions. The chains of run R43 hold the flip-flops given in the following
 table, and a full load or unload takes as many ``clk_core`` cycles as the
 longest chain.
 
-.. list-table:: Scan chains, run R40
+.. list-table:: Scan chains, run R43
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -742,12 +741,12 @@ constraints. They differ as the following table gives.
    * - Name at sign-off
      - ``dormer``
      - ``dormer_revb``
-   * - Placed cells, run R40
-     - 34,978
-     - 36,012
-   * - Utilization, run R40
-     - 51.21%
-     - 52.21%
+   * - Placed cells, run R43
+     - 34,995
+     - 36,048
+   * - Utilization, run R43
+     - 51.22%
+     - 52.26%
 
 =================
 9. Hand-off views
@@ -823,7 +822,7 @@ is scaled from it, as sign-off scales it.
      - ``fast_1p32V_m55C``
      - 0.88 of nominal
 
-The views of both revisions were built from the final databases of run R40.
+The views of both revisions were built from the final databases of run R43.
 The views of run R17, written by the same scripts, were timed in the
 stand-alone timing tool from ``dormer.v``, the parasitics and the constraint
 files alone, and setup of ``func`` at the slow corner came out as sign-off
@@ -868,7 +867,7 @@ those of later runs.
 
 The clock pins carry the block's earliest and latest insertion delay as
 clock tree path arcs (section 3), and setup, hold and clock-to-output arcs
-count from the clock pins. Every model of run R40 carries the minimum and
+count from the clock pins. Every model of run R43 carries the minimum and
 maximum arc of both edges on ``clk_core`` and on ``hclk``. The capacitance
 of each output pin is that of the block's own wire on the output's net,
 which a timing tool adds to the SoC's load. Counted so, the clock-to-output
@@ -903,8 +902,9 @@ same.
 
 The abstract carries no antenna figures, so the SoC's antenna check does not
 see the gates behind the block's inputs. Inside the block every used input
-but ``hclk`` drives one buffer or hold delay cell, ``hclk`` drives the test
-clock multiplexer, and some inputs also drive a diode.
+but ``hclk`` drives one buffer or hold delay cell, and some inputs also drive
+a diode. ``hclk`` drives the test clock multiplexer, in revision B through
+one long-wire repeater of the clock tree (``sg13g2_buf_8``).
 
 ``make handoff`` checks the abstract against the pins and the die of the
 final layout (``make abstract-check``). It fails unless every pin of the
@@ -912,8 +912,8 @@ layout is in the abstract with the same direction, use, layer and rectangles
 and no other pin is, the size matches the die, the supply pins are TopMetal1
 stripes, every signal pin reaches the outline's edge, each of Metal1 to
 TopMetal1 is obstructed over the outline and nothing lies on TopMetal2. The
-abstracts of both revisions of runs R19, R25 and R40 passed, those of
-run R40 with 243 signal pins and 2 supply pins of 56 TopMetal1 stripes. On
+abstracts of both revisions of runs R19, R25 and R43 passed, those of
+run R43 with 243 signal pins and 2 supply pins of 56 TopMetal1 stripes. On
 the abstracts of run R17 the check failed on copies without supply pins,
 with the TopMetal1 obstruction moved to TopMetal2 and with ``clk_core``
 moved by one track.
@@ -931,11 +931,11 @@ section 2 although the obstruction covers the stripes.
 ``build/handoff/dormer.lef`` and ``build/handoff-revb/dormer.lef``. It
 reports every pin whose name, direction, use, layer or rectangles differ,
 and any difference of the outline, and it fails on any difference. The
-abstracts of the two revisions in run R40 were identical, with 245 pins and
+abstracts of the two revisions in run R43 were identical, with 245 pins and
 299 shapes, 243 signal pins and the 56 TopMetal1 stripes of the two supply
 pins. Release 1.0's abstracts of run R19 had 302 shapes and release 1.1's of
 run R25 had 300, since their wider cores held 59 and 57 stripes. In runs
-R19, R25 and R40 sign-off's frozen check of revision B against revision A
+R19, R25 and R43 sign-off's frozen check of revision B against revision A
 found no change of pins, pin order or outline. A copy of revision A's
 abstract with ``clk_core`` moved by one track failed the comparison.
 
@@ -943,7 +943,7 @@ abstract with ``clk_core`` moved by one track failed the comparison.
 10. Sign-off and open items
 =============================
 
-Releases 1.0 and 1.1 are signed off in both revisions. In run R40 the
+Releases 1.0 and 1.1 are signed off in both revisions. In run R43 the
 sign-off step of ``make signoff`` ended with SIGNOFF PASS in both revisions
 of release 1.2, revision A with 28 checks passed and revision B with 29,
 because its frozen check against revision A also applies. ``make release``
@@ -953,21 +953,26 @@ SIGNOFF PASS with 30. DRC, LVS, routing, antennas, parasitics, equivalence,
 the gate-level bench, coverage, mutants, crossings, slew, capacitance,
 fanout and the static drop of section 2 pass in both, and the pins of both
 are identical (section 9.5). The project's own scan, four-state,
-utilization, clock, idle-power and clock inventory checks pass in both. Its
-reset-path check passes in revision A, with 1.842 ns to spare at
-``s_ahb_hrdata[10]``, and fails in revision B: a core reset asserted by
-``u_hclk_crossing_reset`` clears ``u_cdc_status.destination_data[51]``,
-which then reaches ``s_ahb_hrdata[1]`` 0.619 ns after the 4.5 ns output
-budget of section 5 allows. Until that is mended, revision B's
-``s_ahb_hrdata`` may change within the budget's window in the ``hclk``
-cycle in which a core reset takes effect. Release 1.0 passed the same way in runs R19 and R20, and
-release 1.1 in run R25.
+utilization, clock, reset-path, idle-power and clock inventory checks pass
+in both. The reset-path check times the paths from both crossing reset
+synchronizers through the clear pins of the crossing registers
+(specification, section 12.4), and its worst paths run from
+``u_hclk_crossing_reset`` to ``s_ahb_hrdata[9]`` in revision A and to
+``s_ahb_hrdata[1]`` in revision B. They meet the 4.5 ns output budget of
+section 5 with 1.838 ns and 0.108 ns to spare. Release 1.0 passed the same
+way in runs R19 and R20, and release 1.1 in run R25.
+
+Run R43 kept the stages up to detailed routing of run R41, a clean checkout
+of an earlier commit whose inputs to those stages are the same, and rebuilt
+the routed repair and every later step. A run of the present commit from a
+clean checkout has not been made, and release 1.2 is not released until one
+has passed.
 
 The following table gives the sign-off figures that the other sections do not
 give, with their limits. Timing is in ``func`` at the slow corner unless the
 row names another mode or corner.
 
-.. list-table:: Sign-off results, run R40
+.. list-table:: Sign-off results, run R43
    :header-rows: 1
    :widths: 34 24 24 18
 
@@ -976,58 +981,58 @@ row names another mode or corner.
      - Revision B
      - Limit
    * - Setup of ``clk_core``
-     - +0.003 ns
-     - +0.029 ns
+     - +0.006 ns
+     - +0.091 ns
      - at least 0
    * - Hold, worst of all modes, fast corner
-     - +0.045 ns
-     - +0.042 ns
+     - +0.038 ns
+     - +0.035 ns
      - at least 0
    * - Output hold, ``scan_shift`` and ``scan_capture``, fast corner
-     - +0.150 ns
-     - +0.155 ns
+     - +0.139 ns
+     - +0.159 ns
      - at least 0
    * - Port register skew, worst clock
-     - 0.209 ns (``clk_core``)
-     - 0.321 ns (``hclk``)
+     - 0.180 ns (``clk_core``)
+     - 0.301 ns (``hclk``)
      - at most 0.5 ns
    * - Port register skew of ``clk_core``, ``scan_shift`` and
        ``scan_capture``
-     - 0.210 ns
-     - 0.317 ns
+     - 0.181 ns
+     - 0.287 ns
      - at most 0.6 ns
    * - Clock slew, typical corner
-     - 139 ps
-     - 117 ps
+     - 126 ps
+     - 128 ps
      - at most 150 ps
    * - ``clk_core`` insertion delay, slow, typical and fast corners
-     - 2.822, 1.763 and 1.168 ns
-     - 2.760, 1.744 and 1.160 ns
+     - 2.800, 1.753 and 1.163 ns
+     - 2.757, 1.742 and 1.162 ns
      - at most 3.0 ns
    * - ``clk_core`` skew, slow, typical and fast corners
-     - 0.511, 0.316 and 0.203 ns
-     - 0.548, 0.346 and 0.229 ns
+     - 0.489, 0.303 and 0.196 ns
+     - 0.541, 0.341 and 0.228 ns
      - at most 0.6 ns
    * - ``clk_core`` spread in the scan modes, ``hclk`` registers
        included, slow, typical and fast corners
-     - 0.511, 0.316 and 0.201 ns
-     - 0.527, 0.323 and 0.221 ns
+     - 0.489, 0.302 and 0.184 ns
+     - 0.524, 0.319 and 0.210 ns
      - at most 0.6 ns
    * - Idle standard-cell power against the sustained workload's
-     - 5.3% (1.659 of 31.070 mW)
-     - 6.9% (2.219 of 32.311 mW)
+     - 5.3% (1.645 of 31.071 mW)
+     - 6.8% (2.210 of 32.278 mW)
      - at most 15%
    * - Power of the sustained workload, typical corner
      - 38.57 mW
-     - 39.79 mW
+     - 39.76 mW
      - none
    * - Utilization
-     - 51.21%
-     - 52.21%
+     - 51.22%
+     - 52.26%
      - 52.3% to 53.0% in revision B
    * - Placed cells
-     - 34,978
-     - 36,012
+     - 34,995
+     - 36,048
      - none
 
 The insertion delay and skew are those of the project's clock report, taken
@@ -1041,10 +1046,6 @@ the sign-off configuration beside those of ``core_rst_n``, so the crossings
 check finds no unlisted crossing in either revision.
 
 The following items remain open or weak in both revisions:
-
-* Revision B's crossing reset path to ``s_ahb_hrdata[1]`` misses the
-  output budget by 0.619 ns, as given above. Release 1.2 is not released
-  until it is mended.
 
 * The enables of the root clock gates are not observable in scan test
   (design review, G4).
@@ -1067,8 +1068,8 @@ The following items remain open or weak in both revisions:
   the timer. Measured by the arcs, release 1.0 stays within the limits with
   2.936 ns of insertion and 0.517 ns of skew at the slow corner in revision
   B (run R21).
-* Revision B's ``hclk`` tree spreads by 0.530 ns at the slow corner
-  (section 3). Sign-off's ``hclk`` port register skew passes at 0.321 ns,
+* Revision B's ``hclk`` tree spreads by 0.475 ns at the slow corner
+  (section 3). Sign-off's ``hclk`` port register skew passes at 0.301 ns,
   and no limit applies to the spread itself.
 * Figures that rest on an abstract or typical-only model are estimates. The
   static drop of section 2 does not see the SRAMs' own grids, the power
@@ -1078,5 +1079,4 @@ The following items remain open or weak in both revisions:
 
 The SoC's floorplan can take the outline, the pins and the abstract as final.
 Its timing can take the views of section 9 as those of the databases that
-passed sign-off in run R40, which a mend of the reset path of revision B
-will change.
+passed sign-off in run R43.
