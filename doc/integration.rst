@@ -16,16 +16,16 @@ signed off in both revisions by run R19. Release 1.1 is a derivative in a
 smaller outline, with the same RTL, shared tie cells and area recovery, and
 it is signed off in both revisions by run R25. Release 1.2 is a derivative
 in a smaller outline again. Its clock tree is sized to its loads, its
-repairs hold the clock nets out from placement on and hold the data nets
-and the routed clock pins to tighter slew, and its RTL differs from that of
-the earlier releases in two places. The descent's pass limit is 1,024
-passes (specification, section 5.3), and each half of the crossings enters
-and leaves reset on its own clock, as section 4 gives (specification,
-sections 9.1 to 9.3). Release 1.2 passes sign-off in both revisions in
-run R43 and is released once a run from a clean checkout has confirmed it.
-These notes describe release 1.2, and their figures come from run R43, its
-final databases and the hand-off views that it built. Section 10 gives
-the sign-off results of release 1.2 and what remains open.
+repairs hold the clock nets out from placement on and hold the data nets and
+the routed clock pins to tighter slew, and its RTL differs from that of the
+earlier releases in two places. The descent's pass limit is 1,024 passes
+(specification, section 5.3), and each half of the crossings enters and
+leaves reset on its own clock, as section 4 gives (specification, sections
+9.1 to 9.3). Release 1.2 is signed off in both revisions by run R44, which
+built it from a clean checkout. These notes describe release 1.2, and their
+figures come from run R44, its final databases and the hand-off views that
+it built. Section 10 gives the sign-off results of release 1.2 and what
+remains open.
 
 =====================
 1. Outline and pins
@@ -40,7 +40,7 @@ SRAM placement inside the outline are given in the specification, sections
 Every signal pin is a rectangle on the outline's edge, on a routing track,
 0.20 µm wide and reaching 0.72 µm into the block. Within its span each group
 is placed in name order at an even pitch. The following table gives the pins
-as the final databases of run R43 place them in both revisions, with the
+as the final databases of run R44 place them in both revisions, with the
 span that each group takes along its edge, counted from the south-west
 corner. The pin places
 follow from the outline and the macros alone, so every database of release
@@ -183,7 +183,7 @@ SRAMs. Inside the block the SRAM pins ``VDD!`` and ``VDDARRAY!`` are joined to
 ``VDD`` and ``VSS!`` to ``VSS``, so the SoC brings no separate array supply.
 The supply pins are the block's vertical TopMetal1 stripes, which run over
 the height of the core with ``VDD`` and ``VSS`` alternating. The following
-table gives them as the final databases of run R43 hold them in both
+table gives them as the final databases of run R44 hold them in both
 revisions.
 
 .. list-table:: Supply pins
@@ -221,7 +221,7 @@ grid by ``make ir-sources`` into the sign-off configuration of both
 revisions and committed with the outline. Before each sign-off run,
 ``make signoff`` and ``make release`` generate them again from the final
 database and fail when they differ from the committed points. The final
-databases of both revisions of run R43 give the committed points unchanged.
+databases of both revisions of run R44 give the committed points unchanged.
 
 .. list-table:: SoC straps assumed by the drop analysis
    :header-rows: 1
@@ -262,11 +262,11 @@ block's grid add, and the block takes the whole limit as its share, from the
 strap crossings to its cells and SRAM supply pins. The drop of the SoC's
 grid, from the supply pads to the straps over the block, is not part of that
 share and must be budgeted at the SoC level on top of it. The drops that
-sign-off measured in run R43, fed at the crossings of release 1.2, are given
+sign-off measured in run R44, fed at the crossings of release 1.2, are given
 below. They do not include the drop inside the SRAMs, whose own grids the
 analysis does not see.
 
-.. list-table:: Static drop, run R43
+.. list-table:: Static drop, run R44
    :header-rows: 1
    :widths: 40 30 30
 
@@ -328,13 +328,13 @@ fabric's registers against the ``hclk`` reference arrival, at each corner.
 The following tables give the latencies inside the block, counted from an
 ideal edge at the clock pin, without the driver that sign-off assumes. The
 earliest and latest sink arrivals of each edge are the minimum and maximum
-clock tree path arcs of the timing models that run R43 built from its final
+clock tree path arcs of the timing models that run R44 built from its final
 databases (section 9). The reference arrival is sign-off's clock arrival at
 the reference register of the constraint files, less the share of the
 assumed driver, which is the difference between sign-off's latest arrival of
 that clock and the model's latest rising arc at the same corner.
 
-.. list-table:: Latency of ``clk_core`` inside the block, run R43
+.. list-table:: Latency of ``clk_core`` inside the block, run R44
    :header-rows: 1
    :widths: 12 12 16 16 16 16 12
 
@@ -388,7 +388,7 @@ that clock and the model's latest rising arc at the same corner.
      - 1.162 ns
      - 1.011 ns
 
-.. list-table:: Latency of ``hclk`` inside the block, run R43
+.. list-table:: Latency of ``hclk`` inside the block, run R44
    :header-rows: 1
    :widths: 12 12 16 16 16 16 12
 
@@ -466,7 +466,7 @@ domain from ``clk_core``, and ``hclk`` is not used (section 6). Ahead of the
 multiplexer's ``clk_core`` input, clock buffers are added one at a time
 while each narrows the spread of the scan modes, with the ``hclk`` registers
 included (specification, section 12.3). Where the ``hclk`` registers are
-already the latest sinks in test mode, the chain stays empty. In run R43 the
+already the latest sinks in test mode, the chain stays empty. In run R44 the
 chain holds four ``sg13g2_buf_2`` buffers in revision A and is empty in
 revision B. In ``func`` the multiplexer selects ``hclk``, so the chain
 delays no functional clock.
@@ -624,13 +624,13 @@ crossing bound of the specification, section 12.4, and the scan input
 budget of section 5 leaves too little of that bound for the path to meet
 it. The reset at the end keeps every ``scan_out`` pin known from reset on
 in functional mode, and the pin changes only with ``clk_core``, against
-which its budget counts. In the final databases of run R43 the first and
+which its budget counts. In the final databases of run R44 the first and
 the last flip-flop of every chain are ``clk_core`` flip-flops in both
-revisions. The chains of run R43 hold the flip-flops given in the following
+revisions. The chains of run R44 hold the flip-flops given in the following
 table, and a full load or unload takes as many ``clk_core`` cycles as the
 longest chain.
 
-.. list-table:: Scan chains, run R43
+.. list-table:: Scan chains, run R44
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -741,10 +741,10 @@ constraints. They differ as the following table gives.
    * - Name at sign-off
      - ``dormer``
      - ``dormer_revb``
-   * - Placed cells, run R43
+   * - Placed cells, run R44
      - 34,995
      - 36,048
-   * - Utilization, run R43
+   * - Utilization, run R44
      - 51.22%
      - 52.26%
 
@@ -822,7 +822,7 @@ is scaled from it, as sign-off scales it.
      - ``fast_1p32V_m55C``
      - 0.88 of nominal
 
-The views of both revisions were built from the final databases of run R43.
+The views of both revisions were built from the final databases of run R44.
 The views of run R17, written by the same scripts, were timed in the
 stand-alone timing tool from ``dormer.v``, the parasitics and the constraint
 files alone, and setup of ``func`` at the slow corner came out as sign-off
@@ -867,7 +867,7 @@ those of later runs.
 
 The clock pins carry the block's earliest and latest insertion delay as
 clock tree path arcs (section 3), and setup, hold and clock-to-output arcs
-count from the clock pins. Every model of run R43 carries the minimum and
+count from the clock pins. Every model of run R44 carries the minimum and
 maximum arc of both edges on ``clk_core`` and on ``hclk``. The capacitance
 of each output pin is that of the block's own wire on the output's net,
 which a timing tool adds to the SoC's load. Counted so, the clock-to-output
@@ -912,8 +912,8 @@ layout is in the abstract with the same direction, use, layer and rectangles
 and no other pin is, the size matches the die, the supply pins are TopMetal1
 stripes, every signal pin reaches the outline's edge, each of Metal1 to
 TopMetal1 is obstructed over the outline and nothing lies on TopMetal2. The
-abstracts of both revisions of runs R19, R25 and R43 passed, those of
-run R43 with 243 signal pins and 2 supply pins of 56 TopMetal1 stripes. On
+abstracts of both revisions of runs R19, R25 and R44 passed, those of
+run R44 with 243 signal pins and 2 supply pins of 56 TopMetal1 stripes. On
 the abstracts of run R17 the check failed on copies without supply pins,
 with the TopMetal1 obstruction moved to TopMetal2 and with ``clk_core``
 moved by one track.
@@ -931,11 +931,11 @@ section 2 although the obstruction covers the stripes.
 ``build/handoff/dormer.lef`` and ``build/handoff-revb/dormer.lef``. It
 reports every pin whose name, direction, use, layer or rectangles differ,
 and any difference of the outline, and it fails on any difference. The
-abstracts of the two revisions in run R43 were identical, with 245 pins and
+abstracts of the two revisions in run R44 were identical, with 245 pins and
 299 shapes, 243 signal pins and the 56 TopMetal1 stripes of the two supply
 pins. Release 1.0's abstracts of run R19 had 302 shapes and release 1.1's of
 run R25 had 300, since their wider cores held 59 and 57 stripes. In runs
-R19, R25 and R43 sign-off's frozen check of revision B against revision A
+R19, R25 and R44 sign-off's frozen check of revision B against revision A
 found no change of pins, pin order or outline. A copy of revision A's
 abstract with ``clk_core`` moved by one track failed the comparison.
 
@@ -943,7 +943,7 @@ abstract with ``clk_core`` moved by one track failed the comparison.
 10. Sign-off and open items
 =============================
 
-Releases 1.0 and 1.1 are signed off in both revisions. In run R43 the
+Releases 1.0, 1.1 and 1.2 are signed off in both revisions. In run R44 the
 sign-off step of ``make signoff`` ended with SIGNOFF PASS in both revisions
 of release 1.2, revision A with 28 checks passed and revision B with 29,
 because its frozen check against revision A also applies. ``make release``
@@ -962,17 +962,16 @@ synchronizers through the clear pins of the crossing registers
 section 5 with 1.838 ns and 0.108 ns to spare. Release 1.0 passed the same
 way in runs R19 and R20, and release 1.1 in run R25.
 
-Run R43 kept the stages up to detailed routing of run R41, a clean checkout
-of an earlier commit whose inputs to those stages are the same, and rebuilt
-the routed repair and every later step. A run of the present commit from a
-clean checkout has not been made, and release 1.2 is not released until one
-has passed.
+Run R44 built every stage of both revisions from a clean checkout. Its
+final databases and hand-off views are identical to those of run R43, which
+had rebuilt only the routed repair and the later steps on the stages of an
+earlier run.
 
 The following table gives the sign-off figures that the other sections do not
 give, with their limits. Timing is in ``func`` at the slow corner unless the
 row names another mode or corner.
 
-.. list-table:: Sign-off results, run R43
+.. list-table:: Sign-off results, run R44
    :header-rows: 1
    :widths: 34 24 24 18
 
@@ -1079,4 +1078,4 @@ The following items remain open or weak in both revisions:
 
 The SoC's floorplan can take the outline, the pins and the abstract as final.
 Its timing can take the views of section 9 as those of the databases that
-passed sign-off in run R43.
+passed sign-off in run R44.

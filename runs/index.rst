@@ -52,6 +52,7 @@ R40  620fced   sign-off        +0.003    0.000     +0.045     0         0       
 R41  d9a33d4   sign-off        +0.011    0.000     +0.038     0         0         B PASS; A FAIL, SRAM output 64.14 fF; reset-paths met
 R42  4915f37   RTL bench       n/a       n/a       n/a        n/a       n/a       2,460 to 2,636 cycles a region, low noise
 R43  13fef91   release         +0.006    0.000     +0.038     0         0         PASS both, release bars; rev. B +0.091, 52.26%
+R44  5f3ea91   release         +0.006    0.000     +0.038     0         0         clean checkout, PASS both, release bars; equals R43
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
@@ -132,3 +133,5 @@ four and for two walkers; its row gives the four-walker range.
 R43 is ``make signoff`` of 13fef91 in a copy of R41's folder, which kept R41's stages up to
 detailed routing; its figures are sign-off's, its row gives revision A and revision B's setup and
 utilization.
+R44 is ``make signoff`` and ``make release`` from a clean clone of 5f3ea91; its figures are
+sign-off's, and its databases and every figure equal R43's.

@@ -10,8 +10,8 @@ programmable noise threshold and is built from a patch in eco/ in the same outli
 
 <img src="runs/r43-routed.png" width="480" alt="Routed revision A of release 1.2, run R43">
 
-**Status: releases 1.0 and 1.1 signed off; release 1.2 passes sign-off, the release bars and
-every own check in both revisions (run R43), and waits for a run from a clean checkout.**
+**Status: releases 1.0, 1.1 and 1.2 signed off. Release 1.2 passes sign-off, the release bars
+and every own check in both revisions from a clean checkout (run R44).**
 Release 1.0 is the release in the outline fixed at RTL freeze, 1,820.16 x 1,213.38 um, signed
 off by run R19 and repeated by R20 at commit 2daefff. Release 1.1 is a derivative in a smaller
 outline, 1,769.28 x 1,179.36 um, signed off by run R25 from commit 1571b03; its figures are in
@@ -23,16 +23,17 @@ were labeled in parts on low-noise images, and a reset of one clock domain reach
 domain's logic between its clock edges. `make signoff RECORD=--record` of commit 13fef91 (run
 R43) ended in SIGNOFF PASS for both revisions, and every own check passed, the crossing reset
 paths included. `make release` on the same databases ended in SIGNOFF PASS for both revisions.
-R43 ran in a copy of the folder of run R41, a clean checkout of commit d9a33d4. The stages up
-to detailed routing have the same inputs at both commits and were kept, so R43 rebuilt the
-routed loop and every later step. A `make signoff` of 13fef91 or later from a clean checkout has
-not been run, and release 1.2 is not released until one has passed. The table below gives R43's
-figures. Main no longer builds release 1.1; the section on releases names the commits that do.
+R43 ran in a copy of the folder of run R41 and rebuilt the routed loop and every later step.
+Run R44 then built both revisions from a clean checkout of commit 5f3ea91, which has the same
+flow, constraints and RTL, and `make signoff RECORD=--record` ended with "signoff: 5 passed, 0
+failed" and `make release` with SIGNOFF PASS for both revisions. R44's final databases, hand-off
+views and figures are identical to R43's, so the table below holds for both runs. Main no
+longer builds release 1.1; the section on releases names the commits that do.
 
 ## Targets and measured results, release 1.2
 
-The figures are sign-off's and the own checks' on the final databases of run R43 (commit
-13fef91).
+The figures are sign-off's and the own checks' on the final databases of run R44 (commit
+5f3ea91), which equal those of run R43 (commit 13fef91).
 
 | Target (specification) | Revision A | Revision B | State |
 |---|---|---|---|
@@ -139,7 +140,9 @@ revision B on one scan-input setup path into an hclk register at the start of ch
 0.619 ns. R41, from d9a33d4, whose flow times those paths, met them in both revisions, passed
 sign-off in revision B and failed one SRAM output capacitance in revision A, which 13fef91
 mends. R43, from 13fef91 on R41's routed databases, passed sign-off, the release bars and every
-own check in both revisions (runs/r43-release-1.2-signoff.rst). R42 measured the region cycles
+own check in both revisions (runs/r43-release-1.2-signoff.rst). R44, from a clean clone of
+5f3ea91, repeated R43's databases and verdicts from an empty build folder
+(runs/r44-release-1.2-clean-checkout.rst). R42 measured the region cycles
 of low-noise scenes without saturated parts. The figures of
 release 1.2's clock tree and outline before the RTL changes, from run R30, are in
 runs/r30-release-1.2.rst.
@@ -206,7 +209,7 @@ signoff-function`, `make signoff-early`, `make signoff-function-b` and `make sig
 |---|---|---|---|---|
 | 1.0 | 1,820.16 x 1,213.38 um, 305 rows | 2daefff (tag release-1.0) | R19, repeated by R20 | SIGNOFF PASS in both revisions with the release bars |
 | 1.1 | 1,769.28 x 1,179.36 um, 296 rows | 1571b03 | R25 (R21 trial, R22 to R24 on the way) | SIGNOFF PASS in both revisions with the release bars |
-| 1.2 | 1,735.20 x 1,156.68 um, 290 rows | main from 13fef91, not yet released | R26 to R31 before the RTL changes, R33 to R43 with them | SIGNOFF PASS in both revisions with the release bars (R43, on R41's routed databases); a clean-checkout run is open |
+| 1.2 | 1,735.20 x 1,156.68 um, 290 rows | 5f3ea91 (tag release-1.2) | R44 (R26 to R31 before the RTL changes, R33 to R43 with them) | SIGNOFF PASS in both revisions with the release bars |
 
 Release 1.0 consists of both revisions as built by `make signoff` from commit 2daefff, whose
 stages up to the routed databases are those of commit b52c231 (run R19). `make release` ran
@@ -256,14 +259,17 @@ outline (R21), a run stopped because the size recovery shrank clock cells (R22),
 sign-off with two misses that commits 39cb1f6 and 1571b03 mend (R23), and the test clock chain
 on revision A's placement (R24).
 
+Release 1.2 consists of both revisions as built by `make signoff` from a clean checkout of
+commit 5f3ea91 in run R44, and `make release` on those databases ended in SIGNOFF PASS for both
+(runs/r44-release-1.2-clean-checkout.rst). To build it again, check out 5f3ea91 (tag
+release-1.2) and run `make signoff` and then `make release`. Its changes against release 1.1
+are listed in the section on release 1.2 above.
+
 ## Open items
 
-Releases 1.0 and 1.1 are signed off and signoff/pending is empty. Release 1.2 is open.
+Releases 1.0, 1.1 and 1.2 are signed off and signoff/pending is empty. The following items
+of release 1.2 are open.
 
-- Release 1.2 waits for `make signoff` and `make release` of 13fef91 or later from a clean
-  checkout. R43 kept the stages up to detailed routing from R41, whose inputs equal those of
-  13fef91, and the flow repeats a stage exactly with its thread count pinned (R38 and R40 gave
-  equal revision A stages), but no clean run has confirmed it. No release tag marks release 1.2.
 - Revision A's setup slack is +0.006 ns at sign-off, against an aim of +0.15 ns; its routed loop
   met in the fourth of its seven rounds, and revision B's (+0.091 ns) in the second. Revision
   B's crossing reset path to `s_ahb_hrdata[1]` meets the output budget by 0.108 ns.
