@@ -158,6 +158,41 @@ mode-timing:
 	TIMING_DB=$(results)/$(STAGE).odb MODE=$(MODE) CORNER=$(CORNER) openroad -exit -no_splash -threads 4 flow/report_mode_timing.tcl
 
 # ----------------------------------------------------------------------------
+# Antenna deck of the GDS
+# ----------------------------------------------------------------------------
+
+# Sign-off runs this copy of the kit's antenna deck on the GDS, SRAMs
+# included, beside the kit's own decks. The kit's deck lets a diffusion
+# that joins a gate's net on any layer protect every layer, so a driver
+# that only a higher metal reaches hides the lower layers' ratio. The copy
+# counts a layer's metal unless a diffusion of more than 0.16 um2 joins the
+# gate through that layer or those below it, and judges every net against
+# the ratio without a diode. It is written from the installed kit at build
+# time, and the build stops if any of the four edits finds nothing to change.
+PYTHON_EXE    ?= python3
+kit_drc_decks = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+antenna_deck  = build/decks/antenna_strict.drc
+
+$(antenna_deck): $(kit_drc_decks)/antenna.drc
+	mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
+	    -e 's/{ var =>/{ "d" => diode, var =>/' \
+	    -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|  script_dir = '$(kit_drc_decks)'|" $< > $@.new
+	grep -q "put('has_diode', 0)" $@.new
+	grep -q '{ "d" => diode, var => eval' $@.new
+	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $@.new
+	grep -q "^  script_dir = '$(kit_drc_decks)'" $@.new
+	mv $@.new $@
+
+antenna-deck: $(antenna_deck)
+
+# The deck on three small layouts: an SRAM pin's long wire with no diode,
+# with a diode joined on Metal1, and with one joined only through Metal3
+antenna-probe: $(antenna_deck)
+	$(PYTHON_EXE) tests/antenna_deck_probe.py $(antenna_deck) $(kit_drc_decks)/antenna.drc build/antenna-probe
+
+# ----------------------------------------------------------------------------
 # Sign-off of both revisions
 # ----------------------------------------------------------------------------
 
@@ -172,7 +207,7 @@ revb_rtl      = $(CURDIR)/build/revb/src/rtl
 final_a       = $(abspath $(FLOW_WORK))/results/ihp-sg13g2/dormer/eco
 final_b       = $(abspath $(REVB_WORK))/results/ihp-sg13g2/dormer/eco
 
-.PHONY: signoff-flows signoff-flow-a signoff-flow-b signoff-run-a signoff-run-b signoff-handoff-a signoff-handoff-b signoff-own-a signoff-own-b
+.PHONY: antenna-deck antenna-probe signoff-flows signoff-flow-a signoff-flow-b signoff-run-a signoff-run-b signoff-handoff-a signoff-handoff-b signoff-own-a signoff-own-b
 
 signoff-flows:
 	$(MAKE) --no-print-directory revb-sources
@@ -186,11 +221,11 @@ signoff-flow-a:
 signoff-flow-b:
 	$(MAKE) --no-print-directory -j1 final FLOW_WORK=$(REVB_WORK) RTL_DIR=$(revb_rtl) NUM_CORES=$(REVB_CORES)
 
-signoff-run-a:
+signoff-run-a: $(antenna_deck)
 	$(MAKE) --no-print-directory ir-sources-check FIGURES_DB=$(final_a)/6_final.odb CHECK_WORK=build/checks-a
 	signoff run signoff/dormer.toml -j $(SIGNOFF_CORES) $(RECORD) -D flow_work=$(FLOW_WORK) --out build/signoff/dormer
 
-signoff-run-b:
+signoff-run-b: $(antenna_deck)
 	$(MAKE) --no-print-directory revb-design
 	$(MAKE) --no-print-directory ir-sources-check FIGURES_DB=$(final_b)/6_final.odb CHECK_WORK=build/checks-b
 	signoff run signoff/dormer_revb.toml -j $(SIGNOFF_CORES) $(RECORD) -D flow_work=$(REVB_WORK) -D reva_work=$(FLOW_WORK) --out build/signoff/dormer_revb
@@ -235,11 +270,11 @@ signoff:
 release:
 	$(MAKE) --no-print-directory -j2 release-a release-b
 
-release-a:
+release-a: $(antenna_deck)
 	$(MAKE) --no-print-directory ir-sources-check FIGURES_DB=$(final_a)/6_final.odb CHECK_WORK=build/checks-a
 	signoff run signoff/dormer.toml --release -j $(SIGNOFF_CORES) -D flow_work=$(FLOW_WORK) --out build/release/dormer
 
-release-b:
+release-b: $(antenna_deck)
 	$(MAKE) --no-print-directory revb-design
 	$(MAKE) --no-print-directory ir-sources-check FIGURES_DB=$(final_b)/6_final.odb CHECK_WORK=build/checks-b
 	signoff run signoff/dormer_revb.toml --release -j $(SIGNOFF_CORES) -D flow_work=$(REVB_WORK) -D reva_work=$(FLOW_WORK) --out build/release/dormer_revb

@@ -13,6 +13,7 @@ source [file join [file dirname [info script]] data_slew.tcl]
 source [file join [file dirname [info script]] balance_branches.tcl]
 source [file join [file dirname [info script]] clock_nets.tcl]
 source [file join [file dirname [info script]] walker_loop.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 # SRAM input hold
 # Hold slack at the SRAMs' address and data pins read about 0.3 ns better
@@ -31,9 +32,11 @@ repair_design_helper
 repair_timing_helper
 clock_nets_dont_touch 0
 
+place_macro_diodes cts
 detailed_placement
 check_placement -verbose
 global_connect
+report_macro_diodes cts
 estimate_parasitics -placement
 puts "Walker loop after the tree: [walker_loop_slack]"
 

@@ -269,9 +269,12 @@ if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 clock_nets_dont_touch 0
 
+source $project/flow/macro_diodes.tcl
+place_macro_diodes eco$round
 detailed_placement
 check_placement
 global_connect
+report_macro_diodes eco$round
 
 # Nets on every new, resized or moved instance lose their wires
 set touched [dict create]

@@ -11,6 +11,7 @@
 # repair loop's cells do not exist yet, so they cannot be taken back here.
 source [file join [file dirname [info script]] clock_nets.tcl]
 source [file join [file dirname [info script]] walker_loop.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -90,9 +91,13 @@ foreach inst $held {
 estimate_parasitics -global_routing
 repair_design_helper
 repair_timing_helper
+clock_nets_dont_touch 0
 
+place_macro_diodes grt
 detailed_placement
 check_placement -verbose
+global_connect
+report_macro_diodes grt
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_recovery.rpt
 
 estimate_parasitics -global_routing
@@ -100,8 +105,6 @@ set area_after [standard_cell_area $block]
 puts [format "Recovery after: %.0f um2 of standard cells (%+.0f um2), setup %.3f ns, hold %.3f ns" \
   $area_after [expr {$area_after - $area_before}] [sta::worst_slack -max] [sta::worst_slack -min]]
 puts "Recovery after: walker loop [walker_loop_slack]"
-
-clock_nets_dont_touch 0
 
 # ----------------------------------------------------------------------------
 # Antennas

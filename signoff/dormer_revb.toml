@@ -30,6 +30,12 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# The kit's antenna deck with each diffusion counted only from the metal
+# that joins it, on the GDS with the SRAMs' own gates and wires. make
+# writes it from the installed kit before each sign-off run.
+[decks]
+own = ["build/decks/antenna_strict.drc"]
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
