@@ -1500,6 +1500,50 @@ In revision B's placement (run R27) the rule resized 547 cells and inserted
 708 buffers in 565 nets, which raised the area at that stage by 1.0%.
 Release 1.1's flow inserted 34 buffers there.
 
+12.8 Diodes at the SRAM pins
+----------------------------
+
+The kit's antenna rule allows a cumulative ratio of 200 between the metal
+joined to a gate, summed from Metal1 up to the layer being made, and the
+gate's area. A diffusion of more than 0.16 µm² on the net lifts that limit,
+but only for the layers from the one through which it joins the gate. An
+SRAM's own gates and inner wires count as well. The routing tools see an
+SRAM only through its LEF, which gives each input's gate area and its metal
+on Metal2, and they count a driver as protection on every layer wherever it
+joins the net. A net into an SRAM can therefore pass the routing stage's
+antenna check and still break the rule in the GDS.
+
+Every SRAM input and every gate that an SRAM output drives is therefore
+given an ``sg13g2_antennanp`` of its own, whatever the route. The tied
+inputs (``A_BM`` of the stores, ``A_DLY`` and the BIST inputs) and
+``A_CLK`` are included. The diodes are created at their pins at the end of
+the clock tree stage, after its repairs, and legalized there.
+
+Sign-off's fanout limit of 8 leaves antenna diodes aside, but the repairs
+of the flow count every input pin. A net with five SRAM pins and their
+diodes would exceed the limit, and the repair would split it and leave
+some diodes on the far side of the new buffer. The global routing stage
+and each round of the routed repair therefore take the diodes off their
+nets before their repairs and join them again after them. A pin takes back
+the nearest diode of its own net first and the nearest free diode next,
+within 80 µm of an SRAM input or 25 µm of a gate, and gets a new diode only
+when neither is left. Diodes that no pin takes are removed. The reach of
+an SRAM input covers its halo of 20 µm, in which no row lies, and the rows
+below a store's pins, which its drivers and diodes crowd. A round of the
+routed repair routes again every net that a diode joined or left.
+
+Sign-off runs a copy of the kit's antenna deck on the GDS beside the kit's
+own decks. In the copy, a layer's metal counts toward a gate's ratio unless
+a diffusion of more than 0.16 µm² joins the gate through that layer or the
+layers below it, and every net is judged against the ratio of 200. The
+build writes the copy from the installed kit before each sign-off run, and
+it stops when one of the four edits finds nothing to change in the kit's
+deck. ``make antenna-probe`` runs the copy and the kit's deck on three
+layouts of one SRAM with a 300 µm Metal2 wire on its ``A_ADDR[0]`` pin.
+Without a diode both decks flag the wire. With a diode joined on Metal1
+neither does. With a diode joined only through Metal3 the kit's deck passes
+and the copy flags Metal2 and every layer above it.
+
 ======================================
 13. Power grid and static IR drop
 ======================================

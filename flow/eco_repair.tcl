@@ -269,7 +269,6 @@ if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 clock_nets_dont_touch 0
 
-source $project/flow/macro_diodes.tcl
 place_macro_diodes eco$round
 detailed_placement
 check_placement
@@ -287,6 +286,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name [lsort -unique $::macro_diode_changed_nets] {
+  set net [$block findNet $name]
+  if {$name ne "" && $net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 puts "ECO touched [dict size $touched] nets"

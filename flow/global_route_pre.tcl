@@ -14,6 +14,11 @@ set_global_routing_layer_adjustment Metal5 0.15
 # Buffers added since the grid was built join the supply nets
 global_connect
 
+# The SRAM pin diodes leave their nets while the repairs run, and join them
+# again once the repairs are done (flow/macro_diodes.tcl)
+source [file join [file dirname [info script]] macro_diodes.tcl]
+detach_macro_diodes
+
 # The stage's repairs and the area recovery leave the clock nets alone. The
 # recovery at the end of the stage takes the mark off again.
 source [file join [file dirname [info script]] clock_nets.tcl]
