@@ -21,8 +21,9 @@ the routed clock pins to tighter slew, and its RTL differs from that of the
 earlier releases in two places. The descent's pass limit is 1,024 passes
 (specification, section 5.3), and each half of the crossings enters and
 leaves reset on its own clock, as section 4 gives (specification, sections
-9.1 to 9.3). Release 1.2 is signed off in both revisions by run R44, which
-built it from a clean checkout. These notes describe release 1.2, and their
+9.1 to 9.3). Release 1.2 passed sign-off in both revisions in run R44, which
+built it from a clean checkout, but its revision B breaks the kit's antenna
+rule at one SRAM pin (section 10). These notes describe release 1.2, and their
 figures come from run R44, its final databases and the hand-off views that
 it built. Section 10 gives the sign-off results of release 1.2 and what
 remains open.
@@ -943,7 +944,7 @@ abstract with ``clk_core`` moved by one track failed the comparison.
 10. Sign-off and open items
 =============================
 
-Releases 1.0, 1.1 and 1.2 are signed off in both revisions. In run R44 the
+Releases 1.0, 1.1 and 1.2 passed sign-off in both revisions. In run R44 the
 sign-off step of ``make signoff`` ended with SIGNOFF PASS in both revisions
 of release 1.2, revision A with 28 checks passed and revision B with 29,
 because its frozen check against revision A also applies. ``make release``
@@ -966,6 +967,16 @@ Run R44 built every stage of both revisions from a clean checkout. Its
 final databases and hand-off views are identical to those of run R43, which
 had rebuilt only the routed repair and the later steps on the stages of an
 earlier run.
+
+A later check of the GDS of revision B, by the kit's antenna deck with each
+diffusion counted only from the metal that joins it and with the SRAMs' own
+gates and wires, found the route to ``u_banks.u_bank_1.u_macro/A_ADDR[5]``
+at a cumulative ratio of 260 on Metal4 against the kit's 200. Sign-off's
+antenna check reads an SRAM through its LEF, and the kit's deck counts a
+driver that only a higher metal reaches, so both passed that net. Revision A
+has not been checked that way. The next release gives every SRAM input and
+every gate on an SRAM output a diode of its own, and its sign-off runs that
+deck (specification, section 12.8). It has not been built in full yet.
 
 The following table gives the sign-off figures that the other sections do not
 give, with their limits. Timing is in ``func`` at the slow corner unless the

@@ -53,6 +53,7 @@ R41  d9a33d4   sign-off        +0.011    0.000     +0.038     0         0       
 R42  4915f37   RTL bench       n/a       n/a       n/a        n/a       n/a       2,460 to 2,636 cycles a region, low noise
 R43  13fef91   release         +0.006    0.000     +0.038     0         0         PASS both, release bars; rev. B +0.091, 52.26%
 R44  5f3ea91   release         +0.006    0.000     +0.038     0         0         clean checkout, PASS both, release bars; equals R43
+R45  8a39a13   routed loop     -0.437    -3.257    +0.049     0         0         SRAM pin diodes; 700,874 µm² at global route; loop stopped
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
@@ -135,3 +136,6 @@ detailed routing; its figures are sign-off's, its row gives revision A and revis
 utilization.
 R44 is ``make signoff`` and ``make release`` from a clean clone of 5f3ea91; its figures are
 sign-off's, and its databases and every figure equal R43's.
+R45 is ``make signoff`` of 8a39a13 on the placements of a clean clone of 0d493e6, stopped in the
+routed repair loop; its row gives revision A's sixth round input from the flow's own verdict, and
+the standard-cell area after the recovery at global routing.

@@ -10,14 +10,16 @@ programmable noise threshold and is built from a patch in eco/ in the same outli
 
 <img src="runs/r43-routed.png" width="480" alt="Routed revision A of release 1.2, run R43">
 
-**Status: releases 1.0, 1.1 and 1.2 signed off. Release 1.2 passes sign-off, the release bars
-and every own check in both revisions from a clean checkout (run R44).**
+**Status: releases 1.0, 1.1 and 1.2 passed sign-off. Revision B of release 1.2 breaks the kit's
+antenna rule at one SRAM pin, which sign-off did not check. Main gives every SRAM pin a diode
+and runs the stricter antenna deck in sign-off, and is not signed off: its one build (run R45)
+stopped in the routed repair loop, which did not converge.**
 Release 1.0 is the release in the outline fixed at RTL freeze, 1,820.16 x 1,213.38 um, signed
 off by run R19 and repeated by R20 at commit 2daefff. Release 1.1 is a derivative in a smaller
 outline, 1,769.28 x 1,179.36 um, signed off by run R25 from commit 1571b03; its figures are in
 runs/r25-release-1.1.rst.
 
-Release 1.2, on main, sizes the clock tree to its loads in a re-derived outline of 1,735.20 x
+Release 1.2 sizes the clock tree to its loads in a re-derived outline of 1,735.20 x
 1,156.68 um and mends two faults of the RTL that release 1.1 carries: plateaus without an exit
 were labeled in parts on low-noise images, and a reset of one clock domain reached the other
 domain's logic between its clock edges. `make signoff RECORD=--record` of commit 13fef91 (run
@@ -28,7 +30,14 @@ Run R44 then built both revisions from a clean checkout of commit 5f3ea91, which
 flow, constraints and RTL, and `make signoff RECORD=--record` ended with "signoff: 5 passed, 0
 failed" and `make release` with SIGNOFF PASS for both revisions. R44's final databases, hand-off
 views and figures are identical to R43's, so the table below holds for both runs. Main no
-longer builds release 1.1; the section on releases names the commits that do.
+longer builds release 1.1 or 1.2; the section on releases names the commits that do.
+
+A later check of release 1.2's GDS found one net of revision B over the kit's antenna rule. The
+check ran the kit's antenna deck with each diffusion counted only from the metal that joins it,
+on the GDS with the SRAMs' own gates and wires: the route to `A_ADDR[5]` of bank 1 reached a
+cumulative ratio of 260 on Metal4 against 200. Sign-off's antenna check reads the SRAMs through
+their LEF, and the kit's deck counts a driver that only a higher metal reaches, so both passed
+that net. Revision A was not measured that way.
 
 ## Targets and measured results, release 1.2
 
@@ -53,6 +62,7 @@ The figures are sign-off's and the own checks' on the final databases of run R44
 | Crossings, slew, capacitance and fanout | pass | pass | met |
 | Crossing reset paths within the port budgets (`reset-paths`) | +1.838 ns | +0.108 ns | met |
 | DRC, LVS, routing, antennas, parasitics | clean | clean | met |
+| Antenna rule on the GDS, SRAMs' gates and wires included, each diffusion from the metal that joins it | not measured | 260 against 200 at one SRAM pin | missed |
 | Equivalence, RTL match, structure, gate-level bench | pass | pass | met |
 | Four-state simulation after reset | pass | pass | met |
 | Mutants, 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | met |
@@ -147,6 +157,31 @@ of low-noise scenes without saturated parts. The figures of
 release 1.2's clock tree and outline before the RTL changes, from run R30, are in
 runs/r30-release-1.2.rst.
 
+## Diodes at the SRAM pins (main)
+
+Main changes release 1.2's flow and sign-off in two places (specification, section 12.8).
+
+- Every SRAM input and every gate that an SRAM output drives gets an `sg13g2_antennanp` of its
+  own, 1,528 in each revision, placed at the end of the clock tree stage. The global routing
+  stage and each round of the routed repair take the diodes off their nets while their repairs
+  run, because the repairs count a diode toward the fanout limit and sign-off does not, and then
+  join every pin to a diode again.
+- Sign-off runs a copy of the kit's antenna deck in which each diffusion counts only from the
+  metal that joins it, written from the installed kit at build time. `make antenna-probe` runs it
+  and the kit's deck on three small layouts, and the copy alone flags a diode that joins an SRAM
+  pin's wire only through Metal3.
+
+Run R45 built both revisions with the diodes and without the second part of the first item. The
+routed layouts before the repair loop passed the copy of the deck with no marker in either
+revision. The loop did not converge in either revision, because each round split nets that the
+diodes had taken over the fanout limit, stranded diodes and placed new ones, and so built ever
+longer buffer chains to the banks' mask pins (revision A: -0.437 ns in its sixth round). The
+diodes take 8,317 um2, and revision B read 52.69% of utilization at the tree stage. Two rounds
+of the mended loop ran on R45's routed revision A (commit c67fbea). Its second round found no
+net over the fanout limit and placed no diode, and that round's input read +0.008 ns of setup
+with one pin over the slew limit, where R45's read -0.028 ns with six
+(runs/r45-sram-pin-diodes.rst). The mended flow has not been built in full.
+
 ## Repository
 
 | Folder | Content |
@@ -201,7 +236,8 @@ Other targets: `make synth floorplan place cts grt route eco final` for one revi
 revision B), `make revb-function` and `make revb-area`, `make ir-sources` and `make
 ir-sources-check`, `python3 scripts/outline.py`, `make
 timing-report`, `make mode-timing`, `make layout-image`, `make model-check`, `make
-signoff-function`, `make signoff-early`, `make signoff-function-b` and `make signoff-early-b`.
+signoff-function`, `make signoff-early`, `make signoff-function-b`, `make signoff-early-b`, `make
+antenna-deck` and `make antenna-probe`.
 
 ## Releases
 
@@ -209,7 +245,8 @@ signoff-function`, `make signoff-early`, `make signoff-function-b` and `make sig
 |---|---|---|---|---|
 | 1.0 | 1,820.16 x 1,213.38 um, 305 rows | 2daefff (tag release-1.0) | R19, repeated by R20 | SIGNOFF PASS in both revisions with the release bars |
 | 1.1 | 1,769.28 x 1,179.36 um, 296 rows | 1571b03 | R25 (R21 trial, R22 to R24 on the way) | SIGNOFF PASS in both revisions with the release bars |
-| 1.2 | 1,735.20 x 1,156.68 um, 290 rows | 5f3ea91 (tag release-1.2) | R44 (R26 to R31 before the RTL changes, R33 to R43 with them) | SIGNOFF PASS in both revisions with the release bars |
+| 1.2 | 1,735.20 x 1,156.68 um, 290 rows | 5f3ea91 (tag release-1.2) | R44 (R26 to R31 before the RTL changes, R33 to R43 with them) | SIGNOFF PASS in both revisions with the release bars; revision B breaks the antenna rule at one SRAM pin, which sign-off did not check |
+| main | 1,735.20 x 1,156.68 um, 290 rows | main | R45, stopped in the routed repair loop | not signed off |
 
 Release 1.0 consists of both revisions as built by `make signoff` from commit 2daefff, whose
 stages up to the routed databases are those of commit b52c231 (run R19). `make release` ran
@@ -267,8 +304,20 @@ are listed in the section on release 1.2 above.
 
 ## Open items
 
-Releases 1.0, 1.1 and 1.2 are signed off and signoff/pending is empty. The following items
-of release 1.2 are open.
+Releases 1.0, 1.1 and 1.2 passed sign-off, and signoff/pending is empty, since main has no
+final database for sign-off to judge. The following items are open.
+
+- Main's flow has no final database. Its routed repair loop did not converge in R45, and the
+  mend that takes the diodes off their nets during the repairs has run two rounds of the loop
+  only. A full `make signoff` and `make release` of main is the next step.
+- Revision B of release 1.2 breaks the antenna rule at `A_ADDR[5]` of bank 1 (ratio 260 against
+  200 on Metal4), and release 1.2 stays in the releases table with that fault.
+- Revision B's utilization with the diodes is known only at the tree stage, 52.69% against the
+  limit of 53.0%.
+- Sign-off runs the antenna deck on one core. With two threads it took 986 s and 1,046 s on
+  R45's routed layouts.
+
+The following items of release 1.2 are open as well.
 
 - Revision A's setup slack is +0.006 ns at sign-off, against an aim of +0.15 ns; its routed loop
   met in the fourth of its seven rounds, and revision B's (+0.091 ns) in the second. Revision
