@@ -54,6 +54,7 @@ R42  4915f37   RTL bench       n/a       n/a       n/a        n/a       n/a     
 R43  13fef91   release         +0.006    0.000     +0.038     0         0         PASS both, release bars; rev. B +0.091, 52.26%
 R44  5f3ea91   release         +0.006    0.000     +0.038     0         0         clean checkout, PASS both, release bars; equals R43
 R45  8a39a13   routed loop     -0.437    -3.257    +0.049     0         0         SRAM pin diodes; 700,874 µm² at global route; loop stopped
+R46  7236d89   global route    +0.089    n/a       +0.006     0         not run   diodes off during repairs; 701,003 µm²; not finished
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
@@ -139,3 +140,5 @@ sign-off's, and its databases and every figure equal R43's.
 R45 is ``make signoff`` of 8a39a13 on the placements of a clean clone of 0d493e6, stopped in the
 routed repair loop; its row gives revision A's sixth round input from the flow's own verdict, and
 the standard-cell area after the recovery at global routing.
+R46 is ``make signoff`` of 7236d89 on R45's tree databases, which did not get beyond detailed
+routing; its row gives revision A after the recovery at global routing, from the flow's log.

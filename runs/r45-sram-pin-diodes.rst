@@ -177,6 +177,19 @@ no diode.
 The trial stopped after its second round, as its round limit set, so its
 loop reached no verdict.
 
+Run R46 then ran ``make signoff RECORD=--record`` of commit 7236d89 in R45's
+folder from the global routing stage on, on R45's tree databases, which
+the commit leaves unchanged. Its global routing stage took the diodes off
+before the stage's repairs and joined them again after the recovery, as
+the following lines show. R46 did not get beyond detailed routing.
+
+.. code-block:: text
+
+   revision A  Macro diodes (grt): 1528 pins, 1514 kept, 12 moved to another pin, 2 added, 2 removed
+               Recovery after: 701003 um2 of standard cells (-1684 um2), setup 0.089 ns, hold 0.006 ns
+   revision B  Macro diodes (grt): 1528 pins, 1518 kept, 10 moved to another pin, 0 added, 0 removed
+               Recovery after: 715596 um2 of standard cells (-2116 um2), setup 0.082 ns, hold 0.026 ns
+
 5. Antenna deck on the routed layouts
 =====================================
 

@@ -180,7 +180,9 @@ diodes take 8,317 um2, and revision B read 52.69% of utilization at the tree sta
 of the mended loop ran on R45's routed revision A (commit c67fbea). Its second round found no
 net over the fanout limit and placed no diode, and that round's input read +0.008 ns of setup
 with one pin over the slew limit, where R45's read -0.028 ns with six
-(runs/r45-sram-pin-diodes.rst). The mended flow has not been built in full.
+(runs/r45-sram-pin-diodes.rst). Run R46 ran the mended global routing stage of both revisions
+on R45's tree databases and did not get beyond detailed routing, so the mended flow has not
+been built in full.
 
 ## Repository
 
