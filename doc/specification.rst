@@ -1312,12 +1312,15 @@ the repair tool times every net that it changes without wire parasitics and
 so takes a weak driver of a long wire as mended after any change on its
 path. The round then repairs slew and capacitance with the kit's limits of
 all three corners, not the tighter slew limit of the earlier stages (section
-12.7), puts a strong buffer beside the driver of each net still over the
-slew or capacitance limit, at the pin where the driver is an SRAM output,
-repairs setup by sizing and buffering without removing any buffer,
-repairs hold with a margin of 0.05 ns, and routes again only the nets that
-it touched. What a round inserts is extracted and timed in the
-next one. The clock nets are held out of every repair of a round, as in the
+12.7), puts a strong buffer beside the driver of each net that is still
+over the slew or capacitance limit or that the round's own verdict found
+over it, at the pin where the driver is an SRAM output, repairs setup by
+sizing and buffering without removing any buffer, repairs hold with a
+margin of 0.05 ns, and routes again only the nets that it touched. A net
+counts as touched when an instance on it is new, resized or moved, or has
+its pins swapped by the setup repair, since a swap changes the nets of two
+pins and leaves their wires where they were. What a round inserts is
+extracted and timed in the next one. The clock nets are held out of every repair of a round, as in the
 stages from placement on (section 12.6). The setup repair removes no buffer,
 because it would time the merged net without its wire and could take back an
 earlier round's drive or slew buffer or a hold cell at an SRAM input.
@@ -1531,6 +1534,12 @@ when neither is left. Diodes that no pin takes are removed. The reach of
 an SRAM input covers its halo of 20 µm, in which no row lies, and the rows
 below a store's pins, which its drivers and diodes crowd. A round of the
 routed repair routes again every net that a diode joined or left.
+
+With the diodes off, the repairs read less load on a net into an SRAM than
+the routed net carries, by 1.2 fF for each diode's pin at the slow corner.
+A round of the routed repair therefore also
+buffers the nets that its own verdict, timed with the diodes on their nets,
+found over the slew or capacitance limit (section 12.5).
 
 Sign-off runs a copy of the kit's antenna deck on the GDS beside the kit's
 own decks. In the copy, a layer's metal counts toward a gate's ratio unless

@@ -84,8 +84,11 @@ proc limit_violators {check} {
 # the tree and the placement repair keep fanout, which routing does not change.
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
-set slew_misses [llength [limit_violators -max_slew]]
-set load_misses [llength [limit_violators -max_capacitance]]
+set verdict_violators [dict create \
+  -max_slew        [limit_violators -max_slew] \
+  -max_capacitance [limit_violators -max_capacitance]]
+set slew_misses [llength [dict get $verdict_violators -max_slew]]
+set load_misses [llength [dict get $verdict_violators -max_capacitance]]
 
 # The constraints set no clock transition, so sign-off's clock slew limit
 # is read here at the register and SRAM clock pins, typical corner. In R30
@@ -132,10 +135,19 @@ puts "ECO input missed: $verdict"
 set block [ord::get_db_block]
 set round [lindex [regexp -inline {_(\d+)\.odb$} $::env(ECO_OUT)] 1]
 
-# Place and master of every instance, to find what the repair touches
+# Master, place and pin nets of every instance, to find what the repair
+# touches. A pin swap of the setup repair changes only the nets.
+proc instance_state {inst} {
+  set nets {}
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [instance_state $inst]
 }
 
 source $project/flow/fastroute.tcl
@@ -233,9 +245,15 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 # data pin. In R23 it left a capacitance miss in every round of revision B,
 # a sg13g2_and2_1 at its limit of 0.30 pF. Each net that still misses
 # either limit gets a sg13g2_buf_8 beside its driver.
+#
+# The pins of the round's verdict count as well, because the repairs run
+# with the SRAM pin diodes off their nets and so read less load there than
+# the routed net carries. In R47 revision A's fifth round the verdict found
+# walker 2's stack enable A_MEN at 0.597 ns against 0.595 ns, the check after
+# repair_design found no pin over the limit, and the round changed nothing.
 foreach {check kind} {-max_slew slew -max_capacitance load} {
   set missing_nets [dict create]
-  foreach pin_name [limit_violators $check] {
+  foreach pin_name [lsort -unique [concat [limit_violators $check] [dict get $verdict_violators $check]]] {
     set slash    [string last / $pin_name]
     set instance [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]
     set pin      [get_pins -quiet $instance/[string range $pin_name [expr {$slash + 1}] end]]
@@ -279,7 +297,7 @@ report_macro_diodes eco$round
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name  [$inst getName]
-  set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set state [instance_state $inst]
   if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
