@@ -55,6 +55,8 @@ R43  13fef91   release         +0.006    0.000     +0.038     0         0       
 R44  5f3ea91   release         +0.006    0.000     +0.038     0         0         clean checkout, PASS both, release bars; equals R43
 R45  8a39a13   routed loop     -0.437    -3.257    +0.049     0         0         SRAM pin diodes; 700,874 µm² at global route; loop stopped
 R46  7236d89   global route    +0.089    n/a       +0.006     0         not run   diodes off during repairs; 701,003 µm²; not finished
+R47  f711a7b   routed loop     +0.034    0.000     +0.050     0         0         clean clone; loops stalled on slew misses read with diodes on
+R48  316544d   routed loop     +0.040    n/a       +0.049     0         not run   trial on R47's routed databases; rev. A round 4, 4 slew pins
 ===  ========  ==============  ========  ========  =========  ========  ========  ====================================
 
 R03 ran on a copy of the RTL taken between commits 5d1c4ff and aefa98b, and its WNS and TNS
@@ -142,3 +144,8 @@ routed repair loop; its row gives revision A's sixth round input from the flow's
 the standard-cell area after the recovery at global routing.
 R46 is ``make signoff`` of 7236d89 on R45's tree databases, which did not get beyond detailed
 routing; its row gives revision A after the recovery at global routing, from the flow's log.
+R47 is ``make signoff`` from a clean clone of f711a7b, stopped in the routed repair loop; its row
+gives revision A's sixth round input from the flow's own verdict, which also found one pin over
+the slew limit.
+R48 ran the routed loop of 316544d on R47's routed databases of both revisions and was stopped in
+revision A's fourth round; its row gives that round's input from the flow's own verdict.

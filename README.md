@@ -12,8 +12,8 @@ programmable noise threshold and is built from a patch in eco/ in the same outli
 
 **Status: releases 1.0, 1.1 and 1.2 passed sign-off. Revision B of release 1.2 breaks the kit's
 antenna rule at one SRAM pin, which sign-off did not check. Main gives every SRAM pin a diode
-and runs the stricter antenna deck in sign-off, and is not signed off: its one build (run R45)
-stopped in the routed repair loop, which did not converge.**
+and runs the stricter antenna deck in sign-off, and is not signed off: its two builds (runs R45
+and R47) stopped in the routed repair loop, which did not converge.**
 Release 1.0 is the release in the outline fixed at RTL freeze, 1,820.16 x 1,213.38 um, signed
 off by run R19 and repeated by R20 at commit 2daefff. Release 1.1 is a derivative in a smaller
 outline, 1,769.28 x 1,179.36 um, signed off by run R25 from commit 1571b03; its figures are in
@@ -181,8 +181,20 @@ of the mended loop ran on R45's routed revision A (commit c67fbea). Its second r
 net over the fanout limit and placed no diode, and that round's input read +0.008 ns of setup
 with one pin over the slew limit, where R45's read -0.028 ns with six
 (runs/r45-sram-pin-diodes.rst). Run R46 ran the mended global routing stage of both revisions
-on R45's tree databases and did not get beyond detailed routing, so the mended flow has not
-been built in full.
+on R45's tree databases and did not get beyond detailed routing.
+
+Run R47 built main from a clean checkout (commit f711a7b). Its placed and tree databases equal
+R45's, and its routed loops found nets over the fanout limit only in their first rounds and
+placed no new diode. Neither loop converged, for two further causes
+(runs/r47-routed-loop-with-diodes.rst). The repairs run with the diodes off their nets and so
+read less load on nets into SRAMs than the round's verdict: revision A's fifth round found one
+SRAM pin over the slew limit and changed nothing, and revision B's fourth found nine and buffered
+none. A round also did not route again the nets of pins that its setup repair had swapped.
+Commit 316544d buffers the nets of the verdict's misses as well and reroutes the nets
+of any pin whose net changed. Run R48 ran that loop on R47's routed databases: its rounds
+buffered every net of their verdicts' misses, and it reached no met verdict in the four rounds
+of revision A and two of revision B that it ran (same record). The mended flow has not been
+built in full.
 
 ## Repository
 
@@ -248,7 +260,7 @@ antenna-deck` and `make antenna-probe`.
 | 1.0 | 1,820.16 x 1,213.38 um, 305 rows | 2daefff (tag release-1.0) | R19, repeated by R20 | SIGNOFF PASS in both revisions with the release bars |
 | 1.1 | 1,769.28 x 1,179.36 um, 296 rows | 1571b03 | R25 (R21 trial, R22 to R24 on the way) | SIGNOFF PASS in both revisions with the release bars |
 | 1.2 | 1,735.20 x 1,156.68 um, 290 rows | 5f3ea91 (tag release-1.2) | R44 (R26 to R31 before the RTL changes, R33 to R43 with them) | SIGNOFF PASS in both revisions with the release bars; revision B breaks the antenna rule at one SRAM pin, which sign-off did not check |
-| main | 1,735.20 x 1,156.68 um, 290 rows | main | R45, stopped in the routed repair loop | not signed off |
+| main | 1,735.20 x 1,156.68 um, 290 rows | main | R45 and R47, stopped in the routed repair loop | not signed off |
 
 Release 1.0 consists of both revisions as built by `make signoff` from commit 2daefff, whose
 stages up to the routed databases are those of commit b52c231 (run R19). `make release` ran
@@ -309,9 +321,14 @@ are listed in the section on release 1.2 above.
 Releases 1.0, 1.1 and 1.2 passed sign-off, and signoff/pending is empty, since main has no
 final database for sign-off to judge. The following items are open.
 
-- Main's flow has no final database. Its routed repair loop did not converge in R45, and the
-  mend that takes the diodes off their nets during the repairs has run two rounds of the loop
-  only. A full `make signoff` and `make release` of main is the next step.
+- Main's flow has no final database. Its routed repair loop did not converge in R45 or in R47,
+  and the mend of R47's two causes (commit 316544d) has run only in the trial R48. A full `make
+  signoff` and `make release` of main is the next step.
+- The repairs of each routed round still time the nets into SRAMs without the diodes' pins, so
+  a miss that only the diodes' load causes is buffered one round after it appears.
+- A routed round reroutes every net of an instance whose pins changed net, where only the
+  changed pins' nets need it. R48's first rounds rerouted 922 and 661 nets, where R47's had
+  rerouted 420 and 444.
 - Revision B of release 1.2 breaks the antenna rule at `A_ADDR[5]` of bank 1 (ratio 260 against
   200 on Metal4), and release 1.2 stays in the releases table with that fault.
 - Revision B's utilization with the diodes is known only at the tree stage, 52.69% against the
